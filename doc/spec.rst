@@ -1,0 +1,505 @@
+=====================================
+Tarnow-MCC specification
+=====================================
+
+1 Design
+========
+
+Tarnow-MCC is the motion-compensation reference cache and fetch arbiter of an
+8K frame-parallel HEVC/AV1 decoder. Four reconstruction pipes, each decoding a
+different picture, fetch reference lines. A line is a 4x4 block of 10-bit
+samples held in 16-bit containers, 256 bits in all. The cache holds 1,024
+lines (32 KiB) in four banks and fetches misses over one AXI4 read master
+with a 256-bit data bus. On hits without bank conflicts it returns four lines
+per cycle, 115.2 GB/s at 900 MHz.
+
+The design is built in ASAP7 at 900 MHz as a top level with two hardened
+partitions. The bank partition is placed four times and the arbiter partition
+once. The ports and registers seen by the pipes, the loop filters, the memory
+fabric and firmware are specified in the Tarnow-MCC interface specification.
+This document specifies the partitions, the pipeline, the floorplan and the
+clocking.
+
+2 Levels and parameters
+=======================
+
+The design has three levels. The cell counts are the planning estimates and
+the trial synthesis figures are recorded in the run records.
+
+=========================  ============  =================================  ==========  ===============================================
+Level                      Module        Instances                          Own cells   Macros
+=========================  ============  =================================  ==========  ===============================================
+Top                        ``mcc_top``   1                                  13,000      the partitions
+Bank partition             ``mcc_bank``  ``u_bank0`` to ``u_bank3``         20,000      4 ``fakeram_256x64``, 4 ``fakeram7_64x28``
+Arbiter partition          ``mcc_arb``   ``u_arb``                          20,000      none
+=========================  ============  =================================  ==========  ===============================================
+
+The sizes that shape the design are listed below.
+
+=======================  =======  ===========================================================
+Parameter                Value    Meaning
+=======================  =======  ===========================================================
+``REQ_QUEUE_DEPTH``      16       request entries per pipe in the arbiter (range 8 to 24)
+``MISS_QUEUE_DEPTH``     16       missed requests held per bank
+``FILL_ENTRIES``         6        fill-buffer lines per bank
+``REPLAY_QUEUE_DEPTH``   16       replay entries per bank in the arbiter (equal to the miss queue)
+Banks                    4        interleaved on line address
+Sets per bank            64       four ways each
+Line                     256 bit  16 samples of 16 bits
+=======================  =======  ===========================================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks below enter at the top. Partitions receive ``clk`` only.
+
+=========  ==========================  ==================================================
+Clock      Frequency                   Domain
+=========  ==========================  ==================================================
+``clk``    900 MHz (1.111 ns)          the cache, the arbiter, AXI, pipe and progress ports
+``pclk``   100 MHz, asynchronous       the APB slave
+=========  ==========================  ==================================================
+
+In mode ``shift`` both clocks run at 100 MHz.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and the AXI interface. ``presetn`` resets
+the ``pclk`` domain. Each enters a reset synchronizer (``mcc_reset_sync``)
+that asserts asynchronously and releases on the second rising edge of its
+clock. Its output is used for one purpose only: to force the handshake
+outputs (``req_ready``, the progress ``ready``, ``axi_arvalid``,
+``axi_rready`` and ``apb_pready``) low in the cycle in which the reset pin
+falls.
+
+Every other flip-flop has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. The synchronous reset is the synchronizer output taken
+through one more flip-flop, so it is asserted and released on a clock edge.
+This avoids a reset that falls inside the setup window of some flip-flops of
+a register and not others, which would let a request flip-flop and its
+payload disagree for a cycle. The partitions receive this registered reset
+as their ``rst_n`` input, through one more register stage at the top. The
+synchronizer flip-flops are kept off the scan chains, and in mode ``shift``
+``scan_mode`` bypasses the synchronizers so that the reset pins control the
+resets directly.
+
+3.3 Modes
+---------
+
+Two modes are timed and signed off.
+
+=========  ============================  ==================================
+Mode       Case analysis                 Clocks
+=========  ============================  ==================================
+``func``   ``scan_en`` 0, ``scan_mode`` 0  ``clk`` 900 MHz, ``pclk`` 100 MHz
+``shift``  ``scan_en`` 1, ``scan_mode`` 1  both 100 MHz
+=========  ============================  ==================================
+
+4 Data flow
+===========
+
+A request enters the port station of its pipe at the west or east end of the
+south strip. The station forwards it to the arbiter, which holds one queue
+per pipe. The queue head passes the watermark gate when its slot's progress
+covers the line, interpolation margin included. The bank allocator then
+grants it to the bank that holds the line. The bank looks up its tags, reads
+the line from its data SRAMs or its fill buffer, and places the line on the
+return lane of the pipe. The lane runs through the feedthrough slots of the
+other banks to the edge station of the pipe at the die edge.
+
+A lookup that misses waits in the bank's miss queue. It takes a fill-buffer
+entry, or merges with the entry of its line, and the entry's line address
+goes to the AXI read master at the top. The read data returns on the fill
+bus and is written into the fill buffer. The bank then sends one replay pulse
+for each waiting request to its replay queue in the arbiter, and each replay
+is granted once through the normal pipeline.
+
+The line address maps onto banks and sets as follows.
+
+====================  =======================================================
+Field                 Bits
+====================  =======================================================
+bank                  ``line_x[1:0] ^ line_y[1:0]``
+set                   ``{line_y[2:0], line_x[4:2]}``
+stored tag (28 bit)   ``{7'b0, valid, slot[3:0], plane[1:0], line_y[10:3], line_x[10:5]}``
+data SRAM address     ``{set[5:0], way[1:0]}``
+====================  =======================================================
+
+Consecutive lines in a row and in a column fall in different banks.
+
+5 Hit pipeline
+==============
+
+5.1 Stations
+------------
+
+The hit path has a fixed latency for every bank and pipe. Edges are counted
+from the clock edge at which the port accepts the request (``req_valid`` and
+``req_ready`` both high).
+
+====  ========  ==========================================================================
+Edge  Level     Station
+====  ========  ==========================================================================
+0     top       request register in the port station
+1     arbiter   gate stage of the pipe loaded (queue write, or bypass of an empty queue)
+2     arbiter   watermark result registered with the gate stage
+3     arbiter   grant register
+4     bank      grant input register
+5     bank      tag SRAMs sample the set (or write it, for an install or a walk write)
+6     bank      way select and fill-buffer match, data SRAM address register
+7     bank      data SRAMs sample the address (or write it, for an install)
+8     bank      line register, from the data SRAMs or the fill buffer
+9     top       edge station, ``rsp_valid`` at the pin
+====  ========  ==========================================================================
+
+The latency is 9 cycles against the budget of 14. No station has been added,
+so the bus plan has 5 spare stations.
+
+5.2 Throughput
+--------------
+
+Every station accepts a new access each cycle. The gate stage of a pipe is
+refilled from its queue in the cycle in which its entry is granted, with the
+watermark result of the new entry computed from the queue head. A pipe whose
+requests are gated and granted every cycle therefore issues one line per
+cycle, and four pipes whose lines fall in four different banks issue four.
+The credit loop (grant, credit pulse, station counter, ``req_ready``) is
+shorter than ``REQ_QUEUE_DEPTH``, so credits never stop a steady stream.
+
+6 Arbiter partition
+===================
+
+6.1 Request queues and credits
+------------------------------
+
+Each pipe has a queue of ``REQ_QUEUE_DEPTH`` entries, counting its gate stage.
+An entry is freed when it is granted. The arbiter pulses ``credit[p]`` once
+for each freed entry of pipe ``p``. After a reset the port stations hold no
+credits. When every bank has ended its tag clear (``bank_init_done`` all
+high), the arbiter pulses each ``credit[p]`` ``REQ_QUEUE_DEPTH`` times, one
+per cycle, and raises ``init_done``.
+
+6.2 Watermark gate
+------------------
+
+The gate holds the progress of the 16 slots, 12 bits each, reset to 0. A
+write on progress port ``p`` stores ``rows`` in the slot that it names. When
+two ports write one slot in the same cycle, the higher-numbered port's value
+is stored.
+
+An entry needs luma line row ``need = row + margin``, where ``margin`` is
+``cfg_margin`` and ``row`` is ``line_y`` for plane 0, or for planes 1 to 3
+``2 * line_y + 1`` when ``cfg_chroma_vsub`` is 1 and ``line_y`` when it is 0.
+The entry passes when its slot's progress is ``0xFFF``, or when the progress
+is greater than ``need`` (13-bit compare). While a release of a slot is in
+progress the gate treats that slot's progress as zero.
+
+6.3 Bank allocator
+------------------
+
+Each cycle the allocator grants at most one access to each bank and at most
+one access carrying each pipe. Candidates come in this order of priority:
+
+1. the invalidation walk steps (section 8), which take their bank's cycle
+   unconditionally;
+2. the head of the bank's replay queue, whatever the bank's ``ready`` says;
+3. the gate stages that have passed the gate and whose bank's registered
+   ``ready`` is high, oldest first.
+
+A replay whose pipe has been given to another bank waits. Among gate stages,
+the oldest is the one that has held its entry longest; gate stages that were
+loaded in the same cycle are ordered round-robin, with the pointer advancing
+past each granted pipe. A gate stage that waits is never overtaken by a
+younger one for the same bank, so no pipe starves.
+
+6.4 Replay queues
+-----------------
+
+Each bank has a replay queue of ``REPLAY_QUEUE_DEPTH`` entries in the arbiter,
+written by the bank's ``rpl_valid`` pulses. An entry holds the pipe and the
+bank's miss-queue index, and comes back to the bank with the grant. A bank
+has at most ``MISS_QUEUE_DEPTH`` replays outstanding, so the queue cannot
+overflow.
+
+6.5 Ports
+---------
+
+The arbiter's ports are listed below. Vectors indexed by pipe or bank hold
+element ``i`` at bits ``[W*i+W-1:W*i]``.
+
+=======================  ===  =====  =======================================================================
+Port                     Dir  Width  Function
+=======================  ===  =====  =======================================================================
+``clk``                  in   1      core clock
+``rst_n``                in   1      synchronous reset from the top, active low
+``scan_en``              in   1      scan shift enable
+``scan_mode``            in   1      scan mode
+``scan_in``              in   2      chain inputs
+``scan_out``             out  2      chain outputs
+``req_valid``            in   4      request from the port station of each pipe
+``req_data``             in   160    request words, 40 bits per pipe
+``credit``               out  4      one pulse per freed queue entry
+``init_done``            out  1      every bank has cleared its tags and the credits are given
+``prog_valid``           in   4      progress write, per progress port
+``prog_data``            in   64     ``{slot[3:0], rows[11:0]}`` per port
+``cfg_margin``           in   4      interpolation margin in luma line rows
+``cfg_chroma_vsub``      in   1      chroma planes are vertically subsampled
+``rel_start``            in   1      pulse: release the slot ``rel_start_slot``
+``rel_start_slot``       in   4      slot to release
+``rel_done``             out  1      pulse: the release has ended
+``gnt_valid``            out  4      grant per bank
+``gnt_kind``             out  8      per bank: 0 lookup, 1 replay, 2 walk read, 3 walk write
+``gnt_pipe``             out  8      per bank: pipe of the access
+``gnt_index``            out  16     per bank: miss-queue index of a replay
+``gnt_req``              out  160    per bank: request word of a lookup; the set and slot of a walk step
+``rel_active``           out  1      a release is in progress
+``rel_slot``             out  4      the slot being released
+``rpl_valid``            in   4      replay pulse per bank
+``rpl_pipe``             in   8      per bank
+``rpl_index``            in   16     per bank
+``bank_ready``           in   4      registered ``ready`` of each bank
+``bank_init_done``       in   4      each bank has cleared its tags
+``bank_rel_busy``        in   4      each bank holds an entry of ``rel_slot``
+=======================  ===  =====  =======================================================================
+
+A walk step carries its set in the set bits of ``gnt_req`` (``line_y[2:0]``
+and ``line_x[4:2]``) and the released slot in its slot field.
+
+7 Bank partition
+================
+
+7.1 Tags and data
+-----------------
+
+The tag array is four ``fakeram7_64x28`` SRAMs, one per way, each behind the
+wrapper ``mcc_sram_tag``. The data array is four ``fakeram_256x64`` SRAMs side
+by side, each holding 64 bits of every line, behind ``mcc_sram_data``. Both
+macros have a registered read port. A read returns the word in the cycle after
+the edge that sampled the address, and the design samples ``rd_out`` only in
+that cycle. Pseudo-LRU state (three bits per set) is held in flip-flops and
+is updated by hits and installs.
+
+After every reset the bank writes zero into all 64 sets of every way, one set
+per cycle, and then raises ``init_done``. It accepts no grant before that.
+SRAM contents survive a reset, so without the clear a line cached before the
+reset could hit afterwards.
+
+7.2 Lookup
+----------
+
+A lookup reads the four ways of its set at edge 5. At edge 6 the bank
+compares the ways with the line and searches the fill buffer. The outcome is
+taken in this order:
+
+1. a tag hit reads the data SRAMs at edge 7 and returns the line at edge 8;
+2. a fill-buffer entry of the line whose data has arrived returns its data at
+   edge 8;
+3. a fill-buffer entry of the line whose data has not arrived takes the
+   request as a waiter in the miss queue;
+4. otherwise the request is a miss. It enters the miss queue and takes a
+   free fill-buffer entry, choosing the victim way now: an invalid way if the
+   set has one, else the pseudo-LRU way. The entry's line goes to the AXI
+   master. With no free entry, the request waits in the miss queue without
+   one.
+
+7.3 Fill, replay and install
+----------------------------
+
+The fill bus writes the line into its entry and marks it filled. The bank then
+pulses ``rpl_valid`` once for each waiter of the entry, one per cycle, oldest
+first. A replay grant names the miss-queue index. The first replay of an
+entry installs the line, unless the entry is marked not to install: it writes
+the tag of the victim way at edge 5 in place of the tag read, writes the data
+SRAMs at edge 7, and returns the line from the fill buffer at edge 8. Later
+replays of the entry return the line from the fill buffer. The entry is freed
+when its last waiter has replayed.
+
+Because the tag write takes the edge-5 slot and the data write the edge-7
+slot of the same access, every access sees the tags and the data in the same
+order. A lookup that read the old tag at edge 5 reads the old data at edge 7,
+before the install overwrites it, and a lookup one cycle later misses on the
+new tag.
+
+An entry is marked not to install when its fill returned an error
+(``fill_err``), or when its slot is being released (section 8).
+
+7.4 Waiters without an entry
+----------------------------
+
+When an entry is freed and a request waits in the miss queue without an
+entry, the entry is reserved for the oldest such request and its replay is
+pulsed. The replay is a lookup. If it misses it takes the reserved entry; if
+it hits, or merges with another entry, the reservation passes to the next
+waiter without an entry, or the entry becomes free. A lookup that is not a
+replay never takes a reserved entry, so a waiter cannot be overtaken
+indefinitely by new misses.
+
+7.5 Ready
+---------
+
+``ready`` is registered. It is high when the miss queue can absorb every
+lookup that the arbiter may have granted before it sees ``ready`` fall. It
+stops new lookups only. Replays and walk steps need no new miss-queue space
+and are granted whatever ``ready`` says.
+
+7.6 Lanes
+---------
+
+The bank has four return lanes of 269 bits, ``{valid, tag[11:0], data[255:0]}``.
+Lanes W0 and W1 (pipes 0 and 1) enter on the east side and leave on the west
+side. Lanes E2 and E3 (pipes 2 and 3) enter on the west side and leave on the
+east side. Each slot drives its output with the OR of its input and the
+bank's line register when that line is for the slot's pipe. The OR is safe
+because the allocator grants at most one access carrying each pipe per cycle,
+so at most one bank drives a lane in a cycle.
+
+7.7 Ports
+---------
+
+The bank's ports are listed below, grouped by the edge on which they stand.
+
+=======================  ===  =====  ======  ===============================================================
+Port                     Dir  Width  Edge    Function
+=======================  ===  =====  ======  ===============================================================
+``clk``                  in   1      south   core clock
+``rst_n``                in   1      south   synchronous reset from the top, active low
+``scan_en``              in   1      south   scan shift enable
+``scan_mode``            in   1      south   scan mode
+``scan_in``              in   2      south   chain inputs
+``scan_out``             out  2      south   chain outputs
+``gnt_valid``            in   1      south   grant
+``gnt_kind``             in   2      south   0 lookup, 1 replay, 2 walk read, 3 walk write
+``gnt_pipe``             in   2      south   pipe of the access
+``gnt_index``            in   4      south   miss-queue index of a replay
+``gnt_req``              in   40     south   request word, or the set and slot of a walk step
+``rel_active``           in   1      south   a release is in progress
+``rel_slot``             in   4      south   the slot being released
+``rpl_valid``            out  1      south   replay pulse
+``rpl_pipe``             out  2      south   pipe of the replay
+``rpl_index``            out  4      south   miss-queue index of the replay
+``ready``                out  1      south   new lookups may be granted
+``init_done``            out  1      south   tag clear has ended
+``rel_busy``             out  1      south   a miss-queue or fill-buffer entry of ``rel_slot`` exists
+``miss_valid``           out  1      north   a fill-buffer entry needs its line
+``miss_ready``           in   1      north   the AXI master takes it
+``miss_entry``           out  3      north   fill-buffer entry
+``miss_line``            out  28     north   ``{slot, plane, line_y, line_x}``
+``fill_valid``           in   1      north   read data for this bank
+``fill_entry``           in   3      north   fill-buffer entry
+``fill_err``             in   1      north   the read returned an error response
+``fill_data``            in   256    north   the line
+``lane_w0_in``           in   269    east    lane W0 from the east neighbour
+``lane_w1_in``           in   269    east    lane W1
+``lane_e2_out``          out  269    east    lane E2 to the east neighbour
+``lane_e3_out``          out  269    east    lane E3
+``lane_w0_out``          out  269    west    lane W0 to the west neighbour
+``lane_w1_out``          out  269    west    lane W1
+``lane_e2_in``           in   269    west    lane E2 from the west neighbour
+``lane_e3_in``           in   269    west    lane E3
+=======================  ===  =====  ======  ===============================================================
+
+8 Slot release
+==============
+
+A slot release is started by firmware through the release register. It runs
+in the arbiter and in every bank as follows.
+
+1. The arbiter clears the slot's progress and raises ``rel_active`` with
+   ``rel_slot``. From then on the gate holds the slot's requests.
+2. It waits eight cycles, so that every lookup of the slot granted before
+   step 1 has reached its bank's miss queue.
+3. It issues the walk: in every bank, a walk read of set ``k`` in cycle
+   ``2k`` and a walk write of set ``k`` in cycle ``2k+3`` of the walk, for
+   ``k`` from 0 to 63. A walk read finds the ways whose tag is valid and
+   holds the slot. The walk write of the same set writes zero into those ways.
+4. While ``rel_active`` is high, every fill-buffer entry of the slot is
+   marked not to install, including entries taken during the release.
+5. When the walk has ended and no bank reports ``rel_busy``, the arbiter
+   pulses ``rel_done`` and drops ``rel_active``.
+
+Because no entry of the slot remains when the release ends, no fill that was
+in flight can install a line of the old picture afterwards. Requests that
+were granted before the release return the old picture's line. Queued
+requests of the slot wait until new progress covers them.
+
+9 Top level
+===========
+
+The top holds the units below.
+
+===================  ================================================================================
+Unit                 Function
+===================  ================================================================================
+port stations        request register and credit counter per pipe, ``req_ready`` registered
+edge stations        response register per pipe at the die edge, fed by the lanes
+progress stations    register per progress port at the north edge, forwarded to the arbiter
+transport stations   registers on the miss and fill buses where the bus plan places them
+AXI read master      round-robin over the banks' miss ports, address generation, AR issue, R to fill bus
+APB slave            APB4 slave in ``pclk``
+configuration        core-domain registers behind a request/acknowledge bridge
+reset                synchronizers and the registered partition resets
+===================  ================================================================================
+
+The AXI master issues one single-beat read per miss (``arlen`` 0, ``arsize``
+5, ``arburst`` INCR) with ``arid = {bank[1:0], entry[2:0]}``. The byte
+address is ``base[slot] + plane_offset[plane] + line_y * pitch + 32 *
+line_x``. It keeps the line address of every outstanding read, so that an
+error response can be reported with its line.
+
+10 Floorplan
+============
+
+The floorplan follows the data flow from south to north. Requests and grants
+are in the south strip, line storage and the return lanes in the middle row,
+and memory traffic in the north strip.
+
+============  ===========================================================================  ====================
+Region        Content                                                                      First estimate
+============  ===========================================================================  ====================
+die           rectangle, width twice the height                                            432 x 216 um
+south strip   ``u_arb`` at the centre, request stations at both ends, APB, clock, reset    54 um tall
+middle row    ``u_bank0`` to ``u_bank3``, 12 um channels, edge stations in 14 um margins    banks 92 x 122 um
+north strip   AXI master and configuration registers at the centre, progress stations     40 um tall
+============  ===========================================================================  ====================
+
+Inside a bank the data SRAMs stand in one row along the north edge next to the
+fill pins, the tag SRAMs near the south edge where grants enter, and the lane
+band, at least 70 um of M4 and M6 pin tracks, lies between them. SRAMs are
+placed R0 or MY only. Progress and configuration cross between the strips in
+the channel between ``u_bank1`` and ``u_bank2``.
+
+11 Clock, power and scan
+========================
+
+``clk`` enters at the centre of the south edge. Every sink, flip-flop or SRAM
+clock pin, at either level, aims at about 400 ps of insertion delay at the
+slow corner, within the cap of 600 ps, with skew within 100 ps. The top's
+trunk reaches each partition clock pin within 200 ps, each partition tree adds
+at most 200 ps, and the top's own registers are balanced to 350 to 410 ps.
+SRAM clock pins are balanced with the register tree.
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
+The top adds M7 straps and an M8 and M9 mesh. The static IR-drop budget of 3%
+is split into 1% inside a partition and 2% in the top grid, with 2.0 mW per
+``fakeram_256x64`` and 0.4 mW per ``fakeram7_64x28``.
+
+Cells come from the RVT, LVT and SLVT libraries, with SLVT at most 28% of the
+cells. There are 12 scan chains.
+
+==========  ===================  ==========================
+Chain       Domain               Scan ports at the top
+==========  ===================  ==========================
+0, 1        ``u_bank0``          ``scan_in[1:0]``
+2, 3        ``u_bank1``          ``scan_in[3:2]``
+4, 5        ``u_bank2``          ``scan_in[5:4]``
+6, 7        ``u_bank3``          ``scan_in[7:6]``
+8, 9        ``u_arb``            ``scan_in[9:8]``
+10          top, ``clk``         ``scan_in[10]``
+11          top, ``pclk``        ``scan_in[11]``
+==========  ===================  ==========================
+
+``scan_out`` follows the same numbering.
