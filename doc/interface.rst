@@ -71,8 +71,8 @@ counter, so it reflects every acceptance and every freed queue entry one
 cycle later. The pipe may raise ``req_valid`` whatever ``req_ready`` says,
 and may change or drop an offered request that was not accepted.
 
-Every accepted request is answered by exactly one cycle with ``rsp_valid``
-high, carrying the request's tag and the 256 bits that memory holds at the
+Every accepted request is answered, unless a core reset intervenes, by
+exactly one cycle with ``rsp_valid`` high, carrying the request's tag and the 256 bits that memory holds at the
 line's address. The pipe must accept every response. Responses of one pipe
 may return in another order than their requests. The data bits are the AXI
 read data bits in order (``rsp_data[i] = rdata[i]``).
@@ -193,7 +193,12 @@ the write until the release has ended. A write to ``RELEASE`` while
 ``RELEASE_BUSY`` is high ends with ``pslverr`` and has no effect.
 
 ``FILL_ERROR`` is set by a read response other than OKAY, and ``ERROR_LINE``
-then holds that read's line, unless ``FILL_ERROR`` was already set.
+then holds that read's line, unless ``FILL_ERROR`` was already set. Writes
+to read-only registers are ignored without ``pslverr``.
+
+``PITCH`` and the plane offsets are shared by every slot and are used when a
+read is issued. Firmware must change them only while no slot holds cached
+lines, for example after releasing every slot.
 
 4 Operation
 ===========
@@ -204,8 +209,10 @@ then holds that read's line, unless ``FILL_ERROR`` was already set.
 The requests of one pipe pass the watermark gate in their order of
 acceptance. A request whose row is not yet final waits at the head of its
 pipe's queue and holds the pipe's later requests behind it. Other pipes are
-not held. When progress covers the row, the request continues, and it is
-answered 9 cycles after it passes the gate if it hits and meets no conflict.
+not held. When progress covers the row, the request continues. The delay
+from the progress write to the response is not fixed, but a hit that finds
+no conflict is answered within 12 cycles of the edge that accepted the
+progress write.
 
 A hit returns the cached line. A miss reads the line from memory and
 answers every request waiting for it. Lines of a slot stay cached until the
@@ -231,7 +238,7 @@ More than six distinct lines miss in one bank                the seventh and lat
 A replay and a new request of one pipe in the same cycle     the replay goes first, the new request one or more cycles later
 Two progress writes to one slot in the same cycle            the higher-numbered port's value is stored
 A progress write to a slot during its release                the value is stored, and the gate holds the slot until the release has ended
-A release while requests of the slot are outstanding         a request that passed the gate before the release receives the old picture's line or no longer waits; one that had not waits for new progress
+A release while requests of the slot are outstanding         a request granted before the release receives the old picture's line; one not yet granted waits for new progress
 A fill of the slot that is in flight during its release      the waiting requests receive the line; it is not cached, and the release ends only after it
 An APB access to a core register during a core reset         ends at once with ``pslverr`` and has no effect
 A ``RELEASE`` write while a release is running               ends with ``pslverr`` and has no effect
@@ -240,6 +247,10 @@ A ``RELEASE`` write while a release is running               ends with ``pslverr
 A slot must be released before it is assigned to a new picture, and only
 when no pipe has requests of the old picture outstanding. Reads of one pipe
 that hit and do not wait return in request order.
+
+The invalidation walk of a release takes every bank cycle for about 130
+cycles. Accesses granted before or after it keep their fixed latency, and
+requests that arrive meanwhile wait for it like any bank conflict.
 
 4.3 Throughput
 --------------

@@ -81,7 +81,9 @@ an asynchronous reset. The synchronous reset is the synchronizer output taken
 through one more flip-flop, so it is asserted and released on a clock edge.
 This avoids a reset that falls inside the setup window of some flip-flops of
 a register and not others, which would let a request flip-flop and its
-payload disagree for a cycle. The partitions receive this registered reset
+payload disagree for a cycle. For the same reason the payload registers of
+the APB bridge have no reset, and are loaded only while the request and the
+synchronized acknowledge are both low. The partitions receive this registered reset
 as their ``rst_n`` input, through one more register stage at the top. The
 synchronizer flip-flops are kept off the scan chains, and in mode ``shift``
 ``scan_mode`` bypasses the synchronizers so that the reset pins control the
@@ -280,8 +282,16 @@ wrapper ``mcc_sram_tag``. The data array is four ``fakeram_256x64`` SRAMs side
 by side, each holding 64 bits of every line, behind ``mcc_sram_data``. Both
 macros have a registered read port. A read returns the word in the cycle after
 the edge that sampled the address, and the design samples ``rd_out`` only in
-that cycle. Pseudo-LRU state (three bits per set) is held in flip-flops and
-is updated by hits and installs.
+that cycle.
+
+Pseudo-LRU state is held in flip-flops, three bits per set. Bit 0 selects
+the half that holds the victim (0 for ways 0 and 1), bit 1 the way within
+ways 0 and 1, and bit 2 the way within ways 2 and 3, where 0 selects the
+lower way. A tag hit or an install points the bits on its path away from
+its way. The reset value 000 names way 0. The victim is the lowest-numbered
+invalid way if the set has one, else the way that the bits name. Two entries
+of one set taken before either installs can choose the same way, which
+loses a line but never returns wrong data.
 
 After every reset the bank writes zero into all 64 sets of every way, one set
 per cycle, and then raises ``init_done``. It accepts no grant before that.
@@ -303,8 +313,8 @@ taken in this order:
 4. otherwise the request is a miss. It enters the miss queue and takes a
    free fill-buffer entry, choosing the victim way now: an invalid way if the
    set has one, else the pseudo-LRU way. The entry's line goes to the AXI
-   master. With no free entry, the request waits in the miss queue without
-   one.
+   master. The lowest-numbered free entry is taken. With no free entry, the
+   request waits in the miss queue without one.
 
 7.3 Fill, replay and install
 ----------------------------
@@ -420,6 +430,12 @@ in the arbiter and in every bank as follows.
    marked not to install, including entries taken during the release.
 5. When the walk has ended and no bank reports ``rel_busy``, the arbiter
    pulses ``rel_done`` and drops ``rel_active``.
+
+The walk takes every bank cycle for 130 cycles, so requests of other slots
+wait for it as for a bank conflict. Accesses keep their fixed latency once
+granted. A walk write can clear a way of another slot that was installed
+between the set's walk read and walk write, which loses that line but
+never returns wrong data.
 
 Because no entry of the slot remains when the release ends, no fill that was
 in flight can install a line of the old picture afterwards. Requests that
