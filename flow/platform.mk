@@ -32,3 +32,37 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run-time copies of compressed views live outside the repository
 export VIEW_CACHE ?= $(CURDIR)/build/views
+
+# Uncompressed view of a list of Liberty files
+plain_libs = $(patsubst $(LIB_DIR)/%.lib.gz,$(VIEW_CACHE)/%.lib,$(1))
+
+export PLAIN_LIBS_SS := $(call plain_libs,$(LIBS_SS))
+export PLAIN_LIBS_FF := $(call plain_libs,$(LIBS_FF))
+export PLAIN_LIBS_TT := $(call plain_libs,$(LIBS_TT))
+
+$(VIEW_CACHE)/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.part
+	mv $@.part $@
+
+.PHONY: views
+views: $(PLAIN_LIBS_SS) $(PLAIN_LIBS_FF) $(PLAIN_LIBS_TT)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# SLVT is left to timing repair, so synthesis maps to LVT and RVT only
+SYNTH_VT_TAGS := L R
+export SYNTH_LIBS := $(call plain_libs,$(foreach vt,$(SYNTH_VT_TAGS),$(call lib_set,$(vt),SS)))
+
+# Flip-flops are RVT, and the scan swap during layout keeps the flavour
+export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Mapping targets and boundary conditions
+export SYNTH_DRIVER    := BUFx2_ASAP7_75t_R
+export SYNTH_LOAD_FF   := 3.898
+export SYNTH_BUFFER    := BUFx2_ASAP7_75t_R A Y
+export SYNTH_TIE_HIGH  := TIEHIx1_ASAP7_75t_R H
+export SYNTH_TIE_LOW   := TIELOx1_ASAP7_75t_R L
+export SYNTH_CARRY_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -1,0 +1,131 @@
+# =============================================================================
+# Makefile    Tarnow-MCC build stages for every level
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 4
+export THREADS
+
+# Yosys's abc stalls on a long temporary path
+export TMPDIR := /tmp
+
+BUILD  := build
+LEVELS := mcc_top mcc_bank mcc_arb
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth bench model signoff-early signoff-bench FORCE
+
+include flow/platform.mk
+-include flow/layout.mk
+
+# =============================================================================
+# Design descriptions
+# =============================================================================
+
+define newline
+
+
+endef
+
+# Lists of every level, read in one pass because each start of Python is slow
+$(eval $(subst |,$(newline),$(shell python3 flow/synth_designs.py $(LEVELS))))
+
+define level_inputs
+OWN_FILES_$(1)    := $$(filter-out $$(foreach p,$$(PARTITIONS_$(1)),$$(FILES_$$(p))),$$(FILES_$(1)))
+BOX_ARGUMENT_$(1) := $$(foreach p,$$(PARTITIONS_$(1)),$$(p) {$$(FILES_$$(p))})
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
+
+# =============================================================================
+# Input hashes
+# =============================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates,
+# because build/ is often restored from an earlier session. Its hash file is
+# rewritten only when the hash differs, and the stage depends on that file.
+define write_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+FORCE:
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_SCRIPTS := flow/synth.tcl flow/synth_designs.py flow/platform.mk
+
+define synth_level
+$(BUILD)/$(1)/synth.hash: FORCE
+	$$(call write_hash,designs/$(1).json $$(FILES_$(1)) $$(SYNTH_SCRIPTS),\
+		"$$(BOX_ARGUMENT_$(1))" "$$(OWN_FILES_$(1))" "$$(PERIOD_PS_$(1))" \
+		"$$(SYNTH_LIBS)" "$$(SYNTH_FLOP_LIB)" "$$(RAM_LIBS)" "$$(DONT_USE_CELLS)" \
+		"$$(SYNTH_DRIVER) $$(SYNTH_LOAD_FF) $$(SYNTH_BUFFER)" \
+		"$$(SYNTH_TIE_HIGH) $$(SYNTH_TIE_LOW) $$(SYNTH_CARRY_MAP)")
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash | $$(SYNTH_LIBS) $$(PLAIN_LIBS_SS)
+	@echo "synthesis of $(1), log in $(BUILD)/$(1)/synth.log"
+	DESIGN=$(1) SYNTH_OUT=$(BUILD)/$(1) CLOCK_PERIOD_PS=$$(PERIOD_PS_$(1)) \
+	SYNTH_FILES="$$(OWN_FILES_$(1))" SYNTH_PARTITIONS="$$(BOX_ARGUMENT_$(1))" \
+	yosys -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+		|| { grep -E -m 20 'ERROR|error:' $(BUILD)/$(1)/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth_summary.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# The layout stages name the netlist by its absolute path
+$(CURDIR)/$(BUILD)/%/synth.v: $(BUILD)/%/synth.v ;
+
+.PHONY: synth-top synth-bank synth-arb
+synth-top:  $(BUILD)/mcc_top/synth.v
+synth-bank: $(BUILD)/mcc_bank/synth.v
+synth-arb:  $(BUILD)/mcc_arb/synth.v
+synth: synth-bank synth-arb synth-top
+
+# =============================================================================
+# Testbench and reference model
+# =============================================================================
+
+BENCH_DIR   := $(BUILD)/bench
+BENCH_FILES := $(FILES_mcc_top) $(wildcard tb/models/*.v) $(BENCH_FILES_mcc_top)
+
+# Every run of the bench, with the period appended as sign-off does. Split
+# functions are built as there too, since they break some fork blocks. The
+# simulator's own closing lines start with a dash and are skipped.
+bench:
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+		--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+		--top-module $(BENCH_TOP_mcc_top) --Mdir $(BENCH_DIR) -o bench $(BENCH_FILES) \
+		> $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@python3 -c 'import json; [print(a) for a in json.load(open("designs/mcc_top.json"))["bench"]["plusargs"]]' \
+	| { failed=0; while read -r arguments; do \
+		name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+		log=$(BENCH_DIR)/$$name.log; \
+		if $(BENCH_DIR)/bench $$arguments +period_ns=$(PERIOD_NS_mcc_top) +verilator+quiet < /dev/null > $$log 2>&1 \
+			&& [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+			echo "pass  $$name  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+		else echo "FAIL  $$name  ($$log)"; failed=1; fi; \
+	done; exit $$failed; }
+
+model:
+	$(MAKE) -C model
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Constraints and taps of every level against its synthesized netlist
+signoff-early: synth
+	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/synth.v
+	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v
+	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v
+
+signoff-bench:
+	signoff run signoff/mcc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench
