@@ -216,7 +216,9 @@ progress write.
 
 A hit returns the cached line. A miss reads the line from memory and
 answers every request waiting for it. Lines of a slot stay cached until the
-slot is released or the line is replaced. A line read with an error
+slot is released or the line is replaced. A set holds four lines, and up to
+four lines of one set that miss close together are all kept. A line is
+replaced only by a later miss to its set, pseudo-LRU first. A line read with an error
 response is returned to every request that waited for it, with the data as
 the memory returned it, and is not cached, so a later request for it
 misses again.

@@ -39,7 +39,7 @@ The sizes that shape the design are listed below.
 =======================  =======  ===========================================================
 Parameter                Value    Meaning
 =======================  =======  ===========================================================
-``REQ_QUEUE_DEPTH``      16       request entries per pipe in the arbiter (range 8 to 24)
+``REQ_QUEUE_DEPTH``      12       request entries per pipe in the arbiter (range 8 to 24)
 ``MISS_QUEUE_DEPTH``     16       missed requests held per bank
 ``FILL_ENTRIES``         6        fill-buffer lines per bank
 ``REPLAY_QUEUE_DEPTH``   16       replay entries per bank in the arbiter (equal to the miss queue)
@@ -288,10 +288,15 @@ Pseudo-LRU state is held in flip-flops, three bits per set. Bit 0 selects
 the half that holds the victim (0 for ways 0 and 1), bit 1 the way within
 ways 0 and 1, and bit 2 the way within ways 2 and 3, where 0 selects the
 lower way. A tag hit or an install points the bits on its path away from
-its way. The reset value 000 names way 0. The victim is the lowest-numbered
-invalid way if the set has one, else the way that the bits name. Two entries
-of one set taken before either installs can choose the same way, which
-loses a line but never returns wrong data.
+its way. The reset value 000 names way 0.
+
+A fill-buffer entry claims its victim way from the lookup that takes it until
+it installs. The victim of a new miss is the lowest-numbered way that is
+invalid and unclaimed, else the way that the bits name if it is unclaimed,
+else the lowest-numbered unclaimed way. Misses to one set a few cycles apart
+therefore fill different ways. Only when all four ways are claimed does a
+miss take the way that the bits name, which can lose a line but never
+returns wrong data.
 
 After every reset the bank writes zero into all 64 sets of every way, one set
 per cycle, and then raises ``init_done``. It accepts no grant before that.

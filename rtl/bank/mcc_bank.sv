@@ -234,6 +234,7 @@ module mcc_bank (
     logic        tag_hit;
     logic [1:0]  hit_way;
     logic [1:0]  lru_victim;
+    logic [3:0]  claim_ways;
 
     logic        match_valid;
     logic [2:0]  match_entry;
@@ -286,6 +287,7 @@ module mcc_bank (
         .rst_n        (rst_n),
         .read_set     (edge5_set),
         .way_valid    (way_valid),
+        .way_claimed  (claim_ways),
         .victim       (lru_victim),
         .update_valid (lru_update_valid),
         .update_set   (edge5_set),
@@ -514,6 +516,8 @@ module mcc_bank (
         .allocate_entry  (fill_allocate_entry),
         .allocate_line   (edge5_request_q[27:0]),
         .allocate_victim (lru_victim),
+        .claim_set       (edge5_set),
+        .claim_ways      (claim_ways),
         .reserve_valid   (reserve_valid),
         .reserve_entry   (reserve_entry),
         .cancel_valid    (cancel_valid),

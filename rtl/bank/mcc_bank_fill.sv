@@ -10,6 +10,8 @@ module mcc_bank_fill (
     input  logic [2:0]   allocate_entry,
     input  logic [27:0]  allocate_line,
     input  logic [1:0]   allocate_victim,
+    input  logic [5:0]   claim_set,
+    output logic [3:0]   claim_ways,
     input  logic         reserve_valid,
     input  logic [2:0]   reserve_entry,
     input  logic         cancel_valid,
@@ -189,6 +191,17 @@ module mcc_bank_fill (
     end
 
     assign release_held = |(busy_q & released);
+
+    // Ways claimed by entries that have yet to install
+    always_comb begin
+        claim_ways = 4'b0000;
+        for (int e = 0; e < FILL_ENTRIES; e++) begin
+            if (busy_q[e] && !installed_q[e] && !no_install_q[e]
+                && {line_q[e][13:11], line_q[e][4:2]} == claim_set) begin
+                claim_ways[victim_q[e]] = 1'b1;
+            end
+        end
+    end
 
     // Miss port
     always_comb begin

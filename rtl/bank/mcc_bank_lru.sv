@@ -7,6 +7,7 @@ module mcc_bank_lru (
     input  logic       rst_n,
     input  logic [5:0] read_set,
     input  logic [3:0] way_valid,
+    input  logic [3:0] way_claimed,
     output logic [1:0] victim,
     input  logic       update_valid,
     input  logic [5:0] update_set,
@@ -32,14 +33,33 @@ module mcc_bank_lru (
         end
     end
 
+    // A way that a miss in flight will install into is passed over, so
+    // misses to one set in the same few cycles do not evict each other.
+    // Only with all four ways claimed can a line be lost.
+    logic [3:0] open_ways;
+    logic [3:0] open_invalid;
+
+    assign open_ways    = ~way_claimed;
+    assign open_invalid = ~way_valid & open_ways;
+
     always_comb begin
-        if (!way_valid[0]) begin
+        if (open_invalid[0]) begin
             victim = 2'd0;
-        end else if (!way_valid[1]) begin
+        end else if (open_invalid[1]) begin
             victim = 2'd1;
-        end else if (!way_valid[2]) begin
+        end else if (open_invalid[2]) begin
             victim = 2'd2;
-        end else if (!way_valid[3]) begin
+        end else if (open_invalid[3]) begin
+            victim = 2'd3;
+        end else if (open_ways[tree_way]) begin
+            victim = tree_way;
+        end else if (open_ways[0]) begin
+            victim = 2'd0;
+        end else if (open_ways[1]) begin
+            victim = 2'd1;
+        end else if (open_ways[2]) begin
+            victim = 2'd2;
+        end else if (open_ways[3]) begin
             victim = 2'd3;
         end else begin
             victim = tree_way;

@@ -1,0 +1,51 @@
+// =============================================================================
+// mcc_arb_watermark.sv    Slot progress registers of the watermark gate
+// =============================================================================
+
+module mcc_arb_watermark (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [3:0]   prog_valid,
+    input  logic [63:0]  prog_data,
+    input  logic         release_accept,
+    input  logic [3:0]   rel_start_slot,
+    input  logic         rel_active,
+    input  logic [3:0]   rel_slot,
+    output logic [191:0] progress
+);
+
+    logic [11:0] stored [16];
+    logic [15:0] held;
+
+    // Progress writes
+    // A release clears its slot even when a progress write names the slot in
+    // the same cycle. Firmware releases a slot only after its picture has
+    // ended, so such a write belongs to the old picture.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 16; s++) begin
+                stored[s] <= 12'd0;
+            end
+        end else begin
+            for (int s = 0; s < 16; s++) begin
+                for (int p = 0; p < 4; p++) begin
+                    if (prog_valid[p] && (prog_data[16*p+12 +: 4] == 4'(s))) begin
+                        stored[s] <= prog_data[16*p +: 12];
+                    end
+                end
+                if (release_accept && (rel_start_slot == 4'(s))) begin
+                    stored[s] <= 12'd0;
+                end
+            end
+        end
+    end
+
+    // Released slot reads as zero
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            held[s] = rel_active && (rel_slot == 4'(s));
+            progress[12*s +: 12] = held[s] ? 12'd0 : stored[s];
+        end
+    end
+
+endmodule
