@@ -267,7 +267,8 @@ answers four requests per cycle, 115.2 GB/s at 900 MHz.
 --------------------
 
 While ``rst_n`` is low, and from the cycle in which it falls, ``req_ready``,
-the progress ``ready``, ``axi_arvalid`` and ``axi_rready`` are low. Every
+``rsp_valid``, the progress ``ready``, ``axi_arvalid`` and ``axi_rready`` are
+low. Every
 request and progress write in the core is dropped, and no response is given
 for a request accepted before the reset. Progress, the configuration
 registers, ``FILL_ERROR`` and ``ERROR_LINE`` return to their reset values, and

@@ -107,8 +107,8 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["bridge_req_reg", "bridge_ack_reg", "arb_reset_n_q_reg"]
-reason = "bridge request and acknowledge, each a level held until the far side answers, and the core reset status, which synthesis merges with the arbiter's reset register"
+from   = ["bridge_req_reg", "bridge_ack_reg", "partition_reset_n_q_reg"]
+reason = "bridge request and acknowledge, each a level held until the far side answers, and the core reset status, which is the partition reset register"
 
 [[crossing]]
 scheme = "qualified"

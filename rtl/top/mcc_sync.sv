@@ -4,7 +4,6 @@
 
 module mcc_sync (
     input  logic clk,
-    input  logic rst_n,
     input  logic d,
     output logic q
 );
@@ -12,14 +11,11 @@ module mcc_sync (
     logic stage1;
     logic stage2;
 
+    // No reset, so the output keeps tracking the source through a reset of
+    // the receiving domain and is current when that reset ends.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= d;
-            stage2 <= stage1;
-        end
+        stage1 <= d;
+        stage2 <= stage1;
     end
 
     assign q = stage2;
