@@ -1,0 +1,21 @@
+=====================
+Tarnow-MCC run table
+=====================
+
+1 Runs
+======
+
+Each row is one run of the flow. Stage is the last stage reached. Slack and
+TNS are setup figures at the slow corner (SS, 0.63 V, 100 C, 5% derate,
+33 ps setup uncertainty), hold is the worst hold slack at the fast corner,
+and area is standard-cell area without macros. A dash means that the stage
+does not produce the figure. Figures that rest on the typical-only SRAM
+views are estimates.
+
+======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
+Run     Level       Stage       WNS (ns)   TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)  Record
+======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
+R01     mcc_bank    synthesis   \-         \-         \-        \-        \-     2,413       r01_trial_synthesis.rst
+R01     mcc_arb     synthesis   \-         \-         \-        \-        \-     2,532       r01_trial_synthesis.rst
+R01     mcc_top     synthesis   \-         \-         \-        \-        \-     2,208       r01_trial_synthesis.rst
+======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
