@@ -218,10 +218,12 @@ A hit returns the cached line. A miss reads the line from memory and
 answers every request waiting for it. Lines of a slot stay cached until the
 slot is released or the line is replaced. A set holds four lines, and up to
 four lines of one set that miss close together are all kept. A line is
-replaced only by a later miss to its set, pseudo-LRU first. A line read with an error
-response is returned to every request that waited for it, with the data as
-the memory returned it, and is not cached, so a later request for it
-misses again.
+replaced only by a later miss to its set, pseudo-LRU first.
+
+A line read with an error response is returned to every request that waited
+for it, with the data as the memory returned it, and is not cached. A
+request for it that arrives after the error response misses again and
+causes a new read.
 
 4.2 Requests that meet
 ----------------------
@@ -239,7 +241,7 @@ Two misses to one line                                       one AXI read serves
 More than six distinct lines miss in one bank                the seventh and later wait for a free fill-buffer entry, oldest first, and each receives its line
 A replay and a new request of one pipe in the same cycle     the replay goes first, the new request one or more cycles later
 Two progress writes to one slot in the same cycle            the higher-numbered port's value is stored
-A progress write to a slot during its release                the value is stored, and the gate holds the slot until the release has ended
+A progress write to a slot during its release                the write is dropped, and the slot stays closed until progress is written after the release
 A release while requests of the slot are outstanding         a request granted before the release receives the old picture's line; one not yet granted waits for new progress
 A fill of the slot that is in flight during its release      the waiting requests receive the line; it is not cached, and the release ends only after it
 An APB access to a core register during a core reset         ends at once with ``pslverr`` and has no effect

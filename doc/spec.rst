@@ -198,7 +198,10 @@ An entry needs luma line row ``need = row + margin``, where ``margin`` is
 ``2 * line_y + 1`` when ``cfg_chroma_vsub`` is 1 and ``line_y`` when it is 0.
 The entry passes when its slot's progress is ``0xFFF``, or when the progress
 is greater than ``need`` (13-bit compare). While a release of a slot is in
-progress the gate treats that slot's progress as zero.
+progress the gate treats that slot's progress as zero, and progress writes
+to that slot are dropped. A stored write could only come from the old
+picture, and it would let queued requests pass on the old progress once the
+release ends.
 
 6.3 Bank allocator
 ------------------
@@ -312,7 +315,8 @@ taken in this order:
 
 1. a tag hit reads the data SRAMs at edge 7 and returns the line at edge 8;
 2. a fill-buffer entry of the line whose data has arrived returns its data at
-   edge 8;
+   edge 8, unless its read returned an error: such an entry serves only its
+   own waiters, and a later lookup misses and reads the line again;
 3. a fill-buffer entry of the line whose data has not arrived takes the
    request as a waiter in the miss queue;
 4. otherwise the request is a miss. It enters the miss queue and takes a

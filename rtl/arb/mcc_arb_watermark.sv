@@ -17,10 +17,19 @@ module mcc_arb_watermark (
     logic [11:0] stored [16];
     logic [15:0] held;
 
+    // Released slot
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            held[s] = rel_active && (rel_slot == 4'(s));
+        end
+    end
+
     // Progress writes
-    // A release clears its slot even when a progress write names the slot in
-    // the same cycle. Firmware releases a slot only after its picture has
-    // ended, so such a write belongs to the old picture.
+    // Writes to a slot under release are dropped, and a release clears its
+    // slot even when a write names it in the same cycle. Such a write can
+    // only come from the old picture's loop filter, and storing it would let
+    // queued requests pass the gate on the old picture's progress once the
+    // release ends.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int s = 0; s < 16; s++) begin
@@ -29,7 +38,7 @@ module mcc_arb_watermark (
         end else begin
             for (int s = 0; s < 16; s++) begin
                 for (int p = 0; p < 4; p++) begin
-                    if (prog_valid[p] && (prog_data[16*p+12 +: 4] == 4'(s))) begin
+                    if (prog_valid[p] && (prog_data[16*p+12 +: 4] == 4'(s)) && !held[s]) begin
                         stored[s] <= prog_data[16*p +: 12];
                     end
                 end
@@ -43,7 +52,6 @@ module mcc_arb_watermark (
     // Released slot reads as zero
     always_comb begin
         for (int s = 0; s < 16; s++) begin
-            held[s] = rel_active && (rel_slot == 4'(s));
             progress[12*s +: 12] = held[s] ? 12'd0 : stored[s];
         end
     end

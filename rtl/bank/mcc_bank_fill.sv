@@ -56,6 +56,7 @@ module mcc_bank_fill (
     logic [FILL_ENTRIES-1:0] reserved_q;
     logic [FILL_ENTRIES-1:0] filled_q;
     logic [FILL_ENTRIES-1:0] no_install_q;
+    logic [FILL_ENTRIES-1:0] error_q;
     logic [FILL_ENTRIES-1:0] installed_q;
     logic [FILL_ENTRIES-1:0] pending_q;
     logic [27:0]             line_q   [FILL_ENTRIES];
@@ -102,6 +103,7 @@ module mcc_bank_fill (
             reserved_q   <= '0;
             filled_q     <= '0;
             no_install_q <= '0;
+            error_q      <= '0;
             installed_q  <= '0;
         end else begin
             for (int e = 0; e < FILL_ENTRIES; e++) begin
@@ -110,6 +112,7 @@ module mcc_bank_fill (
                     reserved_q[e]   <= 1'b0;
                     filled_q[e]     <= 1'b0;
                     no_install_q[e] <= 1'b0;
+                    error_q[e]      <= 1'b0;
                     installed_q[e]  <= 1'b0;
                 end else begin
                     if (reserve_hit[e]) begin
@@ -122,6 +125,9 @@ module mcc_bank_fill (
                     end
                     if (fill_hit[e]) begin
                         filled_q[e] <= 1'b1;
+                    end
+                    if (fill_hit[e] && fill_err) begin
+                        error_q[e] <= 1'b1;
                     end
                     if ((fill_hit[e] && fill_err) || (busy_q[e] && released[e])) begin
                         no_install_q[e] <= 1'b1;
@@ -167,13 +173,15 @@ module mcc_bank_fill (
     // Line match
     //
     // line_x[1:0] follows from line_y[1:0] inside one bank, so it is left
-    // out of the compare. At most one busy entry holds a given line.
+    // out of the compare. An entry whose read returned an error serves only
+    // its own waiters: a later lookup misses and reads the line again. At
+    // most one busy entry without an error holds a given line.
     always_comb begin
         match_valid  = 1'b0;
         match_entry  = 3'd0;
         match_filled = 1'b0;
         for (int e = 0; e < FILL_ENTRIES; e++) begin
-            line_match[e] = busy_q[e] && line_q[e][27:2] == match_line[27:2];
+            line_match[e] = busy_q[e] && !error_q[e] && line_q[e][27:2] == match_line[27:2];
             if (line_match[e]) begin
                 match_valid  = 1'b1;
                 match_entry  = match_entry | 3'(e);
