@@ -1,0 +1,16 @@
+# =============================================================================
+# layout_image.tcl    Picture of a placed level
+# =============================================================================
+
+read_db $::env(BUILD_DIR)/3_place.odb
+
+# Cells, macros and pins, without the supply grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -width 800 \
+    -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    $::env(BUILD_DIR)/3_place.png
