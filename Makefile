@@ -16,7 +16,7 @@ LEVELS := mcc_top mcc_bank mcc_arb
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth bench model signoff-early signoff-bench FORCE
+.PHONY: synth bench model signoff-early signoff-bench ci ci-function ci-flow ci-model FORCE
 
 include flow/platform.mk
 -include flow/layout.mk
@@ -129,3 +129,30 @@ signoff-early: synth
 
 signoff-bench:
 	signoff run signoff/mcc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+CI_DIR := $(BUILD)/ci
+
+# Reference model tests
+ci-model:
+	python3 -m pytest -q tests
+
+# Testbench, design description and mutants on the RTL; lock and design of
+# the partitions, whose benches are the top's
+ci-function:
+	signoff run signoff/mcc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top
+	signoff run signoff/mcc_bank.toml --only lock,design --out $(CI_DIR)/function-bank
+	signoff run signoff/mcc_arb.toml --only lock,design --out $(CI_DIR)/function-arb
+
+# The bank through placement, its floorplan check and the bad case, and the
+# constraints of every level
+ci-flow: place-bank synth-arb synth-top
+	$(MAKE) check-floorplan-bank check-floorplan-bad
+	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/3_place.odb --out $(CI_DIR)/early-bank
+	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v --out $(CI_DIR)/early-arb
+	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v --out $(CI_DIR)/early-top
+
+ci: ci-model ci-function ci-flow

@@ -40,6 +40,10 @@ hierarchy -check -top $design
 # Generic synthesis
 # =============================================================================
 
+# Replicated lane selects would be merged back into one flop
+yosys proc
+setattr -set keep 1 w:*lane_select_q %ci1:+\$dff
+
 synth -top $design -flatten -nofsm -noabc -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$sr
 

@@ -455,10 +455,36 @@ module mcc_bank (
     // Feedthrough lanes
     // =========================================================================
 
-    assign lane_w0_out = lane_w0_in | {line_pipe_q[0], line_q & {268{line_pipe_q[0]}}};
-    assign lane_w1_out = lane_w1_in | {line_pipe_q[1], line_q & {268{line_pipe_q[1]}}};
-    assign lane_e2_out = lane_e2_in | {line_pipe_q[2], line_q & {268{line_pipe_q[2]}}};
-    assign lane_e3_out = lane_e3_in | {line_pipe_q[3], line_q & {268{line_pipe_q[3]}}};
+    // The select of each lane is held in 17 copies, one per 16 line bits,
+    // because a single flop fanning out to 268 gates misses the lane budget.
+    // Synthesis keeps the copies (flops named lane_select_q).
+    localparam int SELECT_GROUPS = 17;
+
+    logic [267:0] lane_line [4];
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_slot
+        for (genvar group = 0; group < SELECT_GROUPS; group++) begin : select_copy
+            localparam int LOW  = 16 * group;
+            localparam int HIGH = (16 * group + 15 < 267) ? 16 * group + 15 : 267;
+
+            logic lane_select_q;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    lane_select_q <= 1'b0;
+                end else begin
+                    lane_select_q <= edge7_valid_q && edge7_pipe_q == 2'(lane);
+                end
+            end
+
+            assign lane_line[lane][HIGH:LOW] = line_q[HIGH:LOW] & {(HIGH - LOW + 1){lane_select_q}};
+        end
+    end
+
+    assign lane_w0_out = lane_w0_in | {line_pipe_q[0], lane_line[0]};
+    assign lane_w1_out = lane_w1_in | {line_pipe_q[1], lane_line[1]};
+    assign lane_e2_out = lane_e2_in | {line_pipe_q[2], lane_line[2]};
+    assign lane_e3_out = lane_e3_in | {line_pipe_q[3], lane_line[3]};
 
     // =========================================================================
     // Miss queue
