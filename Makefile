@@ -20,6 +20,7 @@ LEVELS := mcc_top mcc_bank mcc_arb
 
 include flow/platform.mk
 -include flow/layout.mk
+-include flow/backend.mk
 
 # =============================================================================
 # Design descriptions
@@ -156,3 +157,12 @@ ci-flow: place-bank synth-arb synth-top
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v --out $(CI_DIR)/early-top
 
 ci: ci-model ci-function ci-flow
+
+# =============================================================================
+# Pictures for the documents
+# =============================================================================
+
+# The README's picture, drawn from the placed bank by flow/layout_image.tcl
+doc/images/mcc_bank_placed.png: $(BUILD)/mcc_bank/3_place.odb flow/layout_image.tcl
+	BUILD_DIR=$(BUILD)/mcc_bank IMAGE_WIDTH=360 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/layout_image.tcl > $(BUILD)/doc_image.log 2>&1

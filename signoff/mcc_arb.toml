@@ -5,10 +5,13 @@
 include = "signoff/mcc_arb.limits.toml"
 design  = "designs/mcc_arb.json"
 
+[vars]
+build = "build"                   # another build folder: signoff run ... -D build=PATH
+
 [files]
-synth = "build/mcc_arb/synth.v"
-odb   = "build/mcc_arb/final.odb"
-gds   = "build/mcc_arb/final.gds"
+synth = "$build/mcc_arb/synth.v"
+odb   = "$build/mcc_arb/final.odb"
+gds   = "$build/mcc_arb/final.gds"
 
 # =============================================================================
 # Port budgets

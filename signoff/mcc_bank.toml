@@ -5,10 +5,13 @@
 include = "signoff/mcc_bank.limits.toml"
 design  = "designs/mcc_bank.json"
 
+[vars]
+build = "build"                   # another build folder: signoff run ... -D build=PATH
+
 [files]
-synth = "build/mcc_bank/synth.v"
-odb   = "build/mcc_bank/final.odb"
-gds   = "build/mcc_bank/final.gds"
+synth = "$build/mcc_bank/synth.v"
+odb   = "$build/mcc_bank/final.odb"
+gds   = "$build/mcc_bank/final.gds"
 
 # =============================================================================
 # Port budgets

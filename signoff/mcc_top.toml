@@ -5,10 +5,13 @@
 include = "signoff/mcc_top.limits.toml"
 design  = "designs/mcc_top.json"
 
+[vars]
+build = "build"                   # another build folder: signoff run ... -D build=PATH
+
 [files]
-synth = "build/mcc_top/synth.v"
-odb   = "build/mcc_top/final.odb"
-gds   = "build/mcc_top/final.gds"
+synth = "$build/mcc_top/synth.v"
+odb   = "$build/mcc_top/final.odb"
+gds   = "$build/mcc_top/final.gds"
 
 # =============================================================================
 # Port budgets
@@ -65,15 +68,15 @@ model = ["tb/models/fakeram7_64x28.v"]
 # Hardened partitions, from their own layout and abstract
 [[macro]]
 name = "mcc_bank"
-lef  = "build/mcc_bank/mcc_bank.lef"
-gds  = "build/mcc_bank/final.gds"
-lib  = { slow = "build/mcc_bank/mcc_bank_slow.lib", typical = "build/mcc_bank/mcc_bank_typical.lib", fast = "build/mcc_bank/mcc_bank_fast.lib" }
+lef  = "$build/mcc_bank/mcc_bank.lef"
+gds  = "$build/mcc_bank/final.gds"
+lib  = { slow = "$build/mcc_bank/mcc_bank_slow.lib", typical = "$build/mcc_bank/mcc_bank_typical.lib", fast = "$build/mcc_bank/mcc_bank_fast.lib" }
 
 [[macro]]
 name = "mcc_arb"
-lef  = "build/mcc_arb/mcc_arb.lef"
-gds  = "build/mcc_arb/final.gds"
-lib  = { slow = "build/mcc_arb/mcc_arb_slow.lib", typical = "build/mcc_arb/mcc_arb_typical.lib", fast = "build/mcc_arb/mcc_arb_fast.lib" }
+lef  = "$build/mcc_arb/mcc_arb.lef"
+gds  = "$build/mcc_arb/final.gds"
+lib  = { slow = "$build/mcc_arb/mcc_arb_slow.lib", typical = "$build/mcc_arb/mcc_arb_typical.lib", fast = "$build/mcc_arb/mcc_arb_fast.lib" }
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
