@@ -21,6 +21,7 @@ LEVELS := mcc_top mcc_bank mcc_arb
 include flow/platform.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/checks.mk
 
 # =============================================================================
 # Design descriptions

@@ -11,6 +11,15 @@ gui::set_display_controls "Misc/Instances/*" visible false
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -width 800 \
+set width 800
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+set image $::env(BUILD_DIR)/3_place.png
+if {[info exists ::env(IMAGE_OUT)]} {
+    set image $::env(IMAGE_OUT)
+}
+
+save_image -width $width \
     -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-    $::env(BUILD_DIR)/3_place.png
+    $image
