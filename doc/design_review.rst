@@ -100,11 +100,12 @@ The seventeen findings of the plan review are listed below.
 |       | 60 um band left 17 spare tracks      |          | with the M6 strap positions reserved in  | eck_floorplan.py``), bank pin    |
 |       | before the supply straps.            |          | it (10 Floorplan).                       | placement                        |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
-| DR-12 | 150 ps from the line register to a   | minor    | 180 ps to the lane output and 90 ps from | flat timing of the lanes         |
-|       | lane output was too short for a bit  |          | the last bank to the edge register, the  | (planned)                        |
-|       | 84 um from the far edge.             |          | same total. The lane stays one cycle     |                                  |
-|       |                                      |          | long (7.6 Lanes) and the budgets stand   |                                  |
-|       |                                      |          | in the bus plan.                         |                                  |
+| DR-12 | 150 ps from the line register to a   | minor    | The own segment has 300 ps and each slot | bank placement (run R02), flat   |
+|       | lane output was too short for a bit  |          | 150 ps, 90 ps from the last bank to the  | timing of the lanes (planned)    |
+|       | 84 um from the far edge.             |          | edge register, 128 ps of the cycle left  |                                  |
+|       |                                      |          | over. The lane stays one cycle long      |                                  |
+|       |                                      |          | (7.6 Lanes), the select is replicated,   |                                  |
+|       |                                      |          | and the budgets stand in the bus plan.   |                                  |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-13 | Four progress writes of zero in one  | minor    | None needed. Zero progress no longer     | ``+test=registers`` (``RELEASE`` |
 |       | cycle each started a walk, and the   |          | starts a walk (DR-6), and a ``RELEASE``  | write during a release)          |

@@ -1,0 +1,295 @@
+=====================
+Tarnow-MCC bus plan
+=====================
+
+1 Floorplan
+===========
+
+The top joins the port stations, the arbiter, the four banks and the AXI
+read master through the buses of section 2. Every bus starts and ends at a
+register, so each crossing of the floorplan takes one cycle and is timed
+against the budgets that the partition constraints state. Coordinates are
+those of the top's floorplan on abstracts of the placed partitions, in um
+from the south-west corner of the die. The outlines are not frozen yet, so
+the coordinates move with the bank and arbiter abstracts, while the rules
+of the floorplan scripts that place them stay as given here.
+
+The regions of the top are listed below.
+
+================  ===================================  ==========================================================
+Region            Extent (um)                          Content
+================  ===================================  ==========================================================
+die               422.784 x 216.810
+south strip       y 0 to 54.144                        ``u_arb``, port stations, configuration registers, APB,
+                                                       clock, reset and scan pins
+``u_arb``         x 150.336 to 271.944, y 4.416 to     request pins on the west and east edges, bank and centre
+                  43.296                               pins on the north edge
+grant gap         y 43.296 to 54.144, 10.848 tall      grants, replays, reset and scan to the banks
+middle row        y 54.144 to 176.724                  ``u_bank0`` to ``u_bank3`` at x 14.400, 115.776, 217.152
+                                                       and 318.528, each 89.694 wide
+channels          11.682 wide                          between neighbouring banks, the centre channel at x 205.470
+                                                       to 217.152
+edge margins      x 0 to 14.400, 408.222 to 422.784    edge stations of the return lanes
+north strip       y 176.724 to 216.810                 AXI master, miss stations, read data register, progress
+                                                       stations
+================  ===================================  ==========================================================
+
+2 Buses
+=======
+
+Every top-level bus is listed below with its launch and capture registers.
+Edges are those of the hit pipeline in the Tarnow-MCC specification,
+section 5.1. The budget classes are derived in section 4.
+
+=================================  =====  =============================================  =============================================  =====  ===============
+Bus                                Bits   Launch register                                Capture register                               Class  Flat slack (ns)
+=================================  =====  =============================================  =============================================  =====  ===============
+Requests                           164    port station request register (top, edge 0)    gate stage (arbiter, edge 1)                   C      not measured
+Credits                            4      credit register (arbiter)                      credit counter and ``req_ready`` (top)         E      not measured
+Progress, north run                68     progress station (top, north strip)            progress transport register (top)              T      not measured
+Progress, to the arbiter           68     progress transport register (top)              slot progress registers (arbiter)              D      not measured
+Configuration and release          10     configuration registers (top)                  gate and release control (arbiter)             D      not measured
+Initialization and release end     2      ``init_done`` and ``rel_done`` (arbiter)       progress ``ready``, ``RELEASE_BUSY`` (top)     E      not measured
+Address configuration              660    slot base, plane offset and pitch (top)        address lookup stage of the AXI master (top)   T      not measured
+Error report                       29     read data register of the AXI master (top)     ``FILL_ERROR`` and ``ERROR_LINE`` (top)        T      not measured
+Grants and release state           201    grant register (arbiter, edge 3)               grant input register (bank, edge 4)            A      not measured
+Replays and ready                  32     replay pulse and ``ready`` registers (bank)    replay queues and allocator (arbiter)          B      not measured
+Tag clear and release status       8      ``init_done`` and ``rel_busy`` (bank)          credit and release control (arbiter)           A      not measured
+Return lanes W0, W1, E2, E3        1,076  line register (bank, edge 8)                   edge station (top, edge 9)                     L      not measured
+Misses                             128    miss send register (bank)                      miss station of the AXI master (top)           E      not measured
+Miss ready                         4      miss station (top)                             miss send register (bank)                      C      not measured
+Fill                               264    read data register of the AXI master (top)     fill buffer (bank)                             C      not measured
+Partition reset                    1      partition reset register (top)                 reset of every partition                       C, D   not measured
+Scan                               26     scan ports and controls (die edge)             first and last flop of each chain              S      not measured
+=================================  =====  =============================================  =============================================  =====  ===============
+
+The column Flat slack will be filled from the flat timing check across both
+levels with extracted parasitics, once the partitions and the top are routed.
+
+Off the hit path, the progress bus passes two top stations (the north
+station and the transport register at the foot of the centre channel), and
+the miss and fill buses one each (the miss station and the read data
+register). The credits, the progress ``ready`` and ``miss_ready`` are
+registered at their source, so no ready crosses the die combinationally.
+
+3 Routes and layers
+===================
+
+The route of each bus across the floorplan is given below. Partition pins
+are placed by the floorplan scripts of the bank and the arbiter.
+
+=================================  ====================================================  ===========================================================================
+Bus                                Partition pins                                        Route
+=================================  ====================================================  ===========================================================================
+Requests and credits               arbiter west edge (pipes 0, 1) and east edge          south strip, from the pipe pins below y 52.1 to the arbiter's side edges
+                                   (pipes 2, 3), M4 and M6
+Progress                           arbiter north edge centre, M5                         north strip from the corner pins (x 1 to 38 and 385 to 422) to the
+                                                                                         centre, down the centre channel, across the grant gap
+Configuration and release          arbiter north edge centre, M5                         within the south strip, beside the arbiter's north edge
+Address configuration              none                                                  centre channel, and M7 over ``u_bank1`` and ``u_bank2`` for the bits
+                                                                                         that the channel cannot hold, with the error report on the same way back
+Grants, replays, status            arbiter north edge, one group per bank from west to   across the grant gap, horizontally for ``u_bank0`` and ``u_bank3``,
+                                   east, bank south edge, M5                             whose south edges lie beyond the arbiter's ends
+Return lanes                       bank west and east edges, M4 and M6                   inside the feedthrough slots, straight across the channels and the edge
+                                                                                         margins at the height of each bit (section 5)
+Misses and miss ready              bank north edge centre, M5                            north strip, from each bank to the AXI master at the centre
+Fill                               bank north edge, M5, ``fill_data[127:0]`` over the    north strip from the centre to all four banks, so each data bit has four
+                                   west half and ``[255:128]`` over the east half        partition loads spread over 394 um
+Partition reset                    arbiter south edge centre, bank south edge west       south strip and grant gap
+                                   half, M5
+Scan                               arbiter south edge centre, bank south edge ends       from the scan pins east of the arbiter (x 274 to 348) through the south
+                                   (chain 0 west, chain 1 east), M5                      strip and the grant gap
+=================================  ====================================================  ===========================================================================
+
+Partitions route on M2 to M6, with pins on M4 and M6 on their west and east
+edges and on M5 on their north and south edges. The top routes on M2 to M7.
+Above a partition the top has only M7, which is vertical, so every
+horizontal top run lies in the strips, the channels or the edge margins, on
+M2, M4 or M6. M8 and M9 carry power only. The lanes never run over a bank,
+because they cross each bank inside its feedthrough slots.
+
+The centre channel holds about 700 vertical tracks on M3, M5 and M7 together,
+fewer near the M7 supply straps. The progress bus (68 bits) stays in it. The
+address configuration (660 bits) and the error report (29 bits) are
+quasi-static but timed as single-cycle paths, and take M7 over the two middle
+banks where the channel is full.
+
+4 Timing budgets
+================
+
+The cycle leaves 1111 - 33 = 1078 ps after the setup uncertainty. A boundary
+delay of 650 ps on both sides of a bus leaves 1078 - 650 = 428 ps inside
+each partition and 650 - 428 = 222 ps, 20% of the period, for the top's
+channel. Inputs that the arbiter uses in the same cycle (allocator, gate and
+reset tree) arrive at 400 ps. Their sender keeps 1078 - 900 = 178 ps, so it
+must stand at the bank's edge or beside the arbiter, and the arbiter gets
+1078 - 400 = 678 ps. A top register that launches into a partition, or
+captures from one, holds the whole top share, its own delay included.
+
+The budget classes of section 2 are listed below.
+
+=====  ===========================================  ============  ============  =============
+Class  Kind of bus                                  Sender (ps)   Top (ps)      Receiver (ps)
+=====  ===========================================  ============  ============  =============
+A      partition to partition                       428           222           428
+B      bank to arbiter, used in the same cycle      178           222           678
+C      top register to a partition                  \-            650           428
+D      top register to the arbiter, same cycle      \-            400           678
+E      partition to a top register                  428           650           \-
+T      top register to top register                 \-            1078          \-
+L      return lanes                                 section 5
+S      scan chain ends                              see below
+=====  ===========================================  ============  ============  =============
+
+Scan ports take 40% of their chain's clock period at the die edge. In mode
+``func`` that is 444 ps for chains 0 to 10 and 4,000 ps for chain 11, and in
+mode ``shift`` 4,000 ps for every port. The partitions' scan ports have
+650 ps in ``func`` and 4,000 ps in ``shift``. The chain ends are wired
+straight from the die pins to the partition pins, so these budgets overlap
+and the top's run relies on the short scan paths inside the partitions.
+
+The reset pins are asynchronous. ``rst_n`` is bounded to one ``clk`` period
+and ``presetn`` to one ``pclk`` period on their way to the synchronizers and
+the gates of the handshake outputs, without hold checks.
+
+Every bus has a minimum delay of 0 ps at both ends. Hold is therefore closed
+at each boundary against the clock balance of section 7, with 8 ps of hold
+uncertainty at the fast corner.
+
+5 Return lanes and feedthrough slots
+====================================
+
+Each bank has four feedthrough slots of 269 bits (``{valid, tag[11:0],
+data[255:0]}``). W0 and W1 enter on the east edge and leave on the west edge,
+E2 and E3 the reverse, and each slot ORs the bank's line register into its
+lane. Bit ``k`` of a lane stands at the same height and on the same layer on
+both edges, so a lane crosses every channel as a straight wire on one track.
+The top places ``pipeN_rsp`` bit ``k`` at the height of that bit on
+``u_bank0`` (west) or ``u_bank3`` (east) and ties the unused lane inputs of
+``u_bank3`` (W0, W1) and ``u_bank0`` (E2, E3) to zero.
+
+The slot geometry of the bank floorplan is given below. Heights are from the
+bank's south edge, and the bank stands at y 54.144 in the top.
+
+=========================  ==========================================================================
+Item                       Value
+=========================  ==========================================================================
+Lane band                  70.224 um, from 8.184 to 78.408 um, between the halos of the tag SRAM row
+                           and the data SRAM row
+Pin tracks                 every second M4 track (0.096 um) and every second M6 track (0.128 um)
+Reserved strap positions   the bank's M6 strap pairs (0.288 um straps 0.096 um apart, pitch 5.400 um,
+                           first pair 0.513 um above the core edge), with one track pitch and one wire
+                           width of clearance on either side
+Slots per edge             1,191 (731 on M4, 460 on M6)
+Pins per edge              1,076, of which 662 on M4 and 414 on M6, spread evenly over the slots
+Spare slots per edge       115
+Bit order                  ``{valid, tag, data}`` from the top down
+=========================  ==========================================================================
+
+A lane is one cycle from any line register to its edge station. The worst
+case is the far bank, whose line crosses three slots and three channels
+before the last run to the edge station. The lane budgets are listed below.
+
+===================================  ===========  =====================================================
+Segment                              Budget (ps)  Where it is stated
+===================================  ===========  =====================================================
+line register to lane output         300          bank output delay 778 ps (1078 - 300)
+slot, lane input to lane output      150          bank input delay 150 ps (1078 - 778 - 150)
+channel                              30           top
+last run, end bank to edge station   90           top
+setup at the edge station            20           top
+unallocated                          128
+===================================  ===========  =====================================================
+
+The far bank takes 300 + 3 x (150 + 30) + 90 + 20 = 950 ps of the 1078 ps.
+The own segment gets 300 ps because its select fans out to 269 bits. These
+budgets replaced the first ones (180 ps and 120 ps per slot), which the
+first bank placement missed (run R02).
+
+Note that the top's power grid joins its M7 straps to the M2 rails inside
+every channel and edge margin. At lane height each of these holds about 259
+via stacks, in two columns (one per supply net) with one stack per rail, and
+each stack has landing pads on M4 and M6. Lane bits whose track meets a pad
+will have to jog around it. Routing has not been run, so it is still open
+whether the jogs fit the channel and last-run budgets.
+
+6 Latency
+=========
+
+Three buses lie on the hit path: the requests (edge 0 to 1), the grants
+(edge 3 to 4) and the return lanes (edge 8 to 9). The hit latency is 9
+cycles against the specification's limit of 14, so 5 stations are spare.
+None has been added. A station added on one of these buses costs one cycle
+of hit latency and must be entered in the specification, section 5.1, and
+in section 2 here. A station on the progress bus lengthens the 12-cycle bound
+from a progress write to a response (Tarnow-MCC interface specification,
+section 4.1). One on the miss or fill bus lengthens only the miss latency.
+
+The testbench's workload run (``+test=workload``) measures 9 cycles
+(``FIGURE hit_latency_max 9``) on the RTL.
+
+7 Clock
+=======
+
+``clk`` is distributed as a bus with fixed arrival targets at the slow
+corner (Tarnow-MCC specification, section 11). Every sink aims at about
+400 ps. The targets are listed below.
+
+=================================  ==========================================================================  ===========
+Segment                            Path                                                                        Target
+=================================  ==========================================================================  ===========
+die pin to partition clock pins    ``clk`` pin at the south edge centre (x 211.31, M5) under the arbiter's     at most
+                                   clock pin, trunk through the south strip and the grant gap to the clock     200 ps
+                                   pin at the centre of each bank's south edge, and up the centre channel to
+                                   the north strip
+partition tree                     every flop and SRAM clock pin of the partition, SRAMs balanced with the     at most
+                                   register tree                                                               200 ps
+top registers                      stations, AXI master, configuration registers                               350 to
+                                                                                                               410 ps
+every sink at both levels          insertion delay cap and skew                                                600 ps,
+                                                                                                               100 ps
+=================================  ==========================================================================  ===========
+
+Each partition abstract will state its internal latency at the slow and fast
+corners, and the top balances against it. ``pclk`` enters beside ``clk``
+(x 210.35) and clocks only the APB slave, its side of the bridge and chain
+11. No clock tree has been built yet, so none of these targets has been
+measured.
+
+8 Status
+========
+
+The figures measured so far are listed below. Placement figures use ideal
+clocks and estimated wires, and the top's rest on abstracts of the placed
+partitions, so they are estimates.
+
+=============================================  ========================  ==============================================
+Item                                           Figure                    Source
+=============================================  ========================  ==============================================
+hit latency                                    9 cycles                  testbench ``+test=workload`` on the RTL
+channel width                                  11.682 um                 top floorplan
+lane slots per bank edge                       1,191, 115 spare          bank floorplan
+worst slot feedthrough                         150.7 ps against 150 ps   bank placement, run R02b
+top worst setup slack                          +0.038 ns                 top placement on placed-partition abstracts
+=============================================  ========================  ==============================================
+
+The top's placement does not yet hold every station where this plan puts
+it, because the placement script sets no regions. The positions below were
+read from that placement.
+
+=================================  ===============================  ==============================================
+Station                            Planned                          Placed
+=================================  ===============================  ==============================================
+port stations                      ends of the south strip          beside the arbiter's west and east edges
+partition reset register           beside the arbiter               channel between ``u_bank0`` and ``u_bank1``,
+                                                                    y 168.5
+progress transport registers       foot of the centre channel       spread from y 44 to 214 across the die
+=================================  ===============================  ==============================================
+
+Port stations beside the arbiter still fit, because the pipe ports leave
+the top 1078 - 445 = 633 ps for the run from the pins to the station. The
+partition reset register, placed about 170 um of wire from the arbiter, is
+far beyond the reach of its 178 ps sender share (class D).
+
+Not yet measured: the flat slack of every bus, hold at every boundary, the
+clock arrival targets, and the routing of the lanes through the channels.

@@ -1,0 +1,74 @@
+# Tarnow-MCC
+
+Tarnow-MCC is the motion-compensation reference cache and fetch arbiter of
+an 8K frame-parallel HEVC/AV1 decoder. Four reconstruction pipes fetch
+256-bit reference lines over credit-based request ports. The cache holds
+1,024 lines in four banks of 64 four-way sets, gates every fetch on the
+progress of its reference picture, and reads misses over one AXI4 master.
+It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
+four times and an arbiter partition.
+
+![Placed bank partition: data SRAMs along the north edge, tag SRAMs along the south, the lane band between them](doc/images/mcc_bank_placed.png)
+
+The design is **not signed off**. Every level is synthesized and placed;
+clock trees, routing, GDS and the full sign-off runs have not been made yet.
+
+## Targets and results
+
+The table lists the targets of the requirements against the latest
+measurement and the run that made it. Placement figures use ideal clocks
+and estimated wires, and the top's figure rests on abstracts of the placed
+partitions, so those are estimates.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles | bench `+test=workload`, `signoff --only bench` |
+| Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | placed WNS: bank -0.0007 ns, arbiter +0.003 ns, top +0.038 ns (estimate) | R02b, placement of build 23f0fbd |
+| Hold at FF, 8 ps | met | not measured | needs clock trees |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | not measured | needs clock trees |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | in the constraints; judged by `signoff --early` | CI |
+| Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
+| Channels between partitions | at most 12 um | 11.65 um | floorplan of the top |
+| SLVT share | at most 28% | bank 9.5%, arbiter 0.0%, top 0.1% of cells after placement | placement |
+| Layers | partitions M1-M6, top M7, M8-M9 power | set in the flow; not yet routed | - |
+| Static IR drop | 1% per partition, 2% top | not measured | needs routing |
+| Size | about 113,000 cells | 113,563 after synthesis | R01 |
+
+## Status
+
+Closed: the specification, interface specification and review table; the
+Murphi message and cycle models; the Python reference model; the RTL of every
+level at full size; the self-checking testbench (12 runs, all pass, mutants
+26 of 30 and 17 of 20 caught); constraints by mode; synthesis, floorplan,
+power grid, scan stitching and placement of every level.
+
+Open: clock trees, routing, GDS, abstracts from routed partitions, full
+sign-off at every level, flat timing across both levels, the bus plan,
+coverage in CI, the scan shift and four-state reset simulations, IR drop,
+and RTL freeze.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off:
+only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout, GNU make, Python 3 with pytest, and
+rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
+
+## Building and testing
+
+The test command is `make ci` (run by `.ci/run`). It runs the reference
+model's tests, the testbench and mutants through `signoff`, the bank through
+placement with its floorplan check, and the early sign-off of every level.
+
+| Command | Result |
+|---|---|
+| `make synth` | netlists of every level in `build/<level>/synth.v` |
+| `make place-bank`, `place-arb`, `place-top` | floorplan, power grid, scan and placement |
+| `make bench` | every testbench run under Verilator |
+| `make model` | the Murphi models (outside CI) |
+| `make check-floorplan` | floorplan and scan targets of the placed levels |
+
+Documents: `doc/spec.rst` (the specification, floorplan and clocking),
+`doc/interface.rst` (ports, registers and behaviour), `doc/design_review.rst`,
+`doc/protocol_models.rst`. Run records are in `runs/`.
