@@ -161,22 +161,22 @@ The register map is given below. Addresses not listed end with ``pslverr``
 and have no effect. Core-domain registers are reset by ``rst_n`` only, and
 an access to them takes a few ``pclk`` cycles through the bridge.
 
-=========  ================  ======  ======  ============  ==========================================================
-Address    Name              Access  Domain  Reset         Fields
-=========  ================  ======  ======  ============  ==========================================================
-0x000      ``ID``            RO      pclk    0x4D43_4301   identification
-0x004      ``STATUS``        RO      core    0x0000_0000   [0] ``RELEASE_BUSY``, [1] ``FILL_ERROR``
-0x008      ``CONTROL``       RW      core    0x0000_0100   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
-0x00C      ``PITCH``         RW      core    0x0000_0000   [23:5] line-row pitch in bytes, [4:0] read 0
-0x010      ``PLANE1_OFFSET`` RW      core    0x0000_0000   [31:5] byte offset of plane 1, [4:0] read 0
-0x014      ``PLANE2_OFFSET`` RW      core    0x0000_0000   [31:5] byte offset of plane 2
-0x018      ``PLANE3_OFFSET`` RW      core    0x0000_0000   [31:5] byte offset of plane 3
-0x01C      ``RELEASE``       WO      core    none          [3:0] slot to release
-0x020      ``ERROR_LINE``    RO      core    0x0000_0000   [27:0] ``{slot, plane, line_y, line_x}`` of the first error
-0x024      ``ERROR_CLEAR``   WO      core    none          writing 1 to [0] clears ``FILL_ERROR`` and ``ERROR_LINE``
-0x100+8s   ``SLOT_BASE_LO``  RW      core    0x0000_0000   [31:5] bits 31:5 of the base address of slot ``s``
-0x104+8s   ``SLOT_BASE_HI``  RW      core    0x0000_0000   [7:0] bits 39:32 of the base address of slot ``s``
-=========  ================  ======  ======  ============  ==========================================================
+=========  ==================  ======  ======  ============  ==========================================================
+Address    Name                Access  Domain  Reset         Fields
+=========  ==================  ======  ======  ============  ==========================================================
+0x000      ``ID``              RO      pclk    0x4D43_4301   identification
+0x004      ``STATUS``          RO      core    0x0000_0000   [0] ``RELEASE_BUSY``, [1] ``FILL_ERROR``
+0x008      ``CONTROL``         RW      core    0x0000_0100   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
+0x00C      ``PITCH``           RW      core    0x0000_0000   [23:5] line-row pitch in bytes, [4:0] read 0
+0x010      ``PLANE1_OFFSET``   RW      core    0x0000_0000   [31:5] byte offset of plane 1, [4:0] read 0
+0x014      ``PLANE2_OFFSET``   RW      core    0x0000_0000   [31:5] byte offset of plane 2
+0x018      ``PLANE3_OFFSET``   RW      core    0x0000_0000   [31:5] byte offset of plane 3
+0x01C      ``RELEASE``         WO      core    none          [3:0] slot to release
+0x020      ``ERROR_LINE``      RO      core    0x0000_0000   [27:0] ``{slot, plane, line_y, line_x}`` of the first error
+0x024      ``ERROR_CLEAR``     WO      core    none          writing 1 to [0] clears ``FILL_ERROR`` and ``ERROR_LINE``
+0x100+8s   ``SLOT_BASE_LO``    RW      core    0x0000_0000   [31:5] bits 31:5 of the base address of slot ``s``
+0x104+8s   ``SLOT_BASE_HI``    RW      core    0x0000_0000   [7:0] bits 39:32 of the base address of slot ``s``
+=========  ==================  ======  ======  ============  ==========================================================
 
 Reads return 0 in bits that a register does not hold. A read of a write-only
 register returns 0 without error.

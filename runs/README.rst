@@ -12,12 +12,12 @@ and area is standard-cell area without macros. A dash means that the stage
 does not produce the figure. Figures that rest on the typical-only SRAM
 views are estimates.
 
-======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
-Run     Level       Stage       WNS (ns)   TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)  Record
-======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
-R01     mcc_bank    synthesis   \-         \-         \-        \-        \-     2,413       r01_trial_synthesis.rst
-R01     mcc_arb     synthesis   \-         \-         \-        \-        \-     2,532       r01_trial_synthesis.rst
-R01     mcc_top     synthesis   \-         \-         \-        \-        \-     2,208       r01_trial_synthesis.rst
-R02a    mcc_bank    placement   -0.030     -2.71      \-        \-        \-     \-          r02_bank_lane_select.rst
-R02b    mcc_bank    placement   -0.0007    -0.0096    \-        \-        \-     \-          r02_bank_lane_select.rst
-======  ==========  ==========  =========  =========  ========  ========  =====  ==========  ==============================
+====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
+Run   Level     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC   Area (um2)  Record
+====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
+R01   mcc_bank  synthesis  \-        \-        \-         \-        \-    2,413       r01_trial_synthesis.rst
+R01   mcc_arb   synthesis  \-        \-        \-         \-        \-    2,532       r01_trial_synthesis.rst
+R01   mcc_top   synthesis  \-        \-        \-         \-        \-    2,208       r01_trial_synthesis.rst
+R02a  mcc_bank  placement  -0.030    -2.71     \-         \-        \-    \-          r02_bank_lane_select.rst
+R02b  mcc_bank  placement  -0.0007   -0.0096   \-         \-        \-    \-          r02_bank_lane_select.rst
+====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
