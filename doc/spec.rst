@@ -482,14 +482,14 @@ The floorplan follows the data flow from south to north. Requests and grants
 are in the south strip, line storage and the return lanes in the middle row,
 and memory traffic in the north strip.
 
-============  ============================================================================  ====================
-Region        Content                                                                       First estimate
-============  ============================================================================  ====================
-die           rectangle, width twice the height                                             432 x 216 um
-south strip   ``u_arb`` at the centre, request stations at both ends, APB, clock, reset     54 um tall
-middle row    ``u_bank0`` to ``u_bank3``, 12 um channels, edge stations in 14 um margins    banks 92 x 122 um
-north strip   AXI master and configuration registers at the centre, progress stations      40 um tall
-============  ============================================================================  ====================
+===========  ==========================================================================  =================
+Region       Content                                                                     First estimate
+===========  ==========================================================================  =================
+die          rectangle, width twice the height                                           432 x 216 um
+south strip  ``u_arb`` at the centre, request stations at both ends, APB, clock, reset   54 um tall
+middle row   ``u_bank0`` to ``u_bank3``, 12 um channels, edge stations in 14 um margins  banks 92 x 122 um
+north strip  AXI master and configuration registers at the centre, progress stations     40 um tall
+===========  ==========================================================================  =================
 
 Inside a bank the data SRAMs stand in one row along the north edge next to the
 fill pins, the tag SRAMs near the south edge where grants enter, and the lane
