@@ -46,10 +46,10 @@ The seventeen findings of the plan review are listed below.
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-4  | The invalidation walk had no tag     | serious  | The allocator issues the walk as         | ``+test=release`` (release under |
 |       | SRAM cycles. Taking a cycle broke    |          | reserved steps in every bank, one read   | four-pipe hit traffic, every     |
-|       | the fixed latency, yielding lost a   |          | and one write slot per set, ahead of     | line checked, no old line        |
-|       | step and left a stale line valid,    |          | every other candidate (6.3 Bank          | afterwards), cycle model         |
-|       | and waiting for idle cycles never    |          | allocator, 8 Slot release).              |                                  |
-|       | ended under load.                    |          |                                          |                                  |
+|       | the fixed latency, yielding lost a   |          | and one write slot per set, ahead of     | line checked, hits wait at most  |
+|       | step and left a stale line valid,    |          | every other candidate (6.3 Bank          | the walk, exactly 9 cycles once  |
+|       | and waiting for idle cycles never    |          | allocator, 8 Slot release). Granted      | the queues drain, no old line    |
+|       | ended under load.                    |          | accesses keep their fixed latency.       | afterwards), cycle model         |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-5  | A replay request held in a register  | serious  | The bank sends each replay once, as a    | scoreboard of every bench run,   |
 |       | stayed up for the round trip to the  |          | pulse, into its replay queue in the      | which fails on a second response |

@@ -20,4 +20,7 @@ R01   mcc_arb   synthesis  \-        \-        \-         \-        \-    2,532 
 R01   mcc_top   synthesis  \-        \-        \-         \-        \-    2,208       r01_trial_synthesis.rst
 R02a  mcc_bank  placement  -0.030    -2.71     \-         \-        \-    \-          r02_bank_lane_select.rst
 R02b  mcc_bank  placement  -0.0007   -0.0096   \-         \-        \-    \-          r02_bank_lane_select.rst
+R03   mcc_bank  placement  -0.0007   -0.0096   \-         \-        \-    \-          r03_placement.rst
+R03   mcc_arb   placement  +0.0028   0         \-         \-        \-    \-          r03_placement.rst
+R03   mcc_top   placement  +0.0015   0         \-         \-        \-    \-          r03_placement.rst
 ====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
