@@ -497,6 +497,25 @@ band, at least 70 um of M4 and M6 pin tracks, lies between them. SRAMs are
 placed R0 or MY only. Progress and configuration cross between the strips in
 the channel between ``u_bank1`` and ``u_bank2``.
 
+These outlines are not frozen yet. They are frozen at RTL freeze and do not
+grow afterwards.
+
+10.1 Sizes
+----------
+
+The outlines are derived from the trial synthesis and the macros. The bank's
+core height is the SRAM column: a data SRAM (42.0 um), the lane band of at
+least 70 um, a tag SRAM (6.0 um) and two halos of 1.08 um, rounded to the
+row grid, which gives 120.42 um. Its width follows from 53% utilization of
+2,447 um2 of cells and 3,160 um2 of SRAMs over that height, 87.86 um, and
+a 1.08 um margin on each side brings the outline to 90.02 x 122.58 um. The
+arbiter's core holds its 2,544 um2 of cells at 58% in about the plan's 130
+to 40 proportion, 119.45 x 36.72 um. The top is four banks and three
+channels wide between 14.4 um edge margins, with channels of the largest width under 12 um that keeps the
+banks on the top's track grid (11.934 um), and 54 um, 122.58 um and 40 um
+tall for the south strip, the bank row and the north strip. That gives a
+die of 425.09 x 216.81 um, 1.96 times as wide as tall.
+
 11 Clock, power and scan
 ========================
 

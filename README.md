@@ -24,12 +24,12 @@ partitions, so those are estimates.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles | bench `+test=workload`, `signoff --only bench` |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | placed WNS: bank -0.0007 ns, arbiter +0.003 ns, top +0.038 ns (estimate) | R02b, placement of build 23f0fbd |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | placed WNS: bank -0.0007 ns, arbiter +0.0028 ns, top +0.0015 ns (estimate, ideal clocks) | R03 |
 | Hold at FF, 8 ps | met | not measured | needs clock trees |
 | Insertion delay / skew, both levels | 600 ps / 100 ps | not measured | needs clock trees |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | in the constraints; judged by `signoff --early` | CI |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
-| Channels between partitions | at most 12 um | 11.65 um | floorplan of the top |
+| Channels between partitions | at most 12 um | 11.934 um | R03, floorplan of the top |
 | SLVT share | at most 28% | bank 9.5%, arbiter 0.0%, top 0.1% of cells after placement | placement |
 | Layers | partitions M1-M6, top M7, M8-M9 power | set in the flow; not yet routed | - |
 | Static IR drop | 1% per partition, 2% top | not measured | needs routing |
@@ -39,14 +39,23 @@ partitions, so those are estimates.
 
 Closed: the specification, interface specification and review table; the
 Murphi message and cycle models; the Python reference model; the RTL of every
-level at full size; the self-checking testbench (12 runs, all pass, mutants
-26 of 30 and 17 of 20 caught); constraints by mode; synthesis, floorplan,
-power grid, scan stitching and placement of every level.
+level at full size; the self-checking testbench (12 runs, all pass in 6.4 s,
+mutants 29 of 30 and 20 of 20 caught, coverage 99.3% of lines and 98.3% of
+branches); constraints by mode; synthesis, floorplan, power grid, scan
+stitching and placement of every level, each within 5% of the period.
 
 Open: clock trees, routing, GDS, abstracts from routed partitions, full
-sign-off at every level, flat timing across both levels, the bus plan,
-coverage in CI, the scan shift and four-state reset simulations, IR drop,
-and RTL freeze.
+sign-off at every level, flat timing across both levels (the bus plan's
+slack column), coverage in CI, the scan shift and four-state reset
+simulations, IR drop, and RTL freeze.
+
+Known weaknesses: one mutant (a slot-base write enable that ignores the
+reset only in the first reset cycle) survives, because no port can show it.
+Before the progress-during-release rule changed, one optimized Verilator
+build answered a request of a released slot that other builds of the same
+sources held; the cause was not traced and the case no longer arises in the
+bench. The top's placement has no region constraints, so its stations sit
+where timing-driven placement puts them rather than at the strip ends.
 
 ## Tools
 
