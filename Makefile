@@ -142,10 +142,10 @@ CI_DIR := $(BUILD)/ci
 ci-model:
 	python3 -m pytest -q tests
 
-# Testbench, design description and mutants on the RTL; lock and design of
+# Testbench, design description, coverage and mutants on the RTL; lock and design of
 # the partitions, whose benches are the top's
 ci-function:
-	signoff run signoff/mcc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top
+	signoff run signoff/mcc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top
 	signoff run signoff/mcc_bank.toml --only lock,design --out $(CI_DIR)/function-bank
 	signoff run signoff/mcc_arb.toml --only lock,design --out $(CI_DIR)/function-arb
 
