@@ -22,6 +22,7 @@ include flow/platform.mk
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/backend_top.mk
 
 # =============================================================================
 # Design descriptions
