@@ -15,7 +15,7 @@ import mcc_ref as ref  # noqa: E402
 from mcc_ref import Cache, Line, MemoryImage, encode_request  # noqa: E402
 
 # =============================================================================
-# Helpers
+# Common functions
 # =============================================================================
 
 
