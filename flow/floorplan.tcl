@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# Common procedures
+# Helpers
 # =============================================================================
 
 proc um {value} {
