@@ -150,10 +150,11 @@ ci-function:
 	signoff run signoff/mcc_bank.toml --only lock,design --out $(CI_DIR)/function-bank
 	signoff run signoff/mcc_arb.toml --only lock,design --out $(CI_DIR)/function-arb
 
-# The bank through placement, its floorplan check and the bad case, and the
-# constraints of every level
+# The bank through placement, its floorplan and scan checks, the four-state
+# reset simulation, each with its bad case, and the constraints of every level
 ci-flow: place-bank synth-arb synth-top
 	$(MAKE) check-floorplan-bank check-floorplan-bad
+	$(MAKE) check-scan-bank check-scan-bad check-reset-xprop check-reset-xprop-bad
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/3_place.odb --out $(CI_DIR)/early-bank
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v --out $(CI_DIR)/early-arb
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v --out $(CI_DIR)/early-top

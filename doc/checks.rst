@@ -1,0 +1,247 @@
+=====================================
+Tarnow-MCC project checks
+=====================================
+
+1 Checks
+========
+
+The sign-off command judges each level of Tarnow-MCC on its own layout. Four
+checks of the project cover what it does not measure: the scan chains, the
+state of the outputs after reset, the clock insertion delay across both
+levels, and flat timing of the top with its partitions. Each is a make
+target in ``flow/checks.mk`` and writes its results under
+``build/checks``.
+
+The checks are listed below.
+
++--------------------------+----------------------------------------------+------------------------------------------+
+| Target                   | Measures                                     | Passes when                              |
++==========================+==============================================+==========================================+
+| ``check-scan-bank``,     | a shift through every scan chain of the      | every chain matches its list and shifts  |
+| ``check-scan-arb``,      | level's netlist, in a gate-level simulation  | a pattern out after exactly its length,  |
+| ``check-scan-top``       | with the ASAP7 cell models                   | with the expected inversion              |
++--------------------------+----------------------------------------------+------------------------------------------+
+| ``check-reset-xprop``    | a four-state RTL simulation of ``mcc_top``   | no control output is unknown, and the    |
+|                          | through both resets, traffic and a second    | handshakes fall with ``rst_n``           |
+|                          | core reset                                   |                                          |
++--------------------------+----------------------------------------------+------------------------------------------+
+| ``check-clock-bank``,    | clock insertion delay and skew to every      | insertion at most 600 ps and skew at     |
+| ``check-clock-arb``,     | flip-flop and SRAM clock pin, per level and  | most 100 ps at both corners              |
+| ``check-clock-levels``   | across both levels, at the slow and fast     |                                          |
+|                          | corners                                      |                                          |
++--------------------------+----------------------------------------------+------------------------------------------+
+| ``check-flat-timing``    | setup, hold, slew, capacitance and fanout of | no negative slack, no electrical         |
+|                          | every top-level bus, with the top linked to  | violation, every loaded net annotated    |
+|                          | the partitions' netlists and their           |                                          |
+|                          | parasitics                                   |                                          |
++--------------------------+----------------------------------------------+------------------------------------------+
+
+Layout databases are read from ``CHECK_INPUT`` (default ``build``), so the
+checks can judge another build folder. ``SCAN_STAGE`` (default ``3_place``)
+and ``CLOCK_STAGE`` (default ``4_cts``) name the database of each level,
+for example ``final`` once the levels are routed. A missing file, an
+unparsed report line, a tool error or a time-out fails the check.
+
+2 Scan shift
+============
+
+``scripts/scan_shift.py`` reads the netlist written from the level's
+database and traces each chain from ``scan_in[i]`` to ``scan_out[i]``
+through buffers, inverters and scan flip-flops. At the top, chains 0 to 9
+are traced into the partitions' own netlists, following the chain table of
+section 11 of the Tarnow-MCC specification. Each traced chain must list the
+same flip-flops in the same order as the level's ``scan_chains.txt``, which
+the scan stitching writes.
+
+The simulation then runs in Icarus with ``scan_en`` and ``scan_mode`` high,
+both resets released and both clocks at the shift period of 10 ns. Every
+``SDFH`` flip-flop has only ``QN``, so each stage inverts. Each chain
+receives a pseudo-random pattern, and its output must stay unknown for
+exactly as many cycles as the chain list has flip-flops, then carry the
+pattern with the inversion of the chain for at least 96 bits.
+
+Combinational cells are taken from the platform's RVT models and renamed
+for the other thresholds. The flip-flops, reset synchronizer flip-flops and
+clock gates use models written by the script, whose outputs change 10 ps
+after the clock edge. Without that delay, a flip-flop behind more buffers
+of a zero-delay clock tree would sample its neighbour's new value.
+
+The bank takes about 45 s and the top, with every partition, about 16
+minutes.
+
+3 Four-state reset
+==================
+
+``scripts/reset_xprop_tb.sv`` drives ``mcc_top`` in Icarus from the RTL of
+every level and the SRAM models of the testbench. Every data input is
+unknown whenever its valid is low, so that only handshakes can keep the
+control outputs known. The sequence is as follows:
+
+1. ``rst_n`` and ``presetn`` are asserted at time zero and released;
+2. the tag clear runs until every ``req_ready`` and progress ``ready`` is
+   high, which must happen within 100 cycles of ``rst_n`` rising;
+3. after 64 idle cycles, the APB slave reads ``ID`` and ``STATUS``;
+4. a progress write opens slot 0, two requests of pipe 0 miss, the first
+   read is answered and the second is held on the AR channel;
+5. ``rst_n`` falls in the middle of the cycle in which pipe 0's
+   ``rsp_valid`` and ``axi_arvalid`` are both high;
+6. the core is released again and its tag clear ends.
+
+The outputs below are checked at every falling edge of their clock from the
+first assertion to the end of the run.
+
++----------------------------------------------------+--------------------------------------------+
+| Outputs                                            | Rule                                       |
++====================================================+============================================+
+| ``pipeN_req_ready``, ``pipeN_rsp_valid``,          | never unknown                              |
+| ``progN_ready``, ``axi_arvalid``, ``axi_rready``   |                                            |
++----------------------------------------------------+--------------------------------------------+
+| ``axi_arlen``, ``axi_arsize``, ``axi_arburst``     | never unknown                              |
++----------------------------------------------------+--------------------------------------------+
+| ``apb_pready``, ``apb_pslverr``                    | never unknown (checked on ``pclk``)        |
++----------------------------------------------------+--------------------------------------------+
+| ``axi_araddr``, ``axi_arid``                       | known while ``axi_arvalid`` is high        |
++----------------------------------------------------+--------------------------------------------+
+| ``pipeN_rsp_tag``, ``pipeN_rsp_data``              | known while ``pipeN_rsp_valid`` is high    |
++----------------------------------------------------+--------------------------------------------+
+| ``apb_prdata``                                     | known while ``apb_pready`` is high         |
++----------------------------------------------------+--------------------------------------------+
+
+Payload outputs are not control outputs. They may be unknown while their
+qualifier is low, as the AXI and pipe protocols allow. ``scan_out`` is not
+checked in functional mode.
+
+At step 5, a strobe at the end of the time step in which ``rst_n`` falls
+must see ``req_ready``, ``rsp_valid``, the progress ``ready``,
+``axi_arvalid`` and ``axi_rready`` all low, with no clock edge in between.
+Before the fall, every ``req_ready`` and progress ``ready``, pipe 0's
+``rsp_valid``, ``axi_arvalid`` and ``axi_rready`` must be high, so that the
+check sees each of them fall.
+
+Icarus 13 compiles the RTL with ``-g2012``. It warns that some
+``always_comb`` blocks with constant bit selects become sensitive to the
+whole vector, which changes no result. The run takes about 3 s.
+
+4 Clock insertion delay and skew
+================================
+
+``scripts/clock_latency.tcl`` runs in OpenROAD, one session for each level
+and corner, on the level's database after the clock tree. It reads the
+level's functional constraints, removes the OCV derates and propagates the
+clocks. A partition's port file is read as well, so that its clock pin sees
+the slew of a buffer. Databases before routing use the flow's wire
+estimate with clock nets on M5, and ``final`` databases their
+``final.spef``.
+
+The arrival at every register and SRAM clock pin is measured from the clock
+port. A partition run writes its sinks to a list and reports its internal
+minimum and maximum. The top run adds each partition's list to the top's
+arrival at that instance's clock pin and combines the result with the top's
+own registers on ``clk``. ``pclk`` registers are judged on their own.
+
+The limits are those of the specification.
+
+=============================  ========  ===============================================
+Quantity                       Limit     Scope
+=============================  ========  ===============================================
+insertion delay                600 ps    every sink on ``clk`` or ``pclk``, both levels
+skew                           100 ps    every sink of one clock, both levels together
+=============================  ========  ===============================================
+
+The budgets of section 11 of the specification (200 ps to each partition
+clock pin, 200 ps inside a partition, 350 to 410 ps at the top's registers)
+are reported but not judged. ``check-clock-levels`` runs both partitions at
+both corners and then the top, in about 3 minutes.
+
+5 Flat timing
+=============
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session per corner. It
+reads each level's final netlist, links ``mcc_top`` with the partitions'
+netlists and checks that every partition instance is linked to its
+netlist, not to a Liberty view. It reads the top's SPEF, and each instance's
+SPEF with ``read_spef -path``, then the top's functional constraints with
+propagated clocks. The SRAMs keep the doubled derate of the bank's own
+constraints. Every driver that has a load must carry parasitics.
+
+``check-flat-timing`` reads each level's sign-off output
+(``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/SS.spef`` or ``FF.spef``). ``check-flat-timing-flow`` reads
+the flow's own ``final.v`` and ``final.spef`` from ``CHECK_INPUT``.
+
+Each bus is the set of partition pins through which its paths run, as
+listed below.
+
+=================  ==========================================================================
+Bus                Partition pins
+=================  ==========================================================================
+requests           ``u_arb/req_valid``, ``u_arb/req_data``
+credits            ``u_arb/credit``
+progress           ``u_arb/prog_valid``, ``u_arb/prog_data``
+grants             ``gnt_*`` of the arbiter and banks, bank ``ready``, ``u_arb/bank_ready``
+replays            ``rpl_*`` of the banks and the arbiter
+lanes              ``lane_*`` of the banks
+misses             ``miss_*`` of the banks
+fill               ``fill_*`` of the banks
+configuration      ``cfg_*``, ``rel_*``, ``init_done``, ``bank_rel_busy``, ``bank_init_done``
+reset              ``rst_n`` of every partition
+scan               ``scan_*`` of every partition
+=================  ==========================================================================
+
+For each bus the check reports the worst setup and hold slack of the paths
+through its pins, and the slew, capacitance and fanout violations on the
+nets of both sides of those pins. A last row gives the worst slack and the
+violation count of the whole flat design. A negative slack, a violation, a
+bus without a constrained path or a missing SPEF fails the check. A corner
+takes about 80 s.
+
+``check-flat-timing-placed`` writes netlists and SPEF files from the placed
+databases with the placer's wire estimate and runs the same check with
+ideal clocks. It shows that linking and grouping work before routing, and
+every figure from it is an estimate.
+
+6 Bad inputs
+============
+
+Each check is shown to fail on a bad input kept in ``tests/cases``, or
+built from one by its target. ``check-bad`` runs them all, and each target
+passes only when the check fails with the expected message.
+
++----------------------------+----------------------------------------------+--------------------------------------+
+| Target                     | Bad input                                    | Expected failure                     |
++============================+==============================================+======================================+
+| ``check-scan-bad``         | ``scan_bad/cut_chain.tcl`` leaves the scan   | the trace ends after 99 flip-flops,  |
+|                            | input of the 100th flip-flop of bank chain 1 | and the chain output is never known  |
+|                            | open                                         |                                      |
++----------------------------+----------------------------------------------+--------------------------------------+
+| ``check-reset-xprop-bad``  | ``reset_xprop_bad/mcc_port_station.patch``,  | ``req_ready`` unknown during the tag |
+|                            | applied to a copy of the RTL, removes the    | clear                                |
+|                            | credit counter's reset                       |                                      |
++----------------------------+----------------------------------------------+--------------------------------------+
+| ``check-clock-bad``        | ``clock_bad/late_sink.tcl`` clocks one bank  | bank skew over 100 ps                |
+|                            | flip-flop through 16 added buffers           |                                      |
++----------------------------+----------------------------------------------+--------------------------------------+
+| ``check-flat-timing-bad``  | the bank's slow SPEF missing, and            | ``no SPEF``, then negative setup     |
+|                            | ``flat_timing_bad/short_period.sed`` cutting | slack                                |
+|                            | the ``clk`` period to 500 ps                 |                                      |
++----------------------------+----------------------------------------------+--------------------------------------+
+
+The flat timing bad cases use the views of ``check-flat-timing-placed``,
+which must run first.
+
+7 Running the checks
+====================
+
+The checks read the levels that the flow has built and build nothing
+themselves. A typical sequence after routing is as follows::
+
+    make check-reset-xprop
+    make check-scan SCAN_STAGE=final
+    make check-clock-levels CLOCK_STAGE=final
+    make check-flat-timing
+    make check-bad
+
+Another build folder is judged with ``CHECK_INPUT``, for example
+``make check-clock-levels CHECK_INPUT=/path/to/build``. The scan, clock and
+bad-case targets of a level take its database from that folder, and the
+top's clock run takes the partitions' Liberty views from it as well.

@@ -1,0 +1,235 @@
+# =============================================================================
+# checks.mk    Scan, reset, clock tree and flat timing checks
+# =============================================================================
+
+# Layout databases are read from CHECK_INPUT, which may be another build
+# folder, and every result is written under CHECK_DIR.
+CHECK_INPUT ?= $(BUILD)
+CHECK_DIR   ?= $(BUILD)/checks
+SCAN_STAGE  ?= 3_place
+CLOCK_STAGE ?= 4_cts
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECK_CORNERS := slow fast
+
+# A session that hangs fails after half an hour
+CHECK_OPENROAD = timeout 1800 $(OPENROAD) -no_init -no_splash -exit
+
+# Tool chatter is kept in the logs, the results are printed
+CHECK_FILTER := grep -v -E '^\[(INFO|WARNING)|^Warning|^$$'
+
+.PHONY: check-scan check-scan-bank check-scan-arb check-scan-top check-scan-bad \
+	check-reset-xprop check-reset-xprop-bad \
+	check-clock-bank check-clock-arb check-clock-top check-clock-levels check-clock-bad \
+	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+# Netlist of one level's database. Arguments: level, netlist.
+define check_netlist
+	@mkdir -p $(dir $(2))
+	@test -f $(CHECK_INPUT)/$(1)/$(SCAN_STAGE).odb \
+		|| { echo "FAIL no database $(CHECK_INPUT)/$(1)/$(SCAN_STAGE).odb"; exit 1; }
+	DATABASE=$(CHECK_INPUT)/$(1)/$(SCAN_STAGE).odb NETLIST=$(2) \
+		$(CHECK_OPENROAD) scripts/write_netlist.tcl > $(2:.v=.log) 2>&1 \
+		|| { tail -5 $(2:.v=.log); exit 1; }
+endef
+
+SCAN_DIR := $(CHECK_DIR)/scan
+
+check-scan-bank check-scan-arb:
+	$(call check_netlist,$(LEVEL_$(@:check-scan-%=%)),$(SCAN_DIR)/$(LEVEL_$(@:check-scan-%=%)).v)
+	python3 scripts/scan_shift.py $(LEVEL_$(@:check-scan-%=%)) \
+		--netlist $(SCAN_DIR)/$(LEVEL_$(@:check-scan-%=%)).v \
+		--chains $(LEVEL_$(@:check-scan-%=%))=$(CHECK_INPUT)/$(LEVEL_$(@:check-scan-%=%))/scan_chains.txt \
+		--work $(SCAN_DIR)/$(LEVEL_$(@:check-scan-%=%))
+
+# The top's chains 0 to 9 run through the partitions' own netlists
+check-scan-top:
+	$(call check_netlist,mcc_top,$(SCAN_DIR)/mcc_top.v)
+	$(call check_netlist,mcc_bank,$(SCAN_DIR)/mcc_bank.v)
+	$(call check_netlist,mcc_arb,$(SCAN_DIR)/mcc_arb.v)
+	python3 scripts/scan_shift.py mcc_top \
+		--netlist $(SCAN_DIR)/mcc_top.v --netlist $(SCAN_DIR)/mcc_bank.v --netlist $(SCAN_DIR)/mcc_arb.v \
+		$(foreach level,mcc_top mcc_bank mcc_arb,--chains $(level)=$(CHECK_INPUT)/$(level)/scan_chains.txt) \
+		--work $(SCAN_DIR)/mcc_top_full
+
+check-scan: check-scan-bank check-scan-arb check-scan-top
+
+# The bank with one flop's scan input cut must fail in the trace and in
+# the shift
+check-scan-bad:
+	@mkdir -p $(SCAN_DIR)/bad
+	DATABASE=$(CHECK_INPUT)/mcc_bank/$(SCAN_STAGE).odb CHAINS=$(CHECK_INPUT)/mcc_bank/scan_chains.txt \
+	NETLIST=$(SCAN_DIR)/bad/mcc_bank.v \
+		$(CHECK_OPENROAD) tests/cases/scan_bad/cut_chain.tcl > $(SCAN_DIR)/bad/cut_chain.log 2>&1 \
+		|| { tail -5 $(SCAN_DIR)/bad/cut_chain.log; exit 1; }
+	@if python3 scripts/scan_shift.py mcc_bank --netlist $(SCAN_DIR)/bad/mcc_bank.v \
+		--chains mcc_bank=$(CHECK_INPUT)/mcc_bank/scan_chains.txt \
+		--work $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/scan_shift.log 2>&1; then \
+		cat $(SCAN_DIR)/bad/scan_shift.log; echo "FAIL scan_shift.py passed a cut chain"; exit 1; fi
+	@for expected in 'FAIL chain 1: chain ends' 'FAIL chain 1 shift: output never known'; do \
+		grep -q "$$expected" $(SCAN_DIR)/bad/scan_shift.log \
+			|| { cat $(SCAN_DIR)/bad/scan_shift.log; echo "FAIL scan_shift.py missed: $$expected"; exit 1; }; \
+	done
+	@grep '^FAIL' $(SCAN_DIR)/bad/scan_shift.log
+	@echo "scan_shift.py rejects the cut chain"
+
+# =============================================================================
+# Four-state reset simulation
+# =============================================================================
+
+XPROP_DIR   := $(CHECK_DIR)/reset_xprop
+XPROP_FILES  = $(1)/top/*.sv $(1)/arb/*.sv $(1)/bank/*.sv tb/models/*.v
+
+# Compile and run the testbench on an RTL tree. Arguments: RTL folder, work
+# folder. Icarus warns that it makes some always_comb blocks sensitive to a
+# whole vector, which changes no result.
+define xprop_run
+	@mkdir -p $(2)
+	iverilog -g2012 -o $(2)/reset_xprop.vvp -s reset_xprop_tb scripts/reset_xprop_tb.sv \
+		$(call XPROP_FILES,$(1)) > $(2)/compile.log 2>&1 || { cat $(2)/compile.log; exit 1; }
+	timeout 600 vvp -n $(2)/reset_xprop.vvp > $(2)/simulation.log 2>&1; echo "exit $$?" >> $(2)/simulation.log
+endef
+
+# Pass: the end line with no errors, the DR-17 strobe with every handshake
+# low, and no failure line
+xprop_judge = grep -q '^RESET XPROP END errors 0$$' $(1) && grep -q '^DR-17 at .* all low 1$$' $(1) \
+	&& grep -q '^exit 0$$' $(1) && ! grep -q '^FAIL' $(1)
+
+check-reset-xprop:
+	$(call xprop_run,rtl,$(XPROP_DIR))
+	@grep -E '^(FAIL|DR-17|tag clear|APB read|RESET)' $(XPROP_DIR)/simulation.log
+	@if $(call xprop_judge,$(XPROP_DIR)/simulation.log); then echo "RESET XPROP PASS"; \
+		else echo "RESET XPROP FAIL, see $(XPROP_DIR)/simulation.log"; exit 1; fi
+
+# A copy of the RTL whose credit counter has lost its reset must fail
+check-reset-xprop-bad:
+	@rm -rf $(XPROP_DIR)/bad && mkdir -p $(XPROP_DIR)/bad
+	cp -r rtl $(XPROP_DIR)/bad/rtl
+	patch -s -d $(XPROP_DIR)/bad -p1 < tests/cases/reset_xprop_bad/mcc_port_station.patch
+	$(call xprop_run,$(XPROP_DIR)/bad/rtl,$(XPROP_DIR)/bad)
+	@if $(call xprop_judge,$(XPROP_DIR)/bad/simulation.log); then \
+		echo "FAIL the reset testbench passed an unreset credit counter"; exit 1; fi
+	@grep -q "FAIL .*(tag clear): req_ready xxxx" $(XPROP_DIR)/bad/simulation.log \
+		|| { tail -20 $(XPROP_DIR)/bad/simulation.log; echo "FAIL unknown req_ready not reported"; exit 1; }
+	@grep -m 3 '^FAIL' $(XPROP_DIR)/bad/simulation.log
+	@echo "the reset testbench rejects the unreset credit counter"
+
+# =============================================================================
+# Clock insertion delay and skew
+# =============================================================================
+
+CLOCK_DIR := $(CHECK_DIR)/clock
+
+# One level at one corner. Arguments: level, corner, database, result folder.
+define clock_run
+	mkdir -p $(4) && { test -f $(3) || { echo "FAIL no database $(3)"; exit 1; }; } \
+		&& LEVEL=$(1) CORNER=$(2) DATABASE=$(3) OUT_DIR=$(4) VIEW_DIR=$(CHECK_INPUT) \
+		SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CHECK_INPUT)/$(1)/final.spef) \
+		$(CHECK_OPENROAD) scripts/clock_latency.tcl > $(4)/$(1)_$(2).log 2>&1; \
+		status=$$?; $(CHECK_FILTER) $(4)/$(1)_$(2).log | tail -n 40; \
+		grep -q "^CLOCK $(1) $(2) PASS\$$" $(4)/$(1)_$(2).log && [ $$status -eq 0 ]
+endef
+
+# Every corner of one level is run before the verdict
+define clock_level
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		{ $(call clock_run,$(1),$$corner,$(CHECK_INPUT)/$(1)/$(CLOCK_STAGE).odb,$(CLOCK_DIR)); } || failed=1; \
+	done; exit $$failed
+endef
+
+check-clock-bank check-clock-arb:
+	$(call clock_level,$(LEVEL_$(@:check-clock-%=%)))
+
+# The top adds each partition's sink list, from the runs above
+check-clock-top: check-clock-bank check-clock-arb
+	$(call clock_level,mcc_top)
+
+check-clock-levels: check-clock-top
+
+# The bank with one flop behind sixteen added buffers must fail on skew
+check-clock-bad:
+	@mkdir -p $(CLOCK_DIR)/bad
+	DATABASE=$(CHECK_INPUT)/mcc_bank/$(CLOCK_STAGE).odb BAD_DATABASE=$(CLOCK_DIR)/bad/mcc_bank.odb \
+		$(CHECK_OPENROAD) tests/cases/clock_bad/late_sink.tcl > $(CLOCK_DIR)/bad/late_sink.log 2>&1 \
+		|| { tail -5 $(CLOCK_DIR)/bad/late_sink.log; exit 1; }
+	@if LEVEL=mcc_bank CORNER=slow DATABASE=$(CLOCK_DIR)/bad/mcc_bank.odb OUT_DIR=$(CLOCK_DIR)/bad \
+		$(CHECK_OPENROAD) scripts/clock_latency.tcl > $(CLOCK_DIR)/bad/clock_latency.log 2>&1; then \
+		echo "FAIL clock_latency.tcl passed a late sink"; exit 1; fi
+	@grep -q '^FAIL mcc_bank clk skew' $(CLOCK_DIR)/bad/clock_latency.log \
+		|| { tail -20 $(CLOCK_DIR)/bad/clock_latency.log; echo "FAIL late sink not reported"; exit 1; }
+	@grep -E '^(mcc_bank clk|FAIL)' $(CLOCK_DIR)/bad/clock_latency.log
+	@echo "clock_latency.tcl rejects the late sink"
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+
+# One corner in one session. Arguments: corner, folder of the levels' views,
+# their layout (signoff or flow), clocks, result folder, optional SDC.
+define flat_run
+	mkdir -p $(5) && CORNER=$(1) TOP_VIEW=$(2)/mcc_top BANK_VIEW=$(2)/mcc_bank ARB_VIEW=$(2)/mcc_arb VIEW_STYLE=$(3) \
+	CLOCKS=$(4) FLAT_SDC=$(or $(6),constraints/mcc_top.func.sdc) OUT_DIR=$(5) \
+		timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(5)/flat_$(1).log 2>&1; \
+		status=$$?; sed -n '/^flat timing at/,$$p' $(5)/flat_$(1).log; grep '^FAIL' $(5)/flat_$(1).log | head -5; \
+		grep -q "^FLAT TIMING $(1) PASS\$$" $(5)/flat_$(1).log && [ $$status -eq 0 ]
+endef
+
+# Every corner is run before the verdict. Arguments as for flat_run, less
+# the corner.
+define flat_corners
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		{ $(call flat_run,$$corner,$(1),$(2),$(3),$(4)); } || failed=1; \
+	done; exit $$failed
+endef
+
+# Sign-off's netlist and extracted parasitics of every level
+check-flat-timing:
+	$(call flat_corners,$(SIGNOFF_OUT),signoff,propagated,$(FLAT_DIR))
+
+# The flow's own final netlist and extraction, before sign-off has run
+check-flat-timing-flow:
+	$(call flat_corners,$(CHECK_INPUT),flow,propagated,$(FLAT_DIR)-flow)
+
+# Placed levels with the placer's wire estimate and ideal clocks. Every
+# figure of this run is an estimate.
+FLAT_PLACED_DIR := $(CHECK_DIR)/flat_timing_placed
+
+check-flat-timing-placed:
+	$(foreach level,mcc_top mcc_bank mcc_arb,@mkdir -p $(FLAT_PLACED_DIR)/$(level)$(newline)\
+	LEVEL=$(level) BUILD_DIR=$(FLAT_PLACED_DIR)/$(level) BUILD_ROOT=$(CHECK_INPUT) \
+	DATABASE=$(CHECK_INPUT)/$(level)/3_place.odb OUT_DIR=$(FLAT_PLACED_DIR)/$(level) \
+		$(CHECK_OPENROAD) scripts/estimated_views.tcl > $(FLAT_PLACED_DIR)/$(level)/views.log 2>&1 \
+		|| { tail -5 $(FLAT_PLACED_DIR)/$(level)/views.log; exit 1; }$(newline))
+	$(call flat_corners,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_PLACED_DIR))
+
+# Two bad inputs on the placed views: the bank's slow SPEF missing, and a
+# clock period cut to 500 ps. Both must fail.
+check-flat-timing-bad:
+	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/views/mcc_bank/parasitics
+	@test -f $(FLAT_PLACED_DIR)/mcc_top/layout/final.v || { echo "FAIL run check-flat-timing-placed first"; exit 1; }
+	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_top $(abspath $(FLAT_PLACED_DIR))/mcc_arb $(FLAT_DIR)/bad/views/
+	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_bank/layout $(FLAT_DIR)/bad/views/mcc_bank/layout
+	@if { $(call flat_run,slow,$(FLAT_DIR)/bad/views,signoff,ideal,$(FLAT_DIR)/bad/missing_spef); } > /dev/null; then \
+		echo "FAIL flat_timing.tcl passed without the bank's SPEF"; exit 1; fi
+	@grep -q '^FAIL no SPEF .*mcc_bank/parasitics/SS.spef' $(FLAT_DIR)/bad/missing_spef/flat_slow.log \
+		|| { echo "FAIL missing SPEF not reported"; exit 1; }
+	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/mcc_top.func.sdc > $(FLAT_DIR)/bad/short_period.sdc
+	@! cmp -s constraints/mcc_top.func.sdc $(FLAT_DIR)/bad/short_period.sdc \
+		|| { echo "FAIL short_period.sed no longer matches the SDC"; exit 1; }
+	@if { $(call flat_run,slow,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_DIR)/bad/short_period,$(FLAT_DIR)/bad/short_period.sdc); } \
+		> /dev/null; then echo "FAIL flat_timing.tcl passed a 500 ps period"; exit 1; fi
+	@grep -q '^FAIL bus .* setup slack -' $(FLAT_DIR)/bad/short_period/flat_slow.log \
+		|| { echo "FAIL negative setup slack not reported"; exit 1; }
+	@grep -h '^FAIL' $(FLAT_DIR)/bad/missing_spef/flat_slow.log $(FLAT_DIR)/bad/short_period/flat_slow.log | head -6
+	@echo "flat_timing.tcl rejects the missing SPEF and the cut period"
+
+# =============================================================================
+# Every bad case
+# =============================================================================
+
+check-bad: check-scan-bad check-reset-xprop-bad check-clock-bad check-flat-timing-bad
