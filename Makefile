@@ -16,7 +16,7 @@ LEVELS := mcc_top mcc_bank mcc_arb
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth bench model signoff-early signoff-bench ci ci-function ci-flow ci-model FORCE
+.PHONY: synth bench model signoff signoff-early signoff-bench ci ci-function ci-flow ci-model FORCE
 
 include flow/platform.mk
 -include flow/layout.mk
@@ -123,6 +123,19 @@ model:
 # =============================================================================
 # Sign-off
 # =============================================================================
+
+# Every level from the RTL to GDS, the full sign-off of each, and the
+# project's own checks. It takes hours and runs outside CI.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff: final-bank final-arb
+	signoff run signoff/mcc_bank.toml --out $(SIGNOFF_DIR)/mcc_bank
+	signoff run signoff/mcc_arb.toml --out $(SIGNOFF_DIR)/mcc_arb
+	$(MAKE) final-top
+	signoff run signoff/mcc_top.toml --out $(SIGNOFF_DIR)/mcc_top
+	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-bad \
+		SCAN_STAGE=final CLOCK_STAGE=final
+	$(MAKE) check-floorplan
 
 # Constraints and taps of every level against its synthesized netlist
 signoff-early: synth
