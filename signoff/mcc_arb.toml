@@ -86,3 +86,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flip-flops are swapped in and stitched during layout"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition has no reset synchronizer for scan_mode to bypass; the port is declared so that the RTL, the abstract and the top agree"
