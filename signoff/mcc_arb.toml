@@ -95,3 +95,16 @@ reason = "the scan flip-flops are swapped in and stitched during layout"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the partition has no reset synchronizer for scan_mode to bypass; the port is declared so that the RTL, the abstract and the top agree"
+
+# =============================================================================
+# Macros of the rest of the design
+# =============================================================================
+
+# The arbiter holds no SRAM, but its bench is the top's, whose banks do
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
