@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
 
 set view $::env(VIEW)
 read_db $build_dir/$::env(ABSTRACT_SOURCE).odb
@@ -23,14 +24,41 @@ if {$view eq "lef"} {
 # One corner per session, because with several loaded every view takes the
 # slow corner's clock-to-output. The mode file is read without the port
 # drivers, which write_timing_model would count into every arc.
+set source $::env(ABSTRACT_SOURCE)
+if {$source ne "3_place"} {
+    set ::clock_tree_built 1
+}
 read_timing_views $view
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
 source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
 
-# Placed source: ideal clocks and estimated wires
-estimate_parasitics -placement
+# A placed source has ideal clocks and estimated wires. From the tree on,
+# the view carries the partition's own clock latency, which the top's tree
+# balances against, and a routed source is extracted.
+switch $source {
+    3_place {
+        estimate_parasitics -placement
+    }
+    4_cts {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    default {
+        set_propagated_clock [all_clocks]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    }
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
+
+# Latency of the clock pin to every register and SRAM, beside the view
+if {$source ne "3_place"} {
+    file delete $build_dir/${level}_${view}_latency.rpt
+    report_insertion $build_dir/${level}_${view}_latency.rpt \
+        "$level $view clock latency from the clk pin, source $source"
+}

@@ -40,8 +40,9 @@ SDC_PLACE_top  := constraints/mcc_top.func.sdc
 SDC_VIEW_bank  := constraints/mcc_bank.func.sdc
 SDC_VIEW_arb   := constraints/mcc_arb.func.sdc
 
-# The top starts from the placed partitions until they are routed
-ABSTRACT_SOURCE ?= 3_place
+# The top balances its tree against the routed partitions' latency. A
+# placed source (ABSTRACT_SOURCE=3_place) lets it start before routing.
+ABSTRACT_SOURCE ?= final
 VIEW_CORNERS    := slow typical fast
 
 PARTITION_LEFS := $(BUILD)/mcc_bank/mcc_bank.lef $(BUILD)/mcc_arb/mcc_arb.lef
@@ -97,7 +98,7 @@ $(foreach short,bank arb top,$(eval $(call layout_level,$(short))))
 define abstract_level
 $(BUILD)/$(LEVEL_$(1))/abstract.hash: $(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb $(LAYOUT_COMMON) \
-		flow/abstract.tcl $(SDC_VIEW_$(1)),$(ABSTRACT_SOURCE))
+		flow/abstract.tcl flow/corners.tcl $(SDC_VIEW_$(1)),$(ABSTRACT_SOURCE))
 
 $(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1)).lef: $(BUILD)/$(LEVEL_$(1))/abstract.hash \
   $(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb

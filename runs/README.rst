@@ -12,15 +12,24 @@ and area is standard-cell area without macros. A dash means that the stage
 does not produce the figure. Figures that rest on the typical-only SRAM
 views are estimates.
 
-====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
-Run   Level     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC   Area (um2)  Record
-====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
-R01   mcc_bank  synthesis  \-        \-        \-         \-        \-    2,413       r01_trial_synthesis.rst
-R01   mcc_arb   synthesis  \-        \-        \-         \-        \-    2,532       r01_trial_synthesis.rst
-R01   mcc_top   synthesis  \-        \-        \-         \-        \-    2,208       r01_trial_synthesis.rst
-R02a  mcc_bank  placement  -0.030    -2.71     \-         \-        \-    \-          r02_bank_lane_select.rst
-R02b  mcc_bank  placement  -0.0007   -0.0096   \-         \-        \-    \-          r02_bank_lane_select.rst
-R03   mcc_bank  placement  -0.0007   -0.0096   \-         \-        \-    \-          r03_placement.rst
-R03   mcc_arb   placement  +0.0028   0         \-         \-        \-    \-          r03_placement.rst
-R03   mcc_top   placement  +0.0015   0         \-         \-        \-    \-          r03_placement.rst
-====  ========  =========  ========  ========  =========  ========  ====  ==========  ========================
+====  ========  =============================  ========  ========  =========  ========  ====  ==========  ========================
+Run   Level     Stage                          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC   Area (um2)  Record
+====  ========  =============================  ========  ========  =========  ========  ====  ==========  ========================
+R01   mcc_bank  synthesis                      \-        \-        \-         \-        \-    2,413       r01_trial_synthesis.rst
+R01   mcc_arb   synthesis                      \-        \-        \-         \-        \-    2,532       r01_trial_synthesis.rst
+R01   mcc_top   synthesis                      \-        \-        \-         \-        \-    2,208       r01_trial_synthesis.rst
+R02a  mcc_bank  placement                      -0.030    -2.71     \-         \-        \-    \-          r02_bank_lane_select.rst
+R02b  mcc_bank  placement                      -0.0007   -0.0096   \-         \-        \-    \-          r02_bank_lane_select.rst
+R03   mcc_bank  placement                      -0.0007   -0.0096   \-         \-        \-    \-          r03_placement.rst
+R03   mcc_arb   placement                      +0.0028   0         \-         \-        \-    \-          r03_placement.rst
+R03   mcc_top   placement                      +0.0015   0         \-         \-        \-    \-          r03_placement.rst
+R04   mcc_bank  clock tree                     +0.0016   0         +0.0092    \-        \-    \-          r04_bank_backend.rst
+R04   mcc_bank  global route                   +0.0033   0         +0.0091    0         \-    \-          r04_bank_backend.rst
+R04   mcc_bank  detailed route, not converged  \-        \-        \-         0         67    3,290       r04_bank_backend.rst
+R05   mcc_arb   clock tree                     +0.0221   0         +0.0102    \-        \-    \-          r05_arb_backend.rst
+R05   mcc_arb   global route                   +0.0100   0         +0.0111    0         \-    \-          r05_arb_backend.rst
+R05   mcc_arb   final, GDS, sign-off           +0.0126   0         +0.0088    0         0     2,807       r05_arb_backend.rst
+R06   mcc_top   placement                      -0.0000   0         \-         \-        \-    \-          r06_top_backend.rst
+R06   mcc_top   clock tree                     +0.0243   0         +0.0094    \-        \-    \-          r06_top_backend.rst
+R06   mcc_top   global route, before repair    -0.1210   \-        -0.1778    0         \-    \-          r06_top_backend.rst
+====  ========  =============================  ========  ========  =========  ========  ====  ==========  ========================
