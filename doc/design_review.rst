@@ -89,9 +89,9 @@ The seventeen findings of the plan review are listed below.
 |       |                                      |          | install, interface 3 Registers).         |                                  |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-10 | With 300 ps of insertion delay in    | serious  | Every sink aims at about 400 ps. The     | insertion-delay and skew script  |
-|       | the top and 250 ps in a partition,   |          | top's trunk reaches each partition clock | across both levels (planned),    |
-|       | partition sinks sat at 550 ps and    |          | pin within 200 ps, a partition tree adds | flat hold timing at every        |
-|       | the top's registers at 300 ps. That  |          | at most 200 ps, and the top's own        | partition boundary (planned)     |
+|       | the top and 250 ps in a partition,   |          | top's trunk reaches each partition clock | across both levels (not yet      |
+|       | partition sinks sat at 550 ps and    |          | pin within 200 ps, a partition tree adds | passed), flat hold timing at     |
+|       | the top's registers at 300 ps. That  |          | at most 200 ps, and the top's own        | every boundary (not yet run)     |
 |       | is 250 ps of skew against 100 ps,    |          | registers are balanced to 350 to 410 ps  |                                  |
 |       | with about 300 ps of hold fixing on  |          | (11 Clock, power and scan).              |                                  |
 |       | every boundary bus.                  |          |                                          |                                  |
@@ -101,7 +101,7 @@ The seventeen findings of the plan review are listed below.
 |       | before the supply straps.            |          | it (10 Floorplan).                       | placement                        |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-12 | 150 ps from the line register to a   | minor    | The own segment has 300 ps and each slot | bank placement (run R02), flat   |
-|       | lane output was too short for a bit  |          | 150 ps, 90 ps from the last bank to the  | timing of the lanes (planned)    |
+|       | lane output was too short for a bit  |          | 150 ps, 90 ps from the last bank to the  | timing of the lanes (not yet run)|
 |       | 84 um from the far edge.             |          | edge register, 128 ps of the cycle left  |                                  |
 |       |                                      |          | over. The lane stays one cycle long      |                                  |
 |       |                                      |          | (7.6 Lanes), the select is replicated,   |                                  |
@@ -176,29 +176,39 @@ alone, and the crossing check of sign-off checks the structure.
 The state of every run and check named above is given below. A finding
 counts as closed only when every run that covers it has passed.
 
-+--------------------------------------------------+--------------------------------+----------------------+
-| Run or check                                     | Kind                           | State                |
-+==================================================+================================+======================+
-| ``+test=workload``, ``+test=miss +seed=1``,      | runs of the top-level          | not yet run          |
-| ``+test=watermark``, ``+test=release``,          | testbench ``mcc_tb``           |                      |
-| ``+test=axi_error``, ``+test=core_reset``,       |                                |                      |
-| ``+test=apb_reset``, ``+test=registers``,        |                                |                      |
-| ``+test=victim``, ``+test=starve``,              |                                |                      |
-| ``+test=random +seed=2``, ``+test=random         |                                |                      |
-| +seed=3``                                        |                                |                      |
-+--------------------------------------------------+--------------------------------+----------------------+
-| message model and cycle model (``make model``)   | Murphi, outside CI             | not yet run          |
-+--------------------------------------------------+--------------------------------+----------------------+
-| reference model tests                            | pytest and ``model/mcc_ref.py  | run, all pass        |
-|                                                  | --selftest``                   |                      |
-+--------------------------------------------------+--------------------------------+----------------------+
-| CI floorplan check                               | ``scripts/check_floorplan.py`` | not yet run          |
-+--------------------------------------------------+--------------------------------+----------------------+
-| clock-domain crossing check                      | sign-off                       | not yet run          |
-+--------------------------------------------------+--------------------------------+----------------------+
-| insertion-delay and skew script                  | project script                 | planned, not written |
-+--------------------------------------------------+--------------------------------+----------------------+
-| flat timing script                               | project script                 | planned, not written |
-+--------------------------------------------------+--------------------------------+----------------------+
-| four-state reset simulation                      | project script, Icarus         | planned, not written |
-+--------------------------------------------------+--------------------------------+----------------------+
++--------------------------------------------------+--------------------------------+------------------------------+
+| Run or check                                     | Kind                           | State                        |
++==================================================+================================+==============================+
+| ``+test=workload``, ``+test=miss +seed=1``,      | runs of the top-level          | run in CI, all pass          |
+| ``+test=watermark``, ``+test=release``,          | testbench ``mcc_tb``           |                              |
+| ``+test=axi_error``, ``+test=core_reset``,       |                                |                              |
+| ``+test=apb_reset``, ``+test=registers``,        |                                |                              |
+| ``+test=victim``, ``+test=starve``,              |                                |                              |
+| ``+test=random +seed=2``, ``+test=random         |                                |                              |
+| +seed=3``                                        |                                |                              |
++--------------------------------------------------+--------------------------------+------------------------------+
+| message model and cycle model (``make model``)   | Murphi, outside CI             | run, no error, liveness      |
+|                                                  |                                | proved                       |
++--------------------------------------------------+--------------------------------+------------------------------+
+| reference model tests                            | pytest and ``model/mcc_ref.py  | run in CI, all pass          |
+|                                                  | --selftest``                   |                              |
++--------------------------------------------------+--------------------------------+------------------------------+
+| CI floorplan check                               | ``scripts/check_floorplan.py`` | run in CI on the placed      |
+|                                                  |                                | bank, passes                 |
++--------------------------------------------------+--------------------------------+------------------------------+
+| clock-domain crossing check                      | sign-off                       | passed on the routed arbiter |
+|                                                  |                                | (run R05); not yet run on    |
+|                                                  |                                | the top                      |
++--------------------------------------------------+--------------------------------+------------------------------+
+| insertion-delay and skew script                  | ``make check-clock-levels``    | passes per partition; across |
+|                                                  |                                | both levels not yet, the     |
+|                                                  |                                | top's tree misses skew (run  |
+|                                                  |                                | R06)                         |
++--------------------------------------------------+--------------------------------+------------------------------+
+| flat timing script                               | ``make check-flat-timing``     | run only on placed databases |
+|                                                  |                                | with estimated wires, fails  |
+|                                                  |                                | on slew                      |
++--------------------------------------------------+--------------------------------+------------------------------+
+| four-state reset simulation                      | ``make check-reset-xprop``,    | run in CI, passes            |
+|                                                  | Icarus                         |                              |
++--------------------------------------------------+--------------------------------+------------------------------+
