@@ -101,3 +101,27 @@ abstract and sign-off were not made, and the bank has not been through
 ``signoff run``. The scan enable net has the same fault as the arbiter's in
 R05 (one port buffer driving 3,677 loads), so the bank must be rebuilt from
 the clock tree on in any case, with the west-edge pins settled first.
+
+4 Diagnosis of the west lane pins
+=================================
+
+The lane pins are identical on the two edges (662 M4 and 414 M6 stubs of
+0.240 x 0.032 um an edge, on the same tracks), and the router's own reports
+show that the east edge is not clean either, with 32 of the 107 markers of
+iteration 10 and 13 of the 68 of iteration 20 inside the east stubs. What
+differs is the M5 strap pair next to each edge, which stands with its M2 to
+M5 via stacks at x = 1.320 to 1.632 um on the west, 1.08 um from the stub
+ends, and at x = 87.720 to 88.032 um on the east, 1.75 um from them, so 971
+of the 1076 west lanes must pass the pair against 706 on the east. A route
+of a 10 um slice of both edges with the lane nets alone (y = 30 to 40 um,
+seven passes) gave 72 markers in the west stubs and 24 in the east after the
+second pass and 9 and 2 after the last, with most pins on both edges reached
+through V4 and V5 vias inside the stub. The cause is therefore taken to be
+the stubs on every second M4 track, which leave 0.064 um between neighbours,
+so a via pad or jog on the free track has 0.020 um of the 0.024 um spacing,
+with the near strap pair making it worse on the west. This was not proven
+by a full route, and the strap offset (0.300 um from the west core edge) was
+not varied. The change proposed to ``flow/floorplan_bank.tcl`` for the next
+route keeps only every third M4 track in the lane slots and raises
+``lane_band_min`` to about 81 um to keep 1076 slots an edge, an estimate
+from the slot counts that has not yet been run.

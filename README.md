@@ -47,7 +47,7 @@ mutants 29 of 30 and 20 of 20 caught, coverage 99.3% of lines and 98.3% of
 branches); constraints by mode; synthesis, floorplan, power grid, scan
 stitching and placement of every level, each within 5% of the period.
 
-Open: the bank's detailed route (67 markers at its west lane pins), the
+Open: the bank's detailed route (67 markers at its lane pin stubs, mostly on the west edge), the
 top's register clock tree (skew) and partition pin access, the scan enable
 buffer tree at every level (fixed in the clock tree stage, not yet routed),
 GDS of the bank and the top, full sign-off of every level, flat timing
