@@ -214,6 +214,28 @@ sources.VSS = [
 ]
 
 # =============================================================================
+# Structure
+# =============================================================================
+
+# AXI reads are single 32-byte INCR beats on a 32-byte aligned address
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]",
+          "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every read is one beat of 32 bytes (ARLEN 0, ARSIZE 5, ARBURST INCR) from a 32-byte aligned line address"
+
+# APB register file decodes word addresses and whole-word writes
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable",
+          "apb_pstrb[0]", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "axi_rlast"]
+reason = "registers are whole 32-bit words (byte offset and strobes unused), the bridge answers on PSEL alone, protection is not checked, and each read is a single beat so RLAST carries no information"
+
+# =============================================================================
 # Scan
 # =============================================================================
 
