@@ -56,6 +56,24 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
 
+# Input slew limit
+# write_timing_model states no limit on the input pins, so the top's repair
+# left 0.33 ns edges at the end of the fill bus. Each input pin gets the
+# cells' 320 ps less 70 ps for the partition's own wire to its first gate.
+set input_transition 250
+set channel [open $build_dir/${level}_$view.lib]
+set liberty [read $channel]
+close $channel
+set pins [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $liberty \
+    "\\1\n\\2max_transition : $input_transition;" liberty]
+if {$pins == 0} {
+    error "no input pin found in ${level}_$view.lib"
+}
+set channel [open $build_dir/${level}_$view.lib w]
+puts -nonewline $channel $liberty
+close $channel
+puts "max_transition $input_transition ps on $pins input pins"
+
 # Latency of the clock pin to every register and SRAM, beside the view
 if {$source ne "3_place"} {
     file delete $build_dir/${level}_${view}_latency.rpt

@@ -44,11 +44,12 @@ close $report
 # Repair
 # =============================================================================
 
-# Hold is repaired to the same margin as at global routing. Slew and
-# capacitance misses are buffered first, and setup is then mended by sizing
-# alone, so that no wire grows.
+# Slew and capacitance misses are buffered first, and setup is then mended
+# by sizing alone, so that no wire grows. The new hold buffers' nets are
+# estimated, not extracted, and in run R09 the worst endpoint lost 15.5 ps
+# once routed, so hold takes a margin of 16 ps.
 set setup_margin 5
-set hold_margin  8
+set hold_margin  16
 set changed {}
 if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_before} {
     set masters {}

@@ -48,9 +48,22 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend sram_masters [$master getName]
     }
 }
-if {[llength $sram_masters]} {
-    define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -halo {1.08 1.08 1.08 1.08}
+set tag_masters [lsearch -all -inline [lsort -unique $sram_masters] fakeram7_64x28]
+set data_masters [lsearch -all -inline -not [lsort -unique $sram_masters] fakeram7_64x28]
+if {[llength $data_masters]} {
+    define_pdn_grid -name sram -macro -cells $data_masters -halo {1.08 1.08 1.08 1.08}
     add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# The tag SRAMs' whole current came up two narrow M5 straps each and missed
+# the drop limit (1.33% in run R09). Each gets M5 and M6 straps of its own at
+# half the core pitch, kept inside its outline, clear of the south edge pins.
+if {[llength $tag_masters]} {
+    define_pdn_grid -name tag -macro -cells $tag_masters -halo {0 0 0 0}
+    add_pdn_stripe -grid tag -layer M5 -width 0.312 -spacing 0.096 -pitch 2.700 -offset 0.600
+    add_pdn_stripe -grid tag -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset 0.600
+    add_pdn_connect -grid tag -layers {M4 M5}
+    add_pdn_connect -grid tag -layers {M5 M6}
 }
 
 pdngen

@@ -46,7 +46,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # land on the same points of its M6 supply pins in every instance. The
 # bank's sign-off feeds its grid at exactly those points.
 define_pdn_grid -name banks -macro -cells mcc_bank -halo {1.08 1.08 1.08 1.08} -starts_with POWER
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.224 -pitch 10.800 -offset 1.400
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.224 -pitch 5.400 -offset 1.400
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 
