@@ -37,7 +37,9 @@ set_wire_rc -clock -layer M5
 
 # A placed source has ideal clocks and estimated wires. From the tree on,
 # the view carries the partition's own clock latency, which the top's tree
-# balances against, and a routed source is extracted.
+# balances against, and a routed source is extracted. The timer sees the
+# extraction only once its SPEF is read back: without it the views of run
+# R09 had no boundary wires, and a bank's clock latency read 41 ps short.
 switch $source {
     3_place {
         estimate_parasitics -placement
@@ -50,6 +52,8 @@ switch $source {
         set_propagated_clock [all_clocks]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $build_dir/abstract_$view.spef
+        read_spef $build_dir/abstract_$view.spef
     }
 }
 set_clock_latency -source 0 [all_clocks]

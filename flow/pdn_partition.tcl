@@ -56,12 +56,12 @@ if {[llength $data_masters]} {
 }
 
 # The tag SRAMs' whole current came up two narrow M5 straps each and missed
-# the drop limit (1.33% in run R09). Each gets M5 and M6 straps of its own at
-# half the core pitch, kept inside its outline, clear of the south edge pins.
+# the drop limit (1.33% in run R09). Each gets wide M5 straps of its own at
+# half the core pitch, up to the core's M6 straps. No halo at the bottom, to
+# keep them clear of the south edge pins.
 if {[llength $tag_masters]} {
-    define_pdn_grid -name tag -macro -cells $tag_masters -halo {0 0 0 0}
+    define_pdn_grid -name tag -macro -cells $tag_masters -halo {1.08 0 1.08 1.08}
     add_pdn_stripe -grid tag -layer M5 -width 0.312 -spacing 0.096 -pitch 2.700 -offset 0.600
-    add_pdn_stripe -grid tag -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset 0.600
     add_pdn_connect -grid tag -layers {M4 M5}
     add_pdn_connect -grid tag -layers {M5 M6}
 }
