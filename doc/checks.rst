@@ -125,21 +125,9 @@ whole vector, which changes no result. The run takes about 3 s.
 4 Clock insertion delay and skew
 ================================
 
-``scripts/clock_latency.tcl`` runs in OpenROAD, one session for each level
-and corner, on the level's database after the clock tree. It reads the
-level's functional constraints, removes the OCV derates and propagates the
-clocks. A partition's port file is read as well, so that its clock pin sees
-the slew of a buffer. Databases before routing use the flow's wire
-estimate with clock nets on M5, and ``final`` databases their
-``final.spef``.
-
-The arrival at every register and SRAM clock pin is measured from the clock
-port. A partition run writes its sinks to a list and reports its internal
-minimum and maximum. The top run adds each partition's list to the top's
-arrival at that instance's clock pin and combines the result with the top's
-own registers on ``clk``. ``pclk`` registers are judged on their own.
-
-The limits are those of the specification.
+The clock limits are those of the specification. They apply to every
+register and SRAM clock pin at the slow and fast corners, and are listed
+below.
 
 =============================  ========  ===============================================
 Quantity                       Limit     Scope
@@ -148,10 +136,71 @@ insertion delay                600 ps    every sink on ``clk`` or ``pclk``, both
 skew                           100 ps    every sink of one clock, both levels together
 =============================  ========  ===============================================
 
-The budgets of section 11 of the specification (200 ps to each partition
-clock pin, 200 ps inside a partition, 350 to 410 ps at the top's registers)
-are reported but not judged. ``check-clock-levels`` runs both partitions at
-both corners and then the top, in about 3 minutes.
+4.1 Both levels
+---------------
+
+``check-clock-levels`` judges both levels on the flat design.
+``scripts/flat_clock.tcl`` runs in OpenSTA, one session per corner, and
+links and annotates the design in the same way as the flat timing check of
+section 5, from the ``final.v`` and ``final.spef`` of each level in
+``CHECK_INPUT``. It reads the top's functional constraints, propagates the
+clocks with zero source latency and removes the OCV derates. The ``clk``
+port keeps the port driver of those constraints, while each partition's
+clock pin is driven by the top's own tree, as in the chip.
+
+Without derates, the early and late arrivals at a pin still differ by the
+pin capacitance ranges of the Liberty views, by up to 5%. A sink's arrival
+is taken midway between them, as in the latency reports of the flow. Every
+sink is listed with its early, late and middle arrival in
+``sinks_slow.txt`` and ``sinks_fast.txt``.
+
+For each clock the check reports the count, the minimum, mean and maximum
+arrival and the skew of the top's own registers, of each partition
+instance, of the SRAMs and of the whole design, with the earliest and
+latest pin of each. A partition row also gives the arrival and slew at the
+first gate behind the instance's clock pin. The check fails when a sink has
+no arrival or more than one clock, when an SRAM is not reached, or when a
+partition instance has no sink on ``clk``. A corner takes about
+2.5 minutes.
+
+4.2 Each level alone
+--------------------
+
+``check-clock-bank``, ``check-clock-arb`` and ``check-clock-top`` run
+``scripts/clock_latency.tcl`` in OpenROAD, one session for each level and
+corner, on the level's database after the clock tree. It reads the level's
+functional constraints, removes the OCV derates and propagates the clocks.
+A partition's port file is read as well, so that its clock pin sees the
+slew of a buffer. Databases before routing use the flow's wire estimate
+with clock nets on M5, and ``final`` databases their ``final.spef``. The
+late arrival at every register and SRAM clock pin is measured from the
+clock port.
+
+A partition run writes its sinks to a list and reports its internal
+minimum and maximum. The top run adds each partition's list to the top's
+arrival at that instance's clock pin and combines the result with the top's
+own registers on ``clk``. ``pclk`` registers are judged on their own. The
+budgets of section 11 of the specification (200 ps to each partition clock
+pin, 200 ps inside a partition, 350 to 410 ps at the top's registers) are
+reported but not judged.
+
+The top run's figures across both levels are an estimate. Each partition
+list already contains the delay of the port driver in front of the
+partition's clock pin, which the top adds a second time through its own
+arrival at that pin. In a bank at the slow corner this puts every sink
+about 17 ps late. The verdict across both levels is that of
+``check-clock-levels``.
+
+4.3 Bad inputs
+--------------
+
+``check-clock-bad`` clocks one bank flip-flop through 16 added buffers, and
+the bank run must fail on skew. ``check-clock-levels-bad`` appends
+``tests/cases/clock_levels_bad/late_leaf.sdc`` to the top's functional
+constraints. It annotates 250 ps on the leaf buffer that clocks the first
+flip-flop of ``u_bank2``, so that only that bank copy is late. The slow
+corner of the flat check must then fail on insertion and skew, with its
+latest sink in ``u_bank2``. Both targets are part of ``check-bad``.
 
 5 Flat timing
 =============

@@ -19,7 +19,7 @@ CHECK_FILTER := grep -v -E '^\[(INFO|WARNING)|^Warning|^$$'
 
 .PHONY: check-scan check-scan-bank check-scan-arb check-scan-top check-scan-bad \
 	check-reset-xprop check-reset-xprop-bad \
-	check-clock-bank check-clock-arb check-clock-top check-clock-levels check-clock-bad \
+	check-clock-bank check-clock-arb check-clock-top check-clock-levels check-clock-bad check-clock-levels-bad \
 	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad
 
 # =============================================================================
@@ -147,7 +147,26 @@ check-clock-bank check-clock-arb:
 check-clock-top: check-clock-bank check-clock-arb
 	$(call clock_level,mcc_top)
 
-check-clock-levels: check-clock-top
+# Both levels on the flat design, from the flow's final netlists and SPEF
+# in CHECK_INPUT. One corner per session. Arguments: corner, result folder,
+# SDC.
+define flat_clock_run
+	mkdir -p $(2) && CORNER=$(1) TOP_VIEW=$(CHECK_INPUT)/mcc_top BANK_VIEW=$(CHECK_INPUT)/mcc_bank \
+	ARB_VIEW=$(CHECK_INPUT)/mcc_arb VIEW_STYLE=flow FLAT_SDC=$(3) OUT_DIR=$(2) \
+		timeout 1800 sta -no_init -no_splash -exit scripts/flat_clock.tcl > $(2)/flat_clock_$(1).log 2>&1; \
+		status=$$?; sed -n '/^flat clock at/,$$p' $(2)/flat_clock_$(1).log; \
+		grep -q '^flat clock at' $(2)/flat_clock_$(1).log || grep -E -m 5 '^(Error|FAIL)' $(2)/flat_clock_$(1).log \
+			|| tail -5 $(2)/flat_clock_$(1).log; \
+		grep -q "^FLAT CLOCK $(1) PASS\$$" $(2)/flat_clock_$(1).log && [ $$status -eq 0 ]
+endef
+
+CLOCK_LEVELS_DIR := $(CLOCK_DIR)/levels
+
+# Every corner is run before the verdict
+check-clock-levels:
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		{ $(call flat_clock_run,$$corner,$(CLOCK_LEVELS_DIR),constraints/mcc_top.func.sdc); } || failed=1; \
+	done; exit $$failed
 
 # The bank with one flop behind sixteen added buffers must fail on skew
 check-clock-bad:
@@ -162,6 +181,20 @@ check-clock-bad:
 		|| { tail -20 $(CLOCK_DIR)/bad/clock_latency.log; echo "FAIL late sink not reported"; exit 1; }
 	@grep -E '^(mcc_bank clk|FAIL)' $(CLOCK_DIR)/bad/clock_latency.log
 	@echo "clock_latency.tcl rejects the late sink"
+
+# The flat design with one clock leaf of u_bank2 held back must fail on
+# insertion and skew, with its latest sink in u_bank2
+check-clock-levels-bad:
+	@mkdir -p $(CLOCK_LEVELS_DIR)/bad
+	cat constraints/mcc_top.func.sdc tests/cases/clock_levels_bad/late_leaf.sdc > $(CLOCK_LEVELS_DIR)/bad/late_leaf.sdc
+	@if { $(call flat_clock_run,slow,$(CLOCK_LEVELS_DIR)/bad,$(CLOCK_LEVELS_DIR)/bad/late_leaf.sdc); } > /dev/null; then \
+		echo "FAIL flat_clock.tcl passed a late clock leaf"; exit 1; fi
+	@for expected in '^FAIL flat clk insertion' '^FAIL flat clk skew' '^clk +all +late +[0-9.]+ u_bank2/'; do \
+		grep -E -q "$$expected" $(CLOCK_LEVELS_DIR)/bad/flat_clock_slow.log \
+			|| { tail -20 $(CLOCK_LEVELS_DIR)/bad/flat_clock_slow.log; echo "FAIL flat_clock.tcl missed: $$expected"; exit 1; }; \
+	done
+	@grep -E '^(FAIL|late leaf|clk +(u_bank2|all) )' $(CLOCK_LEVELS_DIR)/bad/flat_clock_slow.log
+	@echo "flat_clock.tcl rejects the late clock leaf"
 
 # =============================================================================
 # Flat timing
@@ -232,4 +265,4 @@ check-flat-timing-bad:
 # Every bad case
 # =============================================================================
 
-check-bad: check-scan-bad check-reset-xprop-bad check-clock-bad check-flat-timing-bad
+check-bad: check-scan-bad check-reset-xprop-bad check-clock-bad check-clock-levels-bad check-flat-timing-bad
