@@ -45,11 +45,14 @@ close $report
 # =============================================================================
 
 # Slew and capacitance misses are buffered first, and setup is then mended
-# by sizing alone, so that no wire grows. The new hold buffers' nets are
-# estimated, not extracted, and in run R09 the worst endpoint lost 15.5 ps
-# once routed, so hold takes a margin of 16 ps.
+# by sizing alone, so that no wire grows. Hold takes a margin of 20 ps for
+# two reasons seen in run R09. The new hold buffers' nets are estimated, not
+# extracted, and the worst endpoint lost 15.5 ps once routed. Sign-off times
+# each corner alone, so its port budgets refer to a register nearer that
+# corner's mean arrival, and input ports read up to 16.5 ps less hold slack
+# there than in this two-corner session.
 set setup_margin 5
-set hold_margin  16
+set hold_margin  20
 set changed {}
 if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_before} {
     set masters {}
