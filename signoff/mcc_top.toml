@@ -67,16 +67,18 @@ model = ["tb/models/fakeram7_64x28.v"]
 
 # Hardened partitions, from their own layout and abstract
 [[macro]]
-name = "mcc_bank"
-lef  = "$build/mcc_bank/mcc_bank.lef"
-gds  = "$build/mcc_bank/final.gds"
-lib  = { slow = "$build/mcc_bank/mcc_bank_slow.lib", typical = "$build/mcc_bank/mcc_bank_typical.lib", fast = "$build/mcc_bank/mcc_bank_fast.lib" }
+name   = "mcc_bank"
+lef    = "$build/mcc_bank/mcc_bank.lef"
+gds    = "$build/mcc_bank/final.gds"
+lib    = { slow = "$build/mcc_bank/mcc_bank_slow.lib", typical = "$build/mcc_bank/mcc_bank_typical.lib", fast = "$build/mcc_bank/mcc_bank_fast.lib" }
+report = "$build/signoff/mcc_bank/report.json"
 
 [[macro]]
-name = "mcc_arb"
-lef  = "$build/mcc_arb/mcc_arb.lef"
-gds  = "$build/mcc_arb/final.gds"
-lib  = { slow = "$build/mcc_arb/mcc_arb_slow.lib", typical = "$build/mcc_arb/mcc_arb_typical.lib", fast = "$build/mcc_arb/mcc_arb_fast.lib" }
+name   = "mcc_arb"
+lef    = "$build/mcc_arb/mcc_arb.lef"
+gds    = "$build/mcc_arb/final.gds"
+lib    = { slow = "$build/mcc_arb/mcc_arb_slow.lib", typical = "$build/mcc_arb/mcc_arb_typical.lib", fast = "$build/mcc_arb/mcc_arb_fast.lib" }
+report = "$build/signoff/mcc_arb/report.json"
 
 # =============================================================================
 # Power
