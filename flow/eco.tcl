@@ -21,11 +21,18 @@ file delete $build_dir/5_2_eco.rpt
 # Extraction
 # =============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/5_2_eco_before.spef
-read_spef -corner slow $build_dir/5_2_eco_before.spef
-read_spef -corner fast $build_dir/5_2_eco_before.spef
+# Extraction drops the router's patches from the database that it reads,
+# so it runs in a session of its own and this one keeps the routing intact
+set extract_script [file dirname [info script]]/extract.tcl
+proc extract_routed {database spef} {
+    set ::env(EXTRACT_DATABASE) $database
+    set ::env(EXTRACT_SPEF)     $spef
+    exec openroad -no_init -no_splash -exit $::extract_script > $::build_dir/logs/5_2_eco_extract.log 2>@1
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+extract_routed $build_dir/5_route.odb $build_dir/5_2_eco_before.spef
 
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
@@ -43,23 +50,32 @@ close $report
 # Flat timing reads hold inside a partition a few ps worse than the
 # partition alone, so hold is repaired to the same margin as at global
 # routing. Slew and capacitance misses are buffered first, and setup is
-# then mended by sizing alone, so that no wire grows.
+# then mended by sizing alone, so that no wire grows. A round that still
+# misses once routed and extracted is followed by another, at most three.
 set setup_margin 5
 set hold_margin  8
 set changed {}
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_before} {
+set setup $setup_before
+set hold $hold_before
+set electrical $electrical_before
+set setup_floor $setup_margin
+set hold_floor $hold_margin
+set round 0
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+while {$round < 3 && ($setup < $setup_floor || $hold < $hold_floor || $electrical)} {
+    incr round
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    set_global_routing_layer_adjustment M2-M6 0.25
     global_route -start_incremental
-    if {$electrical_before} {
+    if {$electrical} {
         repair_design
     }
-    if {$setup_before < $setup_margin} {
+    if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
             -skip_buffer_removal
     }
@@ -68,10 +84,11 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_
     }
 
     # Only new and resized cells move in legalization
+    set round_changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
+            lappend round_changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -83,19 +100,38 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_
         }
     }
 
-    # The router takes an already routed net for a new one, so every signal
-    # wire goes and the whole block is routed again from the updated guides
-    global_route -end_incremental
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+    # Only the nets of new and changed cells are routed again
+    set rerouted {}
+    foreach inst $round_changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+                dict set rerouted [$net getName] 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
         }
     }
+    global_route -end_incremental
     detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    puts "[llength $changed] cells changed, $rerouted nets routed again"
+    set changed [lsort -unique [concat $changed $round_changed]]
+    puts "round $round: [llength $round_changed] cells changed, [dict size $rerouted] nets routed again"
+
+    write_db $build_dir/5_2_eco_round.odb
+    extract_routed $build_dir/5_2_eco_round.odb $build_dir/5_2_eco_round$round.spef
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set report [open $build_dir/5_2_eco.rpt a]
+    puts $report [format "round_%d_setup_ns %.4f" $round [expr {$setup / 1000.0}]]
+    puts $report [format "round_%d_hold_ns %.4f" $round [expr {$hold / 1000.0}]]
+    puts $report [format "round_%d_electrical %d" $round $electrical]
+    close $report
+    set setup_floor 0
+    set hold_floor 0
 }
+file delete $build_dir/5_2_eco_round.odb
 
 # =============================================================================
 # Reports
@@ -118,8 +154,7 @@ puts $report [format "router_violations %d" $violations]
 puts $report [format "run_seconds %d" [expr {[clock seconds] - $start}]]
 close $report
 
-# Extraction drops the router's patches from the database, so a database
-# that needed no repair is passed on as the router wrote it
+# A database that needed no repair is passed on as the router wrote it
 if {[llength $changed]} {
     write_db $build_dir/5_2_eco.odb
 } else {
