@@ -197,12 +197,12 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | bank, passes                 |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | clock-domain crossing check                      | sign-off                       | passed on the routed bank    |
-|                                                  |                                | and arbiter (run R07); the   |
-|                                                  |                                | top's run had not ended      |
+|                                                  |                                | and arbiter (run R11) and on |
+|                                                  |                                | the top (run R10)            |
 +--------------------------------------------------+--------------------------------+------------------------------+
-| insertion-delay and skew script                  | ``make check-clock-levels``    | passes per partition on the  |
-|                                                  |                                | final views; across both     |
-|                                                  |                                | levels see run R09           |
+| insertion-delay and skew script                  | ``make check-clock-levels``,   | fails at SS on the flat R09  |
+|                                                  | flat                           | views (122.8 ps, run R10),   |
+|                                                  |                                | passes at FF                 |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | flat timing script                               | ``make check-flat-timing``     | run on the final views (R09):|
 |                                                  |                                | every bus meets setup and    |

@@ -136,9 +136,11 @@ Level       Layer       Width (um)  Pitch (um)  Use
 ==========  ==========  ==========  ==========  =====================================================
 partition   M1, M2      0.018       0.54        rails
 partition   M5          0.120       5.4         straps
+partition   M5          0.312       2.7         straps over each tag SRAM of a bank
 partition   M6          0.288       5.4         straps, which are the partition's supply pins
 top         M1, M2      0.018       0.54        rails of the top's own cells
-top         M7          0.544       10.8        straps, placed from each bank's own origin
+top         M7          0.544       10.8        straps over the top's own cells and the arbiter
+top         M7          0.544       5.4         straps over the banks, placed from each bank's own origin
 top         M8, M9      1.6         5.4         mesh, whose M9 straps are the macro's supply pins
 ==========  ==========  ==========  ==========  =====================================================
 
@@ -157,24 +159,25 @@ comes on top.
 ============  =================================================================  =====  ================
 Level         Feed points                                                        Limit  Drop
 ============  =================================================================  =====  ================
-``mcc_top``   the V8 arrays under the bump pads, 177 for ``VDD`` and 186 for     2%     1.12% (estimate)
+``mcc_top``   the V8 arrays under the bump pads, 177 for ``VDD`` and 186 for     2%     1.03% (estimate)
               ``VSS``
-``mcc_bank``  the V6 arrays of the top's M7 straps on the M6 pins, at x = 1.400  1%     1.33%
-              + 10.8 k um for ``VDD`` and 2.168 + 10.8 k um for ``VSS``, 207
+``mcc_bank``  the V6 arrays of the top's M7 straps on the M6 pins, at x = 1.400  1%     0.71%
+              + 5.4 k um for ``VDD`` and 2.168 + 5.4 k um for ``VSS``, 391
               each
 ``mcc_arb``   the same at x = 3.560 + 10.8 k um for ``VDD`` and 2.792 + 10.8 k   1%     0.24%
               um for ``VSS``, 77 each, with the arbiter at (151.488, 4.416) um
 ============  =================================================================  =====  ================
 
-The arbiter's drop was measured by the sign-off command on its routed
-layout, on the testbench's workload (5.5 mW). The bank's figure is that of
-the same command on the bank's routed layout before its timing ECO, with
-every SRAM drawing what its Liberty model states on the workload (2.55 mW,
-above the specification's 2.0 and 0.4 mW), no macro power added on top,
-and 28.8 mW in all. The bank misses its limit at the tag SRAMs along its south edge,
-while its standard cells drop 0.35%. The top's figure is OpenROAD's
-analysis of the placed top, with each bank taken at 40 mW, the arbiter at
-5.5 mW and each of the top's own cells at 0.4 uW.
+The arbiter's and the bank's drops were measured by the sign-off command
+on their routed layouts of R11, on the testbench's workload (5.5 mW and
+28.8 mW). Every SRAM draws what its Liberty model states on the workload
+(2.55 mW, above the specification's 2.0 and 0.4 mW), with no macro power
+added on top, so the bank's figure is an estimate. The tag SRAMs along the
+bank's south edge are its worst point, on M5 straps of their own.
+The top's figure is that of the sign-off command on the routed top of R09
+(run record R10), with the top's own cells on the workload (8.8 mW) and
+the partitions drawing only what their timing views state, so it is an
+estimate.
 
 5 Clocks and resets
 ===================

@@ -551,7 +551,8 @@ latest, at about 500 ps, so the partition clock pins are reached at about
 near 500 ps.
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
-The top adds M7 straps and an M8 and M9 mesh. The static IR-drop budget of 3%
+Each tag SRAM has wide M5 straps of its own at half the core pitch. The top
+adds M7 straps, every 5.4 um over the banks, and an M8 and M9 mesh. The static IR-drop budget of 3%
 is split into 1% inside a partition and 2% in the top grid, with 2.0 mW per
 ``fakeram_256x64`` and 0.4 mW per ``fakeram7_64x28``.
 

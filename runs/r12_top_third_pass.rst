@@ -1,0 +1,38 @@
+==============================
+R12 Top on the R11 partitions
+==============================
+
+1 Run
+=====
+
+The top is being rebuilt from synthesis on the partitions' views of R11,
+from a checkout of commit ``168d6d1``, with 10 router threads. Since R09 it
+has the synthesis change of R11, the partitions' views with their wire
+parasitics and input transition limits, the top's M7 straps every 5.4 um
+over the banks, and an ECO hold margin of 20 ps. This record gives the
+stages reached when it was written.
+
+=============  =========  =========  =========  ==========  ====================  ========
+Stage          WNS (ns)   TNS (ns)   Hold (ns)  Overflow    Insertion, skew (ps)  Time (s)
+=============  =========  =========  =========  ==========  ====================  ========
+placement      +0.0290    0          \-         \-          \-                    488
+clock tree     +0.0275    0          +0.0092    \-          449 to 496, 46.2      411
+=============  =========  =========  =========  ==========  ====================  ========
+
+Insertion is the range over the top's registers and the partitions' sinks
+at the slow corner, the partitions' sinks taken as the arrival at their
+clock pins plus the latency that their corrected views state. Before the
+tree the branches were centred within 23 ps of one another, against 28 ps
+in R09, and the partitions' clock pins are now reached at 290 to 340 ps.
+At the fast corner the sinks lie between 259 and 298 ps (38.3 ps).
+
+Placement repaired 237 slew misses and 313 long wires with 460 buffers,
+then 38 more misses with 111 buffers. These figures rest on estimated
+wires, and the partitions' SRAMs on their typical-only views.
+
+2 Not yet run
+=============
+
+Global routing was running when this record was written. Detailed
+routing, the ECO, the final stage, flat timing, the flat clock check and
+the top's sign-off on these views have not been run.

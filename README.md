@@ -12,11 +12,11 @@ four times and an arbiter partition.
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
 with the outlines of every level (`doc/spec.rst`, section 10). Every level
-has been taken through one complete back-end pass: both partitions are
-routed with no router marker, have passed their timing ECO and have GDS
-and abstracts (R07), and the top is routed on them (R09). The full sign-off
-runs of the partitions fail on the items listed in `signoff/pending` and
-below.
+has been routed to GDS and judged by a full, recorded sign-off run. The
+arbiter is signed off (SIGNOFF PASS, R11). The bank passes every check but
+output setup on one lane feedthrough, 0.4 ps short (R11). The top of R09
+is open on hold at 17 endpoints, slew on the fill bus and the partitions'
+own verdicts (R10). The top is being rebuilt on the partitions of R11 (R12).
 
 ## Targets and results
 
@@ -28,16 +28,16 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles | bench `+test=workload`, sign-off bench |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: bank +0.0037 ns, arbiter +0.0118 ns; flat across both levels +0.0199 ns (flow extraction) | R07, R09 |
-| Hold at FF, 8 ps | met | sign-off hold slack: bank +0.0076 ns, arbiter +0.0097 ns; flat -0.0075 ns (misses, one endpoint of the top; every bus meets hold) | R07, R09 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | misses: the project's check gives 429 to 571 ps, skew 142 ps at SS (83 ps at FF); the top's own report, with the partitions' abstract latency, gives 68 ps; the two differ in the partitions' internal latency (R09, section 4) | R09 |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | met in the partitions' sign-off and in the top's final report; the top's sign-off timing not yet run | R07, R09 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns; bank -0.0004 ns (misses, one lane feedthrough); top +0.0504 ns on the partitions' views; flat across both levels +0.0199 ns (R09 views) | R11, R10, R09 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0062 ns; top -0.0100 ns (misses, 17 endpoints at input ports and scan paths) | R11, R10 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock arrivals on the R09 views: 421 to 544 ps, skew 122.8 ps at SS (misses), 76.0 ps at FF; the R12 tree, balanced on corrected partition latencies, gives 449 to 496 ps and 46 ps at SS before routing (estimate) | R10, R12 |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the top's input ports miss hold (above) | R10, R11 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
-| SLVT share | at most 28% | bank 9.5%, arbiter 0.0%, top 0.1% of cells after placement | R03 |
-| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6 (sign-off routing passed), top on M2-M7 | R07, R09 |
-| Static IR drop | 1% per partition, 2% top | arbiter 0.24%, bank 1.33% (misses, at the tag SRAMs), top 1.12% (estimate, placed) | R07, `doc/integration.rst` |
-| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 28 of 30 | sign-off mutants, on the R07 views |
+| SLVT share | at most 28% | bank 0.0%, arbiter 0.0% of cells after synthesis, top 0.1% after placement | R11, R03 |
+| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 (sign-off routing passed at every level) | R10, R11 |
+| Static IR drop | 1% per partition, 2% top | arbiter 0.24%, bank 0.71%, top 1.03% (all estimates on Liberty power) | R11, R10 |
+| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 28 of 30 | sign-off mutants |
 | Size | about 113,000 cells | 113,563 after synthesis | R01 |
 
 ## Status
@@ -47,28 +47,28 @@ Murphi message and cycle models; the Python reference model; the RTL of every
 level at full size; the self-checking testbench (12 runs, all pass, coverage
 99.3% of lines and 98.3% of branches); constraints by mode; synthesis,
 floorplan, power grid, scan, clock trees, routing, timing ECO, GDS and
-abstracts of both partitions; the top's clock tree by regions and channel
-trunks (R08); the hand-off rules (`make handoff`).
+abstracts of both partitions; the arbiter's sign-off (R11); the bank's IR
+drop and register naming (R11); the top's clock tree by regions and channel
+trunks (R08); the flat clock check across both levels (R10); the hand-off
+rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the bank's IR drop (1.33% against 1%) at its tag SRAMs, which needs a
-  denser M5 grid over them;
-- the bank's `rtl` check, which paired registers wrongly because synthesis
-  packed register arrays into words; the synthesis script now maps the
-  arrays first, but no level has been rebuilt with it;
-- the arbiter's slew on one 70-load net (0.330 ns against 0.32 ns), for
-  which the ECO stage now buffers slew misses;
-- the skew across both levels (142 ps at SS by the project's check, whose
-  partition latency is 60 to 75 ps above the abstracts' that the top's
-  tree was balanced on; flat clock arrivals must settle which is right);
-- the top's full sign-off (started; its structure check wants `[[allow]]`
-  entries for the interface's constant AXI outputs and unread APB inputs),
-  and its figures in `runs/signoff.csv`;
-- flat timing: 1,101 slew misses at the partitions' input pins behind the
-  fill, configuration and reset buses, and one hold endpoint of the top
-  at -0.0075 ns (R09, section 3);
-- the hand-off views of the top, which need its full sign-off first.
+- the bank's output setup on one lane feedthrough (-0.4 ps, R11); the ECO
+  stage now repeats its rounds until the extracted slack is met, and is
+  being run again on the bank;
+- the top of R10: hold at 17 endpoints (-10.0 ps at FF), because sign-off
+  reads input ports up to 16.5 ps tighter than the flow and the ECO's own
+  hold buffers lost up to 15.5 ps once routed (the ECO margin is now
+  20 ps); slew up to 0.363 ns on the fill bus, because the partitions'
+  views stated no input transition limit (they now state 250 ps); the
+  partitions' own verdicts;
+- the skew across both levels, 122.8 ps at SS on the R09 views, because
+  the abstracts' latency reports had no wire parasitics and the top was
+  balanced 40 ps short (fixed in the abstract stage; the R12 tree is built
+  on the corrected reports);
+- flat timing on the new views, the top's R12 routing, ECO and sign-off,
+  and the hand-off views of the top, which need its sign-off first.
 
 Known weaknesses: two mutants of the bank survive, in which a fill-buffer
 entry retires while a waiter is still queued (entry 4, or a waiter in
@@ -81,9 +81,10 @@ the same sources held; the cause was not traced and the case no longer
 arises in the bench. The top's stations are placed by timing rather than
 fenced at the strip ends. The top's sinks lie near 500 ps, above the 400 ps
 that the plan aimed at, because the global router takes no wire across a
-partition and the north strip's trunks go round them. The layouts of R07
-and R09 were made before the synthesis change above and before the
-testbench's new checks.
+partition and the north strip's trunks go round them. The top of R09
+was built before the synthesis change, which the partitions of R11 have.
+The sign-off command's layout rules check samples windows of the die (190
+of the top's 946), so a violation outside those windows is not seen.
 
 ## Tools
 
