@@ -52,4 +52,5 @@ R11   mcc_arb   global route                   +0.0101   0         +0.0099    0 
 R11   mcc_arb   final, GDS, sign-off           +0.0078   0         +0.0099    0         0     2,784       r11_partitions_third_pass.rst
 R12   mcc_top   placement                      +0.0290   0         \-         \-        \-    \-          r12_top_third_pass.rst
 R12   mcc_top   clock tree                     +0.0275   0         +0.0092    \-        \-    \-          r12_top_third_pass.rst
+R12   mcc_top   global route                   +0.0104   0         +0.0080    0         \-    \-          r12_top_third_pass.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

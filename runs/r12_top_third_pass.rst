@@ -17,6 +17,7 @@ Stage          WNS (ns)   TNS (ns)   Hold (ns)  Overflow    Insertion, skew (ps)
 =============  =========  =========  =========  ==========  ====================  ========
 placement      +0.0290    0          \-         \-          \-                    488
 clock tree     +0.0275    0          +0.0092    \-          449 to 496, 46.2      411
+global route   +0.0104    0          +0.0080    0           461 to 522, 61.1      870
 =============  =========  =========  =========  ==========  ====================  ========
 
 Insertion is the range over the top's registers and the partitions' sinks
@@ -24,7 +25,11 @@ at the slow corner, the partitions' sinks taken as the arrival at their
 clock pins plus the latency that their corrected views state. Before the
 tree the branches were centred within 23 ps of one another, against 28 ps
 in R09, and the partitions' clock pins are now reached at 290 to 340 ps.
-At the fast corner the sinks lie between 259 and 298 ps (38.3 ps).
+At the fast corner the sinks lie between 259 and 298 ps (38.3 ps). Global
+routing found 61.1 ps at the slow corner. The top's own registers spread
+over 51.1 ps, and ``u_bank1``, whose clock pin is reached 13 to 18 ps
+before the other banks', holds the earliest sinks. Before its
+repair, global routing read -0.1087 ns of setup and -0.0097 ns of hold.
 
 Placement repaired 237 slew misses and 313 long wires with 460 buffers,
 then 38 more misses with 111 buffers. These figures rest on estimated
@@ -33,6 +38,6 @@ wires, and the partitions' SRAMs on their typical-only views.
 2 Not yet run
 =============
 
-Global routing was running when this record was written. Detailed
-routing, the ECO, the final stage, flat timing, the flat clock check and
-the top's sign-off on these views have not been run.
+Detailed routing was running when this record was written. The ECO, the
+final stage, flat timing, the flat clock check and the top's sign-off on
+these views have not been run.

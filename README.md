@@ -30,7 +30,7 @@ SRAM models are estimates, as are the top's figures before extraction.
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns; bank -0.0004 ns (misses, one lane feedthrough); top +0.0504 ns on the partitions' views; flat across both levels +0.0199 ns (R09 views) | R11, R10, R09 |
 | Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0062 ns; top -0.0100 ns (misses, 17 endpoints at input ports and scan paths) | R11, R10 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock arrivals on the R09 views: 421 to 544 ps, skew 122.8 ps at SS (misses), 76.0 ps at FF; the R12 tree, balanced on corrected partition latencies, gives 449 to 496 ps and 46 ps at SS before routing (estimate) | R10, R12 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock arrivals on the R09 views: 421 to 544 ps, skew 122.8 ps at SS (misses), 76.0 ps at FF; the R12 tree, balanced on corrected partition latencies, gives 461 to 522 ps and 61 ps at SS at global routing (estimate) | R10, R12 |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the top's input ports miss hold (above) | R10, R11 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
