@@ -47,7 +47,8 @@ R09   mcc_top   ECO, final, GDS                +0.0361   0         -0.0075    0 
 R09   levels    flat timing, final views       +0.0199   \-        -0.0075    \-        \-    \-          r09_top_backend.rst
 R10   mcc_top   sign-off of the R09 layout     +0.0504   0         -0.0100    \-        0     2,997       r10_top_signoff.rst
 R11   mcc_bank  global route                   +0.0018   0         +0.0082    0         \-    \-          r11_partitions_third_pass.rst
-R11   mcc_bank  ECO, final, sign-off           -0.0004   -0.0004   +0.0062    0         0     3,313       r11_partitions_third_pass.rst
+R11   mcc_bank  ECO, final                     -0.0004   -0.0004   +0.0062    0         0     3,313       r11_partitions_third_pass.rst
+R11   mcc_bank  ECO in rounds, sign-off        +0.0005   0         +0.0069    0         0     3,313       r11_partitions_third_pass.rst
 R11   mcc_arb   global route                   +0.0101   0         +0.0099    0         \-    \-          r11_partitions_third_pass.rst
 R11   mcc_arb   final, GDS, sign-off           +0.0078   0         +0.0099    0         0     2,784       r11_partitions_third_pass.rst
 R12   mcc_top   placement                      +0.0290   0         \-         \-        \-    \-          r12_top_third_pass.rst

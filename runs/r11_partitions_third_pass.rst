@@ -59,7 +59,8 @@ off:
    SIGNOFF PASS mcc_arb: 26 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, goals, faults, record
 
-The bank passes every check but one, which it misses by 0.4 ps:
+After its first ECO the bank passed every check but one, which it missed
+by 0.4 ps:
 
 ::
 
@@ -67,13 +68,14 @@ The bank passes every check but one, which it misses by 0.4 ps:
    fail output_setup/func/SS: -0.000385 ns (at least 0), lane_w1_in[47]
    to lane_w1_out[47]; 1 of 1120 endpoints miss
 
-The figures that changed since R07 are listed below.
+The figures that changed since R07 are listed below, the bank's after its
+second ECO.
 
 ============  ==========================  ==================  ==================
 Level         Figure                      R07                 R11
 ============  ==========================  ==================  ==================
-``mcc_bank``  setup slack (ns)            +0.0037             -0.0004
-``mcc_bank``  hold slack (ns)             +0.0076             +0.0062
+``mcc_bank``  setup slack (ns)            +0.0037             +0.0005
+``mcc_bank``  hold slack (ns)             +0.0076             +0.0069
 ``mcc_bank``  IR drop, VDD and VSS (%)    1.270, 1.330        0.710, 0.521
 ``mcc_bank``  rtl                         119 registers       pass
                                           paired wrongly
@@ -87,8 +89,29 @@ Level         Figure                      R07                 R11
 The bank's one-round ECO met setup on estimated wires and lost it once
 routed. The ECO stage now extracts in a session of its own, routes again
 only the nets of the cells it changed, and repeats until the extracted
-slack is met, at most three rounds. The bank's ECO is being run again with
-it. The top of R12 was started on the views above, before that.
+slack is met, at most three rounds. It was run again on the bank's routed
+database, from a checkout of commit ``3610240`` in a copy of the build
+folder. One round met both limits: it resized or added 100 cells, routed
+238 nets again with no marker left, and took 27 minutes, against 65 for the
+first ECO, which routed the whole bank again.
+
+::
+
+   setup_before_eco_ns -0.0041
+   round_1_setup_ns     0.0005
+   round_1_hold_ns      0.0069
+
+The bank's full sign-off was then run again from commit ``8001b53`` and
+recorded. The bank is signed off:
+
+::
+
+   SIGNOFF PASS mcc_bank: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+Its setup slack is +0.0005 ns and its hold slack +0.0069 ns, with the IR
+drop, power and wire length as before. The top of R12 was started on the
+bank's views before this ECO, so it must be built again on the new ones.
 
 3 Not checked
 =============

@@ -10,7 +10,10 @@ from a checkout of commit ``168d6d1``, with 10 router threads. Since R09 it
 has the synthesis change of R11, the partitions' views with their wire
 parasitics and input transition limits, the top's M7 straps every 5.4 um
 over the banks, and an ECO hold margin of 20 ps. This record gives the
-stages reached when it was written.
+stages reached when it was written. The bank's views that it reads are
+those of the bank's first ECO. The bank's second ECO (R11) changed them, so
+the top will be built again from placement on the final ones, and the
+figures below serve to judge the top's flow changes.
 
 =============  =========  =========  =========  ==========  ====================  ========
 Stage          WNS (ns)   TNS (ns)   Hold (ns)  Overflow    Insertion, skew (ps)  Time (s)

@@ -22,13 +22,13 @@ mcc_bank,core_area_um2,10579.9
 mcc_bank,die_area_um2,11034.4
 mcc_bank,excepted_endpoints,0
 mcc_bank,exceptions,4
-mcc_bank,hold_slack_ns,0.006203
+mcc_bank,hold_slack_ns,0.006863
 mcc_bank,period_ns,1.111
-mcc_bank,power_mw,28.846
-mcc_bank,setup_slack_ns,-0.000385
+mcc_bank,power_mw,28.8448
+mcc_bank,setup_slack_ns,0.000464
 mcc_bank,synth_cells,19059
 mcc_bank,timed_endpoints,17768
-mcc_bank,wire_length_um,239014
+mcc_bank,wire_length_um,239024
 mcc_top,bench_cycles,3182
 mcc_top,bench_hit_gbps,115.2
 mcc_top,bench_hit_latency_max,9

@@ -12,11 +12,10 @@ four times and an arbiter partition.
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
 with the outlines of every level (`doc/spec.rst`, section 10). Every level
-has been routed to GDS and judged by a full, recorded sign-off run. The
-arbiter is signed off (SIGNOFF PASS, R11). The bank passes every check but
-output setup on one lane feedthrough, 0.4 ps short (R11). The top of R09
-is open on hold at 17 endpoints, slew on the fill bus and the partitions'
-own verdicts (R10). The top is being rebuilt on the partitions of R11 (R12).
+has been routed to GDS and judged by a full, recorded sign-off run. Both
+partitions are signed off (SIGNOFF PASS, R11). The top of R09 is open on
+hold at 17 endpoints, slew on the fill bus and the partitions' own verdicts
+(R10). The top is being rebuilt on the partitions of R11 (R12).
 
 ## Targets and results
 
@@ -28,8 +27,8 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles | bench `+test=workload`, sign-off bench |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns; bank -0.0004 ns (misses, one lane feedthrough); top +0.0504 ns on the partitions' views; flat across both levels +0.0199 ns (R09 views) | R11, R10, R09 |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0062 ns; top -0.0100 ns (misses, 17 endpoints at input ports and scan paths) | R11, R10 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top +0.0504 ns on the partitions' views; flat across both levels +0.0199 ns (R09 views) | R11, R10, R09 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top -0.0100 ns (misses, 17 endpoints at input ports and scan paths) | R11, R10 |
 | Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock arrivals on the R09 views: 421 to 544 ps, skew 122.8 ps at SS (misses), 76.0 ps at FF; the R12 tree, balanced on corrected partition latencies, gives 461 to 522 ps and 61 ps at SS at global routing (estimate) | R10, R12 |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the top's input ports miss hold (above) | R10, R11 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
@@ -47,16 +46,13 @@ Murphi message and cycle models; the Python reference model; the RTL of every
 level at full size; the self-checking testbench (12 runs, all pass, coverage
 99.3% of lines and 98.3% of branches); constraints by mode; synthesis,
 floorplan, power grid, scan, clock trees, routing, timing ECO, GDS and
-abstracts of both partitions; the arbiter's sign-off (R11); the bank's IR
-drop and register naming (R11); the top's clock tree by regions and channel
+abstracts of both partitions; the sign-off of both partitions (R11), with
+the bank's IR drop and register naming; the top's clock tree by regions and channel
 trunks (R08); the flat clock check across both levels (R10); the hand-off
 rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the bank's output setup on one lane feedthrough (-0.4 ps, R11); the ECO
-  stage now repeats its rounds until the extracted slack is met, and is
-  being run again on the bank;
 - the top of R10: hold at 17 endpoints (-10.0 ps at FF), because sign-off
   reads input ports up to 16.5 ps tighter than the flow and the ECO's own
   hold buffers lost up to 15.5 ps once routed (the ECO margin is now
@@ -67,8 +63,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   the abstracts' latency reports had no wire parasitics and the top was
   balanced 40 ps short (fixed in the abstract stage; the R12 tree is built
   on the corrected reports);
-- flat timing on the new views, the top's R12 routing, ECO and sign-off,
-  and the hand-off views of the top, which need its sign-off first.
+- the top on the partitions' final views: R12 was started on the bank's
+  views before its second ECO and must be built again from placement; then
+  its ECO, flat timing and the flat clock check, its sign-off and the
+  hand-off views of the top, which need its sign-off first.
 
 Known weaknesses: two mutants of the bank survive, in which a fill-buffer
 entry retires while a waiter is still queued (entry 4, or a waiter in
