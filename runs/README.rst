@@ -54,4 +54,5 @@ R11   mcc_arb   final, GDS, sign-off           +0.0078   0         +0.0099    0 
 R12   mcc_top   placement                      +0.0290   0         \-         \-        \-    \-          r12_top_third_pass.rst
 R12   mcc_top   clock tree                     +0.0275   0         +0.0092    \-        \-    \-          r12_top_third_pass.rst
 R12   mcc_top   global route                   +0.0104   0         +0.0080    0         \-    \-          r12_top_third_pass.rst
+R12   mcc_top   detailed route, stopped        \-        \-        \-         0         9030  \-          r12_top_third_pass.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -38,9 +38,13 @@ Placement repaired 237 slew misses and 313 long wires with 460 buffers,
 then 38 more misses with 111 buffers. These figures rest on estimated
 wires, and the partitions' SRAMs on their typical-only views.
 
-2 Not yet run
-=============
+2 Not run
+=========
 
-Detailed routing was running when this record was written. The ECO, the
-final stage, flat timing, the flat clock check and the top's sign-off on
-these views have not been run.
+Detailed routing was stopped 45 minutes in, in its second pass (9,030
+markers after the first), once the bank's final views existed, and the top
+was started again from placement on them, in a build folder that holds the
+final views of both partitions and their sign-off reports. That run was
+in placement when this record was written. The ECO, the final stage, flat
+timing, the flat clock check and the top's sign-off have not been run on
+either.

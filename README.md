@@ -15,7 +15,7 @@ with the outlines of every level (`doc/spec.rst`, section 10). Every level
 has been routed to GDS and judged by a full, recorded sign-off run. Both
 partitions are signed off (SIGNOFF PASS, R11). The top of R09 is open on
 hold at 17 endpoints, slew on the fill bus and the partitions' own verdicts
-(R10). The top is being rebuilt on the partitions of R11 (R12).
+(R10). The top is being rebuilt on the final partitions of R11 (R12).
 
 ## Targets and results
 
@@ -64,9 +64,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   balanced 40 ps short (fixed in the abstract stage; the R12 tree is built
   on the corrected reports);
 - the top on the partitions' final views: R12 was started on the bank's
-  views before its second ECO and must be built again from placement; then
-  its ECO, flat timing and the flat clock check, its sign-off and the
-  hand-off views of the top, which need its sign-off first.
+  views before its second ECO and stopped in detailed routing, and the top
+  was started again on the final views; then its ECO, flat timing and the
+  flat clock check, its sign-off and the hand-off views of the top, which
+  need its sign-off first.
 
 Known weaknesses: two mutants of the bank survive, in which a fill-buffer
 entry retires while a waiter is still queued (entry 4, or a waiter in
