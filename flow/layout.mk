@@ -31,6 +31,9 @@ LEVEL_top  := mcc_top
 PDN_bank := pdn_partition
 PDN_arb  := pdn_partition
 PDN_top  := pdn_top
+PLACE_bank := place
+PLACE_arb  := place
+PLACE_top  := place_top
 
 # Placement reads the port drivers ahead of the mode file, the abstract's
 # timing views only the mode file
@@ -69,11 +72,11 @@ $(BUILD)/$(LEVEL_$(1))/2_pdn.odb: $(BUILD)/$(LEVEL_$(1))/2_pdn.hash $(BUILD)/$(L
 	$$(call openroad_stage,$(PDN_$(1)),$(LEVEL_$(1)))
 
 $(BUILD)/$(LEVEL_$(1))/3_place.hash: $(BUILD)/$(LEVEL_$(1))/2_pdn.odb FORCE
-	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(LAYOUT_COMMON) flow/place.tcl \
-		flow/scan_stitch.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS)))
+	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(LAYOUT_COMMON) flow/$(PLACE_$(1)).tcl \
+		flow/scan_stitch.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl))
 
 $(BUILD)/$(LEVEL_$(1))/3_place.odb: $(BUILD)/$(LEVEL_$(1))/3_place.hash $(BUILD)/$(LEVEL_$(1))/2_pdn.odb
-	$$(call openroad_stage,place,$(LEVEL_$(1)),$(SDC_PLACE_$(1)))
+	$$(call openroad_stage,$(PLACE_$(1)),$(LEVEL_$(1)),$(SDC_PLACE_$(1)))
 
 # Picture of the placed level, drawn by the GUI without a display
 $(BUILD)/$(LEVEL_$(1))/3_place.png: $(BUILD)/$(LEVEL_$(1))/3_place.odb flow/layout_image.tcl
