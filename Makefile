@@ -139,7 +139,7 @@ signoff: final-bank final-arb
 	$(MAKE) final-top
 	signoff run signoff/mcc_top.toml --out $(SIGNOFF_DIR)/mcc_top
 	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-bad \
-		SCAN_STAGE=final CLOCK_STAGE=final
+		SCAN_STAGE=final
 	$(MAKE) check-floorplan
 
 # Constraints and taps of every level against its synthesized netlist

@@ -25,10 +25,9 @@ The checks are listed below.
 |                          | through both resets, traffic and a second    | handshakes fall with ``rst_n``           |
 |                          | core reset                                   |                                          |
 +--------------------------+----------------------------------------------+------------------------------------------+
-| ``check-clock-bank``,    | clock insertion delay and skew to every      | insertion at most 600 ps and skew at     |
-| ``check-clock-arb``,     | flip-flop and SRAM clock pin, per level and  | most 100 ps at both corners              |
-| ``check-clock-levels``   | across both levels, at the slow and fast     |                                          |
-|                          | corners                                      |                                          |
+| ``check-clock-levels``   | clock insertion delay and skew to every      | insertion at most 600 ps and skew at     |
+|                          | flip-flop and SRAM clock pin across both     | most 100 ps at both corners              |
+|                          | levels, at the slow and fast corners         |                                          |
 +--------------------------+----------------------------------------------+------------------------------------------+
 | ``check-flat-timing``    | setup, hold, slew, capacitance and fanout of | no negative slack, no electrical         |
 |                          | every top-level bus, with the top linked to  | violation, every loaded net annotated    |
@@ -38,8 +37,9 @@ The checks are listed below.
 
 Layout databases are read from ``CHECK_INPUT`` (default ``build``), so the
 checks can judge another build folder. ``SCAN_STAGE`` (default ``3_place``)
-and ``CLOCK_STAGE`` (default ``4_cts``) name the database of each level,
-for example ``final`` once the levels are routed. A missing file, an
+names the database of each level for the scan check, for example ``final``
+once the levels are routed. The clock and flat timing checks read the
+final netlists and SPEF. A missing file, an
 unparsed report line, a tool error or a time-out fails the check.
 
 2 Scan shift
@@ -163,44 +163,20 @@ no arrival or more than one clock, when an SRAM is not reached, or when a
 partition instance has no sink on ``clk``. A corner takes about
 2.5 minutes.
 
-4.2 Each level alone
---------------------
+4.2 Bad input
+-------------
 
-``check-clock-bank``, ``check-clock-arb`` and ``check-clock-top`` run
-``scripts/clock_latency.tcl`` in OpenROAD, one session for each level and
-corner, on the level's database after the clock tree. It reads the level's
-functional constraints, removes the OCV derates and propagates the clocks.
-A partition's port file is read as well, so that its clock pin sees the
-slew of a buffer. Databases before routing use the flow's wire estimate
-with clock nets on M5, and ``final`` databases their ``final.spef``. The
-late arrival at every register and SRAM clock pin is measured from the
-clock port.
-
-A partition run writes its sinks to a list and reports its internal
-minimum and maximum. The top run adds each partition's list to the top's
-arrival at that instance's clock pin and combines the result with the top's
-own registers on ``clk``. ``pclk`` registers are judged on their own. The
-budgets of section 11 of the specification (200 ps to each partition clock
-pin, 200 ps inside a partition, 350 to 410 ps at the top's registers) are
-reported but not judged.
-
-The top run's figures across both levels are an estimate. Each partition
-list already contains the delay of the port driver in front of the
-partition's clock pin, which the top adds a second time through its own
-arrival at that pin. In a bank at the slow corner this puts every sink
-about 17 ps late. The verdict across both levels is that of
-``check-clock-levels``.
-
-4.3 Bad inputs
---------------
-
-``check-clock-bad`` clocks one bank flip-flop through 16 added buffers, and
-the bank run must fail on skew. ``check-clock-levels-bad`` appends
+``check-clock-levels-bad`` appends
 ``tests/cases/clock_levels_bad/late_leaf.sdc`` to the top's functional
 constraints. It annotates 250 ps on the leaf buffer that clocks the first
 flip-flop of ``u_bank2``, so that only that bank copy is late. The slow
 corner of the flat check must then fail on insertion and skew, with its
-latest sink in ``u_bank2``. Both targets are part of ``check-bad``.
+latest sink in ``u_bank2``. The target is part of ``check-bad``.
+
+An earlier check of each level alone counted the delay of a partition's
+port driver into every sink of that partition, about 17 ps at the slow
+corner in a bank, and its figures across both levels were known to be
+wrong. It has been removed, and the flat check is the only clock check.
 
 5 Flat timing
 =============
@@ -267,9 +243,6 @@ passes only when the check fails with the expected message.
 |                            | applied to a copy of the RTL, removes the    | clear                                |
 |                            | credit counter's reset                       |                                      |
 +----------------------------+----------------------------------------------+--------------------------------------+
-| ``check-clock-bad``        | ``clock_bad/late_sink.tcl`` clocks one bank  | bank skew over 100 ps                |
-|                            | flip-flop through 16 added buffers           |                                      |
-+----------------------------+----------------------------------------------+--------------------------------------+
 | ``check-flat-timing-bad``  | the bank's slow SPEF missing, and            | ``no SPEF``, then negative setup     |
 |                            | ``flat_timing_bad/short_period.sed`` cutting | slack                                |
 |                            | the ``clk`` period to 500 ps                 |                                      |
@@ -286,11 +259,11 @@ themselves. A typical sequence after routing is as follows::
 
     make check-reset-xprop
     make check-scan SCAN_STAGE=final
-    make check-clock-levels CLOCK_STAGE=final
+    make check-clock-levels
     make check-flat-timing
     make check-bad
 
 Another build folder is judged with ``CHECK_INPUT``, for example
-``make check-clock-levels CHECK_INPUT=/path/to/build``. The scan, clock and
+``make check-clock-levels CHECK_INPUT=/path/to/build``. The scan and
 bad-case targets of a level take its database from that folder, and the
-top's clock run takes the partitions' Liberty views from it as well.
+clock and flat timing checks take every level's views from it.

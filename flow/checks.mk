@@ -7,7 +7,6 @@
 CHECK_INPUT ?= $(BUILD)
 CHECK_DIR   ?= $(BUILD)/checks
 SCAN_STAGE  ?= 3_place
-CLOCK_STAGE ?= 4_cts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_CORNERS := slow fast
 
@@ -19,7 +18,7 @@ CHECK_FILTER := grep -v -E '^\[(INFO|WARNING)|^Warning|^$$'
 
 .PHONY: check-scan check-scan-bank check-scan-arb check-scan-top check-scan-bad \
 	check-reset-xprop check-reset-xprop-bad \
-	check-clock-bank check-clock-arb check-clock-top check-clock-levels check-clock-bad check-clock-levels-bad \
+	check-clock-levels check-clock-levels-bad \
 	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad
 
 # =============================================================================
@@ -123,30 +122,6 @@ check-reset-xprop-bad:
 
 CLOCK_DIR := $(CHECK_DIR)/clock
 
-# One level at one corner. Arguments: level, corner, database, result folder.
-define clock_run
-	mkdir -p $(4) && { test -f $(3) || { echo "FAIL no database $(3)"; exit 1; }; } \
-		&& LEVEL=$(1) CORNER=$(2) DATABASE=$(3) OUT_DIR=$(4) VIEW_DIR=$(CHECK_INPUT) \
-		SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CHECK_INPUT)/$(1)/final.spef) \
-		$(CHECK_OPENROAD) scripts/clock_latency.tcl > $(4)/$(1)_$(2).log 2>&1; \
-		status=$$?; $(CHECK_FILTER) $(4)/$(1)_$(2).log | tail -n 40; \
-		grep -q "^CLOCK $(1) $(2) PASS\$$" $(4)/$(1)_$(2).log && [ $$status -eq 0 ]
-endef
-
-# Every corner of one level is run before the verdict
-define clock_level
-	@failed=0; for corner in $(CHECK_CORNERS); do \
-		{ $(call clock_run,$(1),$$corner,$(CHECK_INPUT)/$(1)/$(CLOCK_STAGE).odb,$(CLOCK_DIR)); } || failed=1; \
-	done; exit $$failed
-endef
-
-check-clock-bank check-clock-arb:
-	$(call clock_level,$(LEVEL_$(@:check-clock-%=%)))
-
-# The top adds each partition's sink list, from the runs above
-check-clock-top: check-clock-bank check-clock-arb
-	$(call clock_level,mcc_top)
-
 # Both levels on the flat design, from the flow's final netlists and SPEF
 # in CHECK_INPUT. One corner per session. Arguments: corner, result folder,
 # SDC.
@@ -167,20 +142,6 @@ check-clock-levels:
 	@failed=0; for corner in $(CHECK_CORNERS); do \
 		{ $(call flat_clock_run,$$corner,$(CLOCK_LEVELS_DIR),constraints/mcc_top.func.sdc); } || failed=1; \
 	done; exit $$failed
-
-# The bank with one flop behind sixteen added buffers must fail on skew
-check-clock-bad:
-	@mkdir -p $(CLOCK_DIR)/bad
-	DATABASE=$(CHECK_INPUT)/mcc_bank/$(CLOCK_STAGE).odb BAD_DATABASE=$(CLOCK_DIR)/bad/mcc_bank.odb \
-		$(CHECK_OPENROAD) tests/cases/clock_bad/late_sink.tcl > $(CLOCK_DIR)/bad/late_sink.log 2>&1 \
-		|| { tail -5 $(CLOCK_DIR)/bad/late_sink.log; exit 1; }
-	@if LEVEL=mcc_bank CORNER=slow DATABASE=$(CLOCK_DIR)/bad/mcc_bank.odb OUT_DIR=$(CLOCK_DIR)/bad \
-		$(CHECK_OPENROAD) scripts/clock_latency.tcl > $(CLOCK_DIR)/bad/clock_latency.log 2>&1; then \
-		echo "FAIL clock_latency.tcl passed a late sink"; exit 1; fi
-	@grep -q '^FAIL mcc_bank clk skew' $(CLOCK_DIR)/bad/clock_latency.log \
-		|| { tail -20 $(CLOCK_DIR)/bad/clock_latency.log; echo "FAIL late sink not reported"; exit 1; }
-	@grep -E '^(mcc_bank clk|FAIL)' $(CLOCK_DIR)/bad/clock_latency.log
-	@echo "clock_latency.tcl rejects the late sink"
 
 # The flat design with one clock leaf of u_bank2 held back must fail on
 # insertion and skew, with its latest sink in u_bank2
@@ -265,4 +226,4 @@ check-flat-timing-bad:
 # Every bad case
 # =============================================================================
 
-check-bad: check-scan-bad check-reset-xprop-bad check-clock-bad check-clock-levels-bad check-flat-timing-bad
+check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-flat-timing-bad
