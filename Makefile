@@ -183,7 +183,12 @@ ci: ci-model ci-function ci-flow
 # Pictures for the documents
 # =============================================================================
 
-# The README's picture, drawn from the placed bank by flow/layout_image.tcl
+# The README's picture, drawn from the routed top by flow/layout_image.tcl
+doc/images/mcc_top_routed.png: $(BUILD)/mcc_top/final.odb flow/layout_image.tcl
+	BUILD_DIR=$(BUILD)/mcc_top IMAGE_STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/layout_image.tcl > $(BUILD)/doc_image.log 2>&1
+
+# The bank's placement, drawn for the specification
 doc/images/mcc_bank_placed.png: $(BUILD)/mcc_bank/3_place.odb flow/layout_image.tcl
 	BUILD_DIR=$(BUILD)/mcc_bank IMAGE_WIDTH=360 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -exit flow/layout_image.tcl > $(BUILD)/doc_image.log 2>&1

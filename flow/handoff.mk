@@ -65,6 +65,7 @@ $(eval $(call handoff_copy,partitions/$(1).v,$(BUILD)/$(1)/final.v))
 $(eval $(call handoff_copy,partitions/$(1).spef,$(BUILD)/$(1)/final.spef,$(BUILD)/$(1)/final.odb))
 $(eval $(call handoff_copy,partitions/$(1).lef,$(BUILD)/$(1)/$(1).lef))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,partitions/$(1)_$(corner).lib,$(BUILD)/$(1)/$(1)_$(corner).lib)))
+$(foreach file,ports func shift,$(eval $(call handoff_copy,partitions/$(1).$(file).sdc,constraints/$(1).$(file).sdc)))
 endef
 $(foreach partition,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(partition))))
 
@@ -138,7 +139,8 @@ HANDOFF_FILES := $(HANDOFF_LEVEL).gds $(HANDOFF_LEVEL).lef \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LEVEL).$(mode).sdc) \
                  $(foreach partition,$(HANDOFF_PARTITIONS),partitions/$(partition).v \
                      partitions/$(partition).spef partitions/$(partition).lef \
-                     $(foreach corner,$(VIEW_CORNERS),partitions/$(partition)_$(corner).lib))
+                     $(foreach corner,$(VIEW_CORNERS),partitions/$(partition)_$(corner).lib) \
+                     $(foreach file,ports func shift,partitions/$(partition).$(file).sdc))
 
 HANDOFF_CORNER_slow    := slow (SS 0.63 V 100 C)
 HANDOFF_CORNER_typical := typical (TT 0.70 V 25 C)
@@ -159,7 +161,9 @@ HANDOFF_LINES := $(call handoff_line,File,View,Corner,Written by) \
     $(call handoff_line,partitions/$(partition).v,netlist after routing,-,final stage) \
     $(call handoff_line,partitions/$(partition).spef,extracted parasitics,slow and fast,final stage) \
     $(call handoff_line,partitions/$(partition).lef,abstract,-,flow/abstract.tcl) \
-    $(call handoff_timing_lines,partitions/$(partition)))
+    $(call handoff_timing_lines,partitions/$(partition)) \
+    $(call handoff_line,partitions/$(partition).ports.sdc,port budgets of the partition,slow,constraints) \
+    $(foreach mode,func shift,$(call handoff_line,partitions/$(partition).$(mode).sdc,constraints of mode $(mode),slow and fast,constraints)))
 
 $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	@{ printf '%s\n\n' "$(HANDOFF_LEVEL) hand-off views"; \

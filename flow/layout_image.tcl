@@ -1,8 +1,12 @@
 # =============================================================================
-# layout_image.tcl    Picture of a placed level
+# layout_image.tcl    Picture of a placed or routed level
 # =============================================================================
 
-read_db $::env(BUILD_DIR)/3_place.odb
+set stage 3_place
+if {[info exists ::env(IMAGE_STAGE)]} {
+    set stage $::env(IMAGE_STAGE)
+}
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # Cells, macros and pins, without the supply grid
 gui::set_display_controls "Nets/Power" visible false
@@ -15,7 +19,7 @@ set width 800
 if {[info exists ::env(IMAGE_WIDTH)]} {
     set width $::env(IMAGE_WIDTH)
 }
-set image $::env(BUILD_DIR)/3_place.png
+set image $::env(BUILD_DIR)/$stage.png
 if {[info exists ::env(IMAGE_OUT)]} {
     set image $::env(IMAGE_OUT)
 }
