@@ -132,7 +132,6 @@ proc stations_confine {} {
         if {$out_x || $out_y} {
             dict lappend moved "$name [expr {$out_x ? "x" : "y"}]" [list $inst $x $y]
         }
-        $inst setPlacementStatus FIRM
     }
     set count 0
     dict for {key entries} $moved {
@@ -161,6 +160,9 @@ proc stations_confine {} {
         }
         incr count $n
         puts [format "stations: %4d registers of %-12s moved into the region (%s)" $n $name $axis]
+    }
+    foreach member [station_members] {
+        [lindex $member 0] setPlacementStatus FIRM
     }
     return $count
 }
