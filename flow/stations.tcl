@@ -233,14 +233,26 @@ proc fill_repeaters {} {
             if {[$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
             set x [station_um [expr {$bx + ([$box xMin] + [$box xMax]) / 2}]]
             set y [expr {[station_um [[$bank getBBox] yMax]] + 1.5}]
             set name [string map {[ _ ] {} \\ {}} "fill_rep_b${k}_$pin"]
             insert_buffer -buffer_cell $::fill_repeater_cell \
                 -load_pins [get_pins "u_bank$k/$pin"] -location [list $x $y] \
                 -buffer_name $name -net_name ${name}_n
-            set_dont_touch [get_cells $name]
+
+            # insert_buffer appends a number to the name, so the repeater
+            # is found as the new driver of the pin
+            set repeater ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set repeater [$candidate getInst]
+                }
+            }
+            if {$repeater eq "" || [[$repeater getMaster] getName] ne $::fill_repeater_cell} {
+                error "fill repeaters: no repeater drives u_bank$k/$pin"
+            }
+            set_dont_touch [get_cells [$repeater getName]]
             incr count
         }
     }
