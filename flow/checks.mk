@@ -161,33 +161,46 @@ check-clock-levels-bad:
 # Flat timing
 # =============================================================================
 
-FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_DIR   := $(CHECK_DIR)/flat_timing
+FLAT_MODES := func shift
 
-# One corner in one session. Arguments: corner, folder of the levels' views,
-# their layout (signoff or flow), clocks, result folder, optional SDC.
+# One mode and corner in one session. Arguments: mode, corner, folder of the
+# levels' views, their layout (signoff or flow), clocks, result folder,
+# optional SDC in place of the mode's own.
 define flat_run
-	mkdir -p $(5) && CORNER=$(1) TOP_VIEW=$(2)/mcc_top BANK_VIEW=$(2)/mcc_bank ARB_VIEW=$(2)/mcc_arb VIEW_STYLE=$(3) \
-	CLOCKS=$(4) FLAT_SDC=$(or $(6),constraints/mcc_top.func.sdc) OUT_DIR=$(5) \
-		timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(5)/flat_$(1).log 2>&1; \
-		status=$$?; sed -n '/^flat timing at/,$$p' $(5)/flat_$(1).log; grep '^FAIL' $(5)/flat_$(1).log | head -5; \
-		grep -q "^FLAT TIMING $(1) PASS\$$" $(5)/flat_$(1).log && [ $$status -eq 0 ]
+	mkdir -p $(6) && MODE=$(1) CORNER=$(2) TOP_VIEW=$(3)/mcc_top BANK_VIEW=$(3)/mcc_bank ARB_VIEW=$(3)/mcc_arb \
+	VIEW_STYLE=$(4) CLOCKS=$(5) FLAT_SDC=$(or $(7),constraints/mcc_top.$(1).sdc) OUT_DIR=$(6) \
+		timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(6)/flat_$(1)_$(2).log 2>&1; \
+		echo "exit $$?" >> $(6)/flat_$(1)_$(2).log
 endef
 
-# Every corner is run before the verdict. Arguments as for flat_run, less
-# the corner.
-define flat_corners
-	@failed=0; for corner in $(CHECK_CORNERS); do \
-		{ $(call flat_run,$$corner,$(1),$(2),$(3),$(4)); } || failed=1; \
-	done; exit $$failed
+# Table, failures and verdict of one session. Arguments: mode, corner,
+# result folder.
+define flat_verdict
+	log=$(3)/flat_$(1)_$(2).log; \
+	sed -n '/^flat timing, mode/,$$p' $$log | grep -v -E '^(Warning|exit)'; \
+	grep -q '^flat timing, mode' $$log || grep -E -m 5 '^(Error|FAIL)' $$log || tail -5 $$log; \
+	grep -q "^FLAT TIMING $(1) $(2) PASS$$" $$log && grep -q '^exit 0$$' $$log
+endef
+
+# Every mode and corner at once, one session each, then the verdicts.
+# Arguments as for flat_run, less the mode and corner.
+define flat_sessions
+	@for mode in $(FLAT_MODES); do for corner in $(CHECK_CORNERS); do \
+		{ $(call flat_run,$${mode},$${corner},$(1),$(2),$(3),$(4)); } & \
+	done; done; wait; \
+	failed=0; for mode in $(FLAT_MODES); do for corner in $(CHECK_CORNERS); do \
+		{ $(call flat_verdict,$${mode},$${corner},$(4)); } || failed=1; \
+	done; done; exit $$failed
 endef
 
 # Sign-off's netlist and extracted parasitics of every level
 check-flat-timing:
-	$(call flat_corners,$(SIGNOFF_OUT),signoff,propagated,$(FLAT_DIR))
+	$(call flat_sessions,$(SIGNOFF_OUT),signoff,propagated,$(FLAT_DIR))
 
 # The flow's own final netlist and extraction, before sign-off has run
 check-flat-timing-flow:
-	$(call flat_corners,$(CHECK_INPUT),flow,propagated,$(FLAT_DIR)-flow)
+	$(call flat_sessions,$(CHECK_INPUT),flow,propagated,$(FLAT_DIR)-flow)
 
 # Placed levels with the placer's wire estimate and ideal clocks. Every
 # figure of this run is an estimate.
@@ -199,28 +212,47 @@ check-flat-timing-placed:
 	DATABASE=$(CHECK_INPUT)/$(level)/3_place.odb OUT_DIR=$(FLAT_PLACED_DIR)/$(level) \
 		$(CHECK_OPENROAD) scripts/estimated_views.tcl > $(FLAT_PLACED_DIR)/$(level)/views.log 2>&1 \
 		|| { tail -5 $(FLAT_PLACED_DIR)/$(level)/views.log; exit 1; }$(newline))
-	$(call flat_corners,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_PLACED_DIR))
+	$(call flat_sessions,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_PLACED_DIR))
 
-# Two bad inputs on the placed views: the bank's slow SPEF missing, and a
-# clock period cut to 500 ps. Both must fail.
+# Four bad inputs on the placed views in functional mode at the slow
+# corner, each of which must fail: the bank's slow SPEF missing, a clock
+# period cut to 500 ps, a hold uncertainty raised to 500 ps, and a 300 ps
+# edge at the first gate behind one lane pin of u_bank2. The placed views
+# fail on their own fill and scan slews, so each case is judged by its own
+# failure line.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+
 check-flat-timing-bad:
-	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/views/mcc_bank/parasitics
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/views/mcc_bank/parasitics
 	@test -f $(FLAT_PLACED_DIR)/mcc_top/layout/final.v || { echo "FAIL run check-flat-timing-placed first"; exit 1; }
-	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_top $(abspath $(FLAT_PLACED_DIR))/mcc_arb $(FLAT_DIR)/bad/views/
-	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_bank/layout $(FLAT_DIR)/bad/views/mcc_bank/layout
-	@if { $(call flat_run,slow,$(FLAT_DIR)/bad/views,signoff,ideal,$(FLAT_DIR)/bad/missing_spef); } > /dev/null; then \
-		echo "FAIL flat_timing.tcl passed without the bank's SPEF"; exit 1; fi
-	@grep -q '^FAIL no SPEF .*mcc_bank/parasitics/SS.spef' $(FLAT_DIR)/bad/missing_spef/flat_slow.log \
+	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_top $(abspath $(FLAT_PLACED_DIR))/mcc_arb $(FLAT_BAD_DIR)/views/
+	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_bank/layout $(FLAT_BAD_DIR)/views/mcc_bank/layout
+	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/short_period.sdc
+	sed -f tests/cases/flat_timing_bad/hold_margin.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/hold_margin.sdc
+	cat constraints/mcc_top.func.sdc tests/cases/flat_timing_bad/slow_lane_pin.sdc > $(FLAT_BAD_DIR)/slow_lane_pin.sdc
+	@for case in short_period hold_margin; do \
+		! cmp -s constraints/mcc_top.func.sdc $(FLAT_BAD_DIR)/$$case.sdc \
+			|| { echo "FAIL $$case.sed no longer matches the SDC"; exit 1; }; \
+	done
+	@{ $(call flat_run,func,slow,$(FLAT_BAD_DIR)/views,signoff,ideal,$(FLAT_BAD_DIR)/missing_spef); } & \
+	for case in short_period hold_margin slow_lane_pin; do \
+		{ $(call flat_run,func,slow,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_BAD_DIR)/$$case,$(FLAT_BAD_DIR)/$$case.sdc); } & \
+	done; wait
+	@for case in missing_spef short_period hold_margin slow_lane_pin; do \
+		if { $(call flat_verdict,func,slow,$(FLAT_BAD_DIR)/$$case); } > /dev/null; then \
+			echo "FAIL flat_timing.tcl passed the bad input $$case"; exit 1; fi; \
+	done
+	@grep -m 1 '^FAIL no SPEF .*mcc_bank/parasitics/SS.spef' $(FLAT_BAD_DIR)/missing_spef/flat_func_slow.log \
 		|| { echo "FAIL missing SPEF not reported"; exit 1; }
-	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/mcc_top.func.sdc > $(FLAT_DIR)/bad/short_period.sdc
-	@! cmp -s constraints/mcc_top.func.sdc $(FLAT_DIR)/bad/short_period.sdc \
-		|| { echo "FAIL short_period.sed no longer matches the SDC"; exit 1; }
-	@if { $(call flat_run,slow,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_DIR)/bad/short_period,$(FLAT_DIR)/bad/short_period.sdc); } \
-		> /dev/null; then echo "FAIL flat_timing.tcl passed a 500 ps period"; exit 1; fi
-	@grep -q '^FAIL bus .* setup slack -' $(FLAT_DIR)/bad/short_period/flat_slow.log \
+	@grep -m 1 '^FAIL bus .* setup slack -' $(FLAT_BAD_DIR)/short_period/flat_func_slow.log \
 		|| { echo "FAIL negative setup slack not reported"; exit 1; }
-	@grep -h '^FAIL' $(FLAT_DIR)/bad/missing_spef/flat_slow.log $(FLAT_DIR)/bad/short_period/flat_slow.log | head -6
-	@echo "flat_timing.tcl rejects the missing SPEF and the cut period"
+	@grep -m 1 '^FAIL bus .* hold slack -' $(FLAT_BAD_DIR)/hold_margin/flat_func_slow.log \
+		|| { echo "FAIL negative hold slack not reported"; exit 1; }
+	@grep -m 1 '^FAIL bus lane W0 u_bank2 slew 0.3000 ns at a partition input pin' $(FLAT_BAD_DIR)/slow_lane_pin/flat_func_slow.log \
+		|| { echo "FAIL the slow lane pin was not reported"; exit 1; }
+	@! grep '^FAIL bus lane' $(FLAT_BAD_DIR)/slow_lane_pin/flat_func_slow.log | grep -v '^FAIL bus lane W0 u_bank2 ' \
+		|| { echo "FAIL the slow lane pin was reported at another position"; exit 1; }
+	@echo "flat_timing.tcl rejects the missing SPEF, the cut period, the hold margin and the slow lane pin"
 
 # =============================================================================
 # Every bad case

@@ -9,6 +9,12 @@ set views   [dict create mcc_top $::env(TOP_VIEW) mcc_bank $::env(BANK_VIEW) mcc
 
 set instances {u_bank0 mcc_bank u_bank1 mcc_bank u_bank2 mcc_bank u_bank3 mcc_bank u_arb mcc_arb}
 
+# Reports of a session carry its mode, where the script has one
+set run_name $corner
+if {[info exists ::env(MODE)]} {
+    set run_name $::env(MODE)_$corner
+}
+
 # The script that sources this file names its verdict line in check
 set failures 0
 proc fail {message} {
@@ -19,10 +25,10 @@ proc fail {message} {
 proc finish {} {
     puts ""
     if {$::failures} {
-        puts "$::check $::corner FAIL"
+        puts "$::check [string map {_ " "} $::run_name] FAIL"
         exit 1
     }
-    puts "$::check $::corner PASS"
+    puts "$::check [string map {_ " "} $::run_name] PASS"
     exit 0
 }
 
@@ -94,8 +100,8 @@ foreach {inst level} $instances {
 
 # Every driver with a load must carry parasitics. Unused inputs and SRAM
 # output bits drive nothing and are listed as unannotated too.
-report_parasitic_annotation -report_unannotated > $out_dir/annotation_$corner.rpt
-set handle [open $out_dir/annotation_$corner.rpt]
+report_parasitic_annotation -report_unannotated > $out_dir/annotation_$run_name.rpt
+set handle [open $out_dir/annotation_$run_name.rpt]
 set section ""
 set unannotated 0
 while {[gets $handle line] >= 0} {
@@ -103,7 +109,7 @@ while {[gets $handle line] >= 0} {
         continue
     }
     if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
-        fail "unparsed line in $out_dir/annotation_$corner.rpt: $line"
+        fail "unparsed line in $out_dir/annotation_$run_name.rpt: $line"
         break
     }
     set loads {}
@@ -117,5 +123,5 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 if {$unannotated} {
-    fail "$unannotated loaded drivers without parasitics, see $out_dir/annotation_$corner.rpt"
+    fail "$unannotated loaded drivers without parasitics, see $out_dir/annotation_$run_name.rpt"
 }

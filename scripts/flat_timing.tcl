@@ -1,9 +1,11 @@
 # =============================================================================
-# flat_timing.tcl    Flat timing of the top with its partitions' netlists
+# flat_timing.tcl    Flat timing of every top-level bus across both levels
 # =============================================================================
 
 set check "FLAT TIMING"
 source [file join [file dirname [info script]] flat_design.tcl]
+
+set mode $::env(MODE)
 
 # =============================================================================
 # Constraints
@@ -22,110 +24,313 @@ if {$::clock_tree_built} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
+# Slew limits in ps. The partitions' timing views allow 250 ps at an input
+# pin, the cells' 320 ps less 70 ps for the wire to the first gate.
+set cell_slew_limit 320.0
+set pin_slew_limit  250.0
+
 # =============================================================================
 # Buses
 # =============================================================================
 
-# Each bus is the set of partition pins that its paths pass through
+# A bus of partition pins is timed through those pins. A bus inside the top
+# is timed from its launch to its capture registers.
 set buses {
-    requests      {u_arb/req_valid* u_arb/req_data*}
-    credits       {u_arb/credit*}
-    progress      {u_arb/prog_valid* u_arb/prog_data*}
-    grants        {u_arb/gnt_* u_bank*/gnt_* u_bank*/ready u_arb/bank_ready*}
-    replays       {u_bank*/rpl_* u_arb/rpl_*}
-    lanes         {u_bank*/lane_*}
-    misses        {u_bank*/miss_*}
-    fill          {u_bank*/fill_*}
-    configuration {u_arb/cfg_* u_arb/rel_* u_bank*/rel_* u_arb/bank_rel_busy* u_arb/bank_init_done*
-                   u_arb/init_done u_bank*/init_done}
-    reset         {u_bank*/rst_n u_arb/rst_n}
-    scan          {u_bank*/scan_* u_arb/scan_*}
+    requests                         {pins {u_arb/req_valid* u_arb/req_data*}}
+    credits                          {pins {u_arb/credit*}}
+    {progress north run}             {from {prog_station_*_reg}
+                                      to   {prog_transport_*_reg}}
+    {progress to the arbiter}        {pins {u_arb/prog_valid* u_arb/prog_data*}}
+    {configuration and release}      {pins {u_arb/cfg_margin* u_arb/cfg_chroma_vsub u_arb/rel_start
+                                            u_arb/rel_start_slot*}}
+    {initialization and release end} {pins {u_arb/init_done u_arb/rel_done}}
+    {address configuration}          {from {slot_base*_reg plane_offset*_reg pitch*_reg}
+                                      to   {u_axi_master.lookup_base_q*_reg u_axi_master.lookup_offset_q*_reg
+                                            u_axi_master.tree_sum_q*_reg u_axi_master.tree_carry_q*_reg}}
+    {error report}                   {from {fill_valid*_reg fill_err_reg fill_entry*_reg
+                                            u_axi_master.line_table_q*_reg}
+                                      to   {u_config.fill_error_q_reg u_config.error_line_q*_reg}}
+    {grants and release state}       {pins {u_arb/gnt_* u_arb/rel_active u_arb/rel_slot*
+                                            u_bank*/gnt_* u_bank*/rel_active u_bank*/rel_slot*}}
+    {replays and ready}              {pins {u_arb/rpl_* u_arb/bank_ready* u_bank*/rpl_* u_bank*/ready}}
+    {tag clear and release status}   {pins {u_arb/bank_init_done* u_arb/bank_rel_busy*
+                                            u_bank*/init_done u_bank*/rel_busy}}
 }
 
-proc worst_slack {pins delay} {
-    set through [expr {[llength $pins] ? [list -through $pins] : {}}]
+# One row per lane and bank, because one abstract serves every position
+foreach lane {w0 w1 e2 e3} {
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        lappend buses "lane [string toupper $lane] $bank" [list pins [list $bank/lane_${lane}_in* $bank/lane_${lane}_out*]]
+    }
+}
+
+lappend buses \
+    misses              {pins {u_bank*/miss_valid u_bank*/miss_entry* u_bank*/miss_line*}} \
+    {miss ready}        {pins {u_bank*/miss_ready}} \
+    fill                {pins {u_bank*/fill_*}} \
+    {partition reset}   {pins {u_arb/rst_n u_bank*/rst_n}} \
+    scan                {pins {u_arb/scan_* u_bank*/scan_*}}
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+set partitions [dict keys $instances]
+
+# Partition instance of a leaf pin, or top
+proc level_of {pin_name} {
+    set first [lindex [split $pin_name /] 0]
+    if {$first in $::partitions && [string first / $pin_name] > 0} {
+        return $first
+    }
+    return top
+}
+
+# Buffers and inverters of the top carry a bus on to its receivers
+set repeater_cells {}
+proc is_repeater {instance} {
+    set cell [get_property $instance ref_name]
+    if {![dict exists $::repeater_cells $cell]} {
+        set library_cell [get_lib_cells -of_objects $instance]
+        dict set ::repeater_cells $cell [expr {[get_property $library_cell is_buffer]
+                                                || [get_property $library_cell is_inverter]}]
+    }
+    return [dict get $::repeater_cells $cell]
+}
+
+proc worst_slack {arguments delay} {
     set worst ""
-    foreach path [find_timing_paths {*}$through -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1 -sort_by_slack] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set ::worst_path [list [get_full_name [get_property $path startpoint]] \
+                                  [get_full_name [get_property $path endpoint]]]
         }
     }
     return $worst
 }
 
-# Slew, capacitance and fanout violators, by the nets they sit on
+proc in_ns {value} {
+    if {$value eq ""} {
+        return -
+    }
+    return [format %.4f [expr {$value / 1000.0}]]
+}
+
+# =============================================================================
+# Electrical violations
+# =============================================================================
+
+# Slew, capacitance and fanout violators, by pin
 report_check_types -max_slew -max_capacitance -max_fanout -violators -verbose \
-    > $out_dir/electrical_$corner.rpt
+    > $out_dir/electrical_$run_name.rpt
 set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                             + [sta::max_fanout_violation_count]}]
-set violator_nets {}
-set handle [open $out_dir/electrical_$corner.rpt]
-set pin_nets {}
+set violator_pins {}
+set handle [open $out_dir/electrical_$run_name.rpt]
+set pin_name ""
 while {[gets $handle line] >= 0} {
     if {[regexp {^Pin (\S+)( [\^v])?$} $line -> pin_name]} {
-        set pin_nets [nets_of $pin_name]
+        continue
     } elseif {[regexp {^Slack\s+-?[0-9.]+ \(VIOLATED\)$} $line]} {
-        foreach net $pin_nets {
-            dict incr violator_nets [get_full_name $net]
-        }
+        dict set violator_pins $pin_name 1
     } elseif {![regexp {^(|-+|max (slew|capacitance|fanout)|(max |)(slew|capacitance|fanout)\s+-?[0-9.]+)$} [string trim $line]]} {
-        fail "unparsed line in $out_dir/electrical_$corner.rpt: $line"
+        fail "unparsed line in $out_dir/electrical_$run_name.rpt: $line"
         break
     }
 }
 close $handle
 
-puts "flat timing at $corner ($tag), clocks $::env(CLOCKS)"
-puts ""
-puts [format "%-14s %6s %12s %12s %10s" "bus" "pins" "setup ns" "hold ns" "electrical"]
+# =============================================================================
+# Bus timing
+# =============================================================================
 
-set bus_violations 0
-foreach {bus patterns} $buses {
-    set pins [get_pins -quiet $patterns]
-    if {[llength $pins] == 0} {
+set table [open $out_dir/flat_$run_name.txt w]
+set over_limit [open $out_dir/slew_$run_name.rpt w]
+set path_list [open $out_dir/paths_$run_name.rpt w]
+
+proc row {args} {
+    set line [format "%-31s %5s %9s %9s %12s %12s %10s" {*}$args]
+    puts $line
+    puts $::table $line
+}
+
+set title "flat timing, mode $mode, corner $corner ($tag), clocks $::env(CLOCKS)"
+puts $title
+puts ""
+puts $table $title
+puts $table ""
+row bus pins "setup ns" "hold ns" "pin slew ns" "top slew ns" violations
+puts $over_limit [format "%-31s %-32s %-48s %8s %8s" bus "partition pin" receiver "slew ps" "limit ps"]
+puts $path_list [format "%-31s %-6s %10s  %s" bus check "slack ns" "startpoint -> endpoint"]
+
+set bus_failures 0
+foreach {bus definition} $buses {
+
+    # Pins and paths
+    set pins {}
+    set capture_pins {}
+    if {[dict exists $definition pins]} {
+        set pins [get_pins -quiet [dict get $definition pins]]
+        set timing [list -through $pins]
+    } else {
+        set from [get_cells -quiet [dict get $definition from]]
+        set to   [get_cells -quiet [dict get $definition to]]
+        set timing [list -from $from -to $to]
+        foreach cell $to {
+            lappend capture_pins {*}[get_pins -quiet [get_full_name $cell]/D]
+        }
+        if {[llength $from] == 0} {
+            fail "no launch registers for bus $bus"
+            continue
+        }
+    }
+    if {[llength $pins] + [llength $capture_pins] == 0} {
         fail "no pins for bus $bus"
         continue
     }
-    set setup [worst_slack $pins max]
-    set hold  [worst_slack $pins min]
 
-    # Nets on both sides of each partition pin
+    set worst_path {}
+    set setup [worst_slack $timing max]
+    puts $path_list [format "%-31s %-6s %10s  %s" $bus setup [in_ns $setup] [join $worst_path " -> "]]
+    set worst_path {}
+    set hold [worst_slack $timing min]
+    puts $path_list [format "%-31s %-6s %10s  %s" $bus hold [in_ns $hold] [join $worst_path " -> "]]
+
+    # Nets of the bus. From a partition input pin the top's repeaters are
+    # followed back to the launching cell, from an output pin forward to the
+    # capturing cells. The first gates behind an input pin are its receivers.
     set nets {}
+    set receivers {}
+    set backward {}
+    set forward {}
     foreach pin $pins {
-        foreach net [concat [nets_of [get_full_name $pin]] [get_nets -quiet [get_full_name $pin]]] {
-            dict set nets [get_full_name $net] 1
+        set pin_name [get_full_name $pin]
+        set partition [lindex [split $pin_name /] 0]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
         }
-    }
-    set violations 0
-    foreach net [dict keys $nets] {
-        if {[dict exists $violator_nets $net]} {
-            incr violations [dict get $violator_nets $net]
-        }
-    }
-    incr bus_violations $violations
-
-    set columns {}
-    foreach slack [list $setup $hold] {
-        if {$slack eq ""} {
-            lappend columns none
+        if {[get_property $pin direction] eq "input"} {
+            lappend backward $net
+            foreach load [sta::net_load_pins $net] {
+                if {[level_of [get_full_name $load]] eq $partition} {
+                    lappend receivers [list $pin_name $load $::pin_slew_limit]
+                }
+            }
         } else {
-            lappend columns [format %.4f [expr {$slack / 1000.0}]]
+            lappend forward $net
         }
     }
-    puts [format "%-14s %6d %12s %12s %10d" $bus [llength $pins] {*}$columns $violations]
+    foreach pin $capture_pins {
+        lappend receivers [list - $pin $::cell_slew_limit]
+        lappend nets [get_nets -quiet -of_objects $pin]
+    }
+
+    while {[llength $backward]} {
+        set net [lindex $backward 0]
+        set backward [lrange $backward 1 end]
+        lappend nets $net
+        foreach driver [sta::net_driver_pins $net] {
+            if {[level_of [get_full_name $driver]] ne "top" || [get_ports -quiet [get_full_name $driver]] ne ""} {
+                continue
+            }
+            set instance [get_cells -of_objects $driver]
+            if {[is_repeater $instance]} {
+                lappend backward [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == input"]]
+            }
+        }
+    }
+    set visited {}
+    while {[llength $forward]} {
+        set net [lindex $forward 0]
+        set forward [lrange $forward 1 end]
+        set key [get_full_name $net]
+        if {[dict exists $visited $key]} {
+            continue
+        }
+        dict set visited $key 1
+        lappend nets $net
+        foreach load [sta::net_load_pins $net] {
+            if {[level_of [get_full_name $load]] ne "top" || [get_ports -quiet [get_full_name $load]] ne ""} {
+                continue
+            }
+            set instance [get_cells -of_objects $load]
+            if {[is_repeater $instance]} {
+                lappend forward [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
+            }
+        }
+    }
+
+    # Every top-level load of those nets is a receiver too
+    set bus_pins {}
+    foreach net $nets {
+        foreach driver [sta::net_driver_pins $net] {
+            dict set bus_pins [get_full_name $driver] 1
+        }
+        foreach load [sta::net_load_pins $net] {
+            set load_name [get_full_name $load]
+            dict set bus_pins $load_name 1
+            if {[level_of $load_name] eq "top"} {
+                lappend receivers [list - $load $::cell_slew_limit]
+            }
+        }
+    }
+
+    # Worst slew at the partition input pins and at the top's receivers
+    set pin_slew ""
+    set top_slew ""
+    set violators {}
+    foreach receiver $receivers {
+        lassign $receiver partition_pin load limit
+        set load_name [get_full_name $load]
+        set slew [get_property $load slew_max]
+        if {$partition_pin ne "-"} {
+            if {$pin_slew eq "" || $slew > $pin_slew} {
+                set pin_slew $slew
+            }
+        } elseif {$top_slew eq "" || $slew > $top_slew} {
+            set top_slew $slew
+        }
+        if {$slew > $limit && ![dict exists $violators $load_name]} {
+            dict set violators $load_name 1
+            puts $over_limit [format "%-31s %-32s %-48s %8.1f %8.1f" $bus $partition_pin $load_name $slew $limit]
+        }
+    }
+    foreach pin_name [dict keys $bus_pins] {
+        if {[dict exists $violator_pins $pin_name]} {
+            dict set violators $pin_name 1
+        }
+    }
+    set violations [dict size $violators]
+
+    row $bus [llength [concat $pins $capture_pins]] [in_ns $setup] [in_ns $hold] [in_ns $pin_slew] \
+        [in_ns $top_slew] $violations
+
+    # Verdict
+    set before $failures
     if {$setup eq "" || $hold eq ""} {
         fail "bus $bus has no constrained path"
-        continue
+    } else {
+        if {$setup < 0} {
+            fail "bus $bus setup slack [in_ns $setup] ns"
+        }
+        if {$hold < 0} {
+            fail "bus $bus hold slack [in_ns $hold] ns"
+        }
     }
-    if {$setup < 0} {
-        fail [format "bus %s setup slack %.4f ns" $bus [expr {$setup / 1000.0}]]
+    if {$pin_slew ne "" && $pin_slew > $pin_slew_limit} {
+        fail "bus $bus slew [in_ns $pin_slew] ns at a partition input pin, limit [in_ns $pin_slew_limit] ns"
     }
-    if {$hold < 0} {
-        fail [format "bus %s hold slack %.4f ns" $bus [expr {$hold / 1000.0}]]
+    if {$top_slew ne "" && $top_slew > $cell_slew_limit} {
+        fail "bus $bus slew [in_ns $top_slew] ns at a top cell, limit [in_ns $cell_slew_limit] ns"
     }
     if {$violations} {
-        fail "bus $bus has $violations slew, capacitance or fanout violations"
+        fail "bus $bus violations $violations (slew, capacitance or fanout)"
+    }
+    if {$failures > $before} {
+        incr bus_failures
     }
 }
 
@@ -135,14 +340,21 @@ foreach {bus patterns} $buses {
 
 set setup [worst_slack {} max]
 set hold  [worst_slack {} min]
-puts [format "%-14s %6s %12.4f %12.4f %10d" "all paths" "" [expr {$setup / 1000.0}] [expr {$hold / 1000.0}] $electrical_count]
+row "all paths" "" [in_ns $setup] [in_ns $hold] "" "" $electrical_count
 if {$setup < 0 || $hold < 0} {
-    fail [format "worst flat slack setup %.4f ns, hold %.4f ns" [expr {$setup / 1000.0}] [expr {$hold / 1000.0}]]
+    fail "worst flat slack setup [in_ns $setup] ns, hold [in_ns $hold] ns"
 }
 if {$electrical_count} {
-    fail "$electrical_count slew, capacitance or fanout violations, see $out_dir/electrical_$corner.rpt"
+    fail "$electrical_count slew, capacitance or fanout violations, see $out_dir/electrical_$run_name.rpt"
 }
+puts $table ""
+puts $table "pin slew: first gates behind the partition input pins, limit [in_ns $pin_slew_limit] ns"
+puts $table "top slew: top cells and ports on the bus nets, limit [in_ns $cell_slew_limit] ns"
+puts $table "buses failing: $bus_failures of [expr {[llength $buses] / 2}]"
+close $table
+close $over_limit
+close $path_list
 
-report_checks -path_delay max -group_path_count 3 > $out_dir/setup_$corner.rpt
-report_checks -path_delay min -group_path_count 3 > $out_dir/hold_$corner.rpt
+report_checks -path_delay max -group_path_count 3 > $out_dir/setup_$run_name.rpt
+report_checks -path_delay min -group_path_count 3 > $out_dir/hold_$run_name.rpt
 finish
