@@ -181,44 +181,119 @@ wrong. It has been removed, and the flat check is the only clock check.
 5 Flat timing
 =============
 
-``scripts/flat_timing.tcl`` runs in OpenSTA, one session per corner. It
-reads each level's final netlist, links ``mcc_top`` with the partitions'
-netlists and checks that every partition instance is linked to its
-netlist, not to a Liberty view. It reads the top's SPEF, and each instance's
-SPEF with ``read_spef -path``, then the top's functional constraints with
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and
+corner. It reads each level's final netlist, links ``mcc_top`` with the
+partitions' netlists and checks that every partition instance is linked to
+its netlist, not to a Liberty view. It reads the top's SPEF, and each
+instance's SPEF with ``read_spef -path``, then the mode's constraints with
 propagated clocks. The SRAMs keep the doubled derate of the bank's own
 constraints. Every driver that has a load must carry parasitics.
+
+The sessions are listed below. The four sessions of a target run at once,
+one thread each, and together take about 4.5 minutes on a routed build.
+
+=======  =================================  ========
+Mode     Constraints                        Corners
+=======  =================================  ========
+func     ``constraints/mcc_top.func.sdc``   SS, FF
+shift    ``constraints/mcc_top.shift.sdc``  SS, FF
+=======  =================================  ========
 
 ``check-flat-timing`` reads each level's sign-off output
 (``build/signoff/LEVEL/layout/final.v`` and
 ``parasitics/SS.spef`` or ``FF.spef``). ``check-flat-timing-flow`` reads
 the flow's own ``final.v`` and ``final.spef`` from ``CHECK_INPUT``.
 
-Each bus is the set of partition pins through which its paths run, as
-listed below.
+5.1 Buses
+---------
 
-=================  ==========================================================================
-Bus                Partition pins
-=================  ==========================================================================
-requests           ``u_arb/req_valid``, ``u_arb/req_data``
-credits            ``u_arb/credit``
-progress           ``u_arb/prog_valid``, ``u_arb/prog_data``
-grants             ``gnt_*`` of the arbiter and banks, bank ``ready``, ``u_arb/bank_ready``
-replays            ``rpl_*`` of the banks and the arbiter
-lanes              ``lane_*`` of the banks
-misses             ``miss_*`` of the banks
-fill               ``fill_*`` of the banks
-configuration      ``cfg_*``, ``rel_*``, ``init_done``, ``bank_rel_busy``, ``bank_init_done``
-reset              ``rst_n`` of every partition
-scan               ``scan_*`` of every partition
-=================  ==========================================================================
+Every bus of the bus plan, section 2, is a row of the check. A bus between
+the levels is timed through its partition pins, and a bus that stays in the
+top from its launch to its capture registers. The rows are listed below.
 
-For each bus the check reports the worst setup and hold slack of the paths
-through its pins, and the slew, capacitance and fanout violations on the
-nets of both sides of those pins. A last row gives the worst slack and the
-violation count of the whole flat design. A negative slack, a violation, a
-bus without a constrained path or a missing SPEF fails the check. A corner
-takes about 80 s.
+==============================  ===============================================================================
+Bus                             Partition pins, or launch and capture registers
+==============================  ===============================================================================
+requests                        ``u_arb/req_valid``, ``u_arb/req_data``
+credits                         ``u_arb/credit``
+progress north run              ``prog_station_*`` to ``prog_transport_*`` registers of the top
+progress to the arbiter         ``u_arb/prog_valid``, ``u_arb/prog_data``
+configuration and release       ``u_arb/cfg_margin``, ``cfg_chroma_vsub``, ``rel_start``, ``rel_start_slot``
+initialization and release end  ``u_arb/init_done``, ``u_arb/rel_done``
+address configuration           ``slot_base``, ``plane_offset`` and ``pitch`` registers to the AXI master's
+                                ``lookup_base_q``, ``lookup_offset_q``, ``tree_sum_q`` and ``tree_carry_q``
+error report                    ``fill_valid``, ``fill_err``, ``fill_entry`` and the AXI master's
+                                ``line_table_q`` to ``fill_error_q`` and ``error_line_q`` of ``u_config``
+grants and release state        ``gnt_*``, ``rel_active`` and ``rel_slot`` of the arbiter and every bank
+replays and ready               ``rpl_*`` and ``ready`` of every bank, ``rpl_*`` and ``bank_ready`` of the
+                                arbiter
+tag clear and release status    ``init_done`` and ``rel_busy`` of every bank, ``bank_init_done`` and
+                                ``bank_rel_busy`` of the arbiter
+lane W0 u_bank0 to E3 u_bank3   ``lane_LANE_in`` and ``lane_LANE_out`` of one bank, 16 rows
+misses                          ``miss_valid``, ``miss_entry``, ``miss_line`` of every bank
+miss ready                      ``miss_ready`` of every bank
+fill                            ``fill_*`` of every bank
+partition reset                 ``rst_n`` of every partition
+scan                            ``scan_*`` of every partition
+==============================  ===============================================================================
+
+One abstract serves all four banks, so each lane has a row for every bank
+position. The top ties the lane inputs of W0 and W1 at ``u_bank3`` and of
+E2 and E3 at ``u_bank0`` to zero. The rows of those end positions therefore
+time only the bank's own line into the lane, and their input slew is that
+of a tie cell.
+
+5.2 Figures and limits
+----------------------
+
+Each row gives the count of pins (for a bus in the top, the data inputs of
+its capture registers), the worst setup and hold slack of its paths, the
+worst slew at its partition input pins and at its top cells, and its
+violations. A flat design has no node at a partition pin, so the pin slew
+is read at the first gates behind the pin. Since an edge only slows along
+the wire, this can overstate the slew at the pin but never understate it.
+The top cells are the loads in the top on the bus's nets: the repeaters
+between the launching cell and the partition pin, those between the pin
+and the capturing register, that register, and output ports.
+
+The limits are listed below.
+
+=============================  ==========  ==================================================
+Quantity                       Limit       Source
+=============================  ==========  ==================================================
+setup and hold slack           0 ns        the mode's constraints
+slew at a partition input pin  250 ps      the partitions' timing views
+slew at a top cell             320 ps      the cells' Liberty views
+capacitance and fanout         Liberty     the cells' Liberty views
+=============================  ==========  ==================================================
+
+The violations column counts the pins on the bus's nets that break a slew,
+capacitance or fanout limit of the cells' views, and the first gates over
+the partition pin limit. A bus fails on a negative slack, a slew over its
+limit, a violation, or no constrained path. A last row gives the worst
+slack and the violation count of the whole flat design, which must be
+clean as well. A missing SPEF, a loaded driver without parasitics, an
+unparsed report line or a tool error fails the session.
+
+5.3 Results
+-----------
+
+Each session writes the files below into the result folder,
+``flat_timing`` for ``check-flat-timing`` and ``flat_timing-flow`` for
+``check-flat-timing-flow``, under ``CHECK_DIR``.
+
+================================  ============================================================
+File                              Content
+================================  ============================================================
+``flat_MODE_CORNER.txt``          the table of buses, with the limits and the count of failing
+                                  buses
+``flat_MODE_CORNER.log``          the session's log, failures and verdict
+``slew_MODE_CORNER.rpt``          every receiver over its slew limit, with its partition pin
+``paths_MODE_CORNER.rpt``         start and end of each bus's worst setup and hold path
+``electrical_MODE_CORNER.rpt``    slew, capacitance and fanout violators of the flat design
+``setup_MODE_CORNER.rpt``,        the three worst paths of each path group
+``hold_MODE_CORNER.rpt``
+================================  ============================================================
 
 ``check-flat-timing-placed`` writes netlists and SPEF files from the placed
 databases with the placer's wire estimate and runs the same check with
@@ -243,9 +318,18 @@ passes only when the check fails with the expected message.
 |                            | applied to a copy of the RTL, removes the    | clear                                |
 |                            | credit counter's reset                       |                                      |
 +----------------------------+----------------------------------------------+--------------------------------------+
-| ``check-flat-timing-bad``  | the bank's slow SPEF missing, and            | ``no SPEF``, then negative setup     |
-|                            | ``flat_timing_bad/short_period.sed`` cutting | slack                                |
+| ``check-flat-timing-bad``  | the bank's slow SPEF missing                 | ``no SPEF``                          |
+|                            +----------------------------------------------+--------------------------------------+
+|                            | ``flat_timing_bad/short_period.sed`` cuts    | negative setup slack                 |
 |                            | the ``clk`` period to 500 ps                 |                                      |
+|                            +----------------------------------------------+--------------------------------------+
+|                            | ``flat_timing_bad/hold_margin.sed`` raises   | negative hold slack                  |
+|                            | the hold uncertainty to 500 ps               |                                      |
+|                            +----------------------------------------------+--------------------------------------+
+|                            | ``flat_timing_bad/slow_lane_pin.sdc`` sets a | a slew of 0.3000 ns at a partition   |
+|                            | 300 ps edge behind                           | input pin in the row of lane W0 at   |
+|                            | ``u_bank2/lane_w0_in[100]``                  | ``u_bank2``, and in no other lane    |
+|                            |                                              | row                                  |
 +----------------------------+----------------------------------------------+--------------------------------------+
 
 The flat timing bad cases use the views of ``check-flat-timing-placed``,
