@@ -190,7 +190,7 @@ propagated clocks. The SRAMs keep the doubled derate of the bank's own
 constraints. Every driver that has a load must carry parasitics.
 
 The sessions are listed below. The four sessions of a target run at once,
-one thread each, and together take about 4.5 minutes on a routed build.
+one thread each, and together take 3 to 5 minutes on a routed build.
 
 =======  =================================  ========
 Mode     Constraints                        Corners
