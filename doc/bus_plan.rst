@@ -165,7 +165,7 @@ and ``presetn`` to one ``pclk`` period on their way to the synchronizers and
 the gates of the handshake outputs, without hold checks.
 
 Every bus has a minimum delay of 0 ps at both ends. Hold is therefore closed
-at each boundary against the clock balance of section 7, with 8 ps of hold
+at each boundary against the clock balance of section 8, with 8 ps of hold
 uncertainty at the fast corner.
 
 5 Return lanes and feedthrough slots
@@ -228,7 +228,24 @@ meets a pad will have to jog around it. The top has been routed globally but
 not yet in detail, so it is still open whether the jogs fit the channel and
 last-run budgets.
 
-6 Latency
+6 Fill bus
+==========
+
+Each fill bit leaves the read data register of the AXI master in the north
+strip for all four banks. The bank pins of one bit stand at the same
+offset on every bank's north edge, 305.856 um from ``u_bank0`` to
+``u_bank3``. Left to generic repair, the net of R09 reached the far pins
+with edges of up to 0.363 ns at the slow corner, and 1,083 bank pins broke
+the cells' limit.
+
+The placement script therefore gives every bank drop its own repeater
+(``BUFx4_ASAP7_75t_L``), placed by query 1.5 um above the bank's pin in the
+north strip and kept from later sizing. The register drives only the four
+repeater inputs over the north strip, which repair may buffer further, and
+each bank pin is driven over a stub of about 1.5 um. This applies to every
+bank input named ``fill_*``, 261 per bank and 1,044 in all.
+
+7 Latency
 =========
 
 Three buses lie on the hit path: the requests (edge 0 to 1), the grants
@@ -243,7 +260,7 @@ section 4.1). One on the miss or fill bus lengthens only the miss latency.
 The testbench's workload run (``+test=workload``) measures 9 cycles
 (``FIGURE hit_latency_max 9``) on the RTL.
 
-7 Clock
+8 Clock
 =======
 
 ``clk`` is distributed as a bus with fixed arrival targets at the slow
@@ -281,7 +298,7 @@ the slow corner, with 60 ps of skew (262 to 310 ps and 48 ps at the fast
 corner), and the partition clock pins are reached at 347 to 372 ps. These
 figures rest on the global router's wire estimate, so they are estimates.
 
-8 Status
+9 Status
 ========
 
 The figures measured so far are listed below. Placement figures use ideal

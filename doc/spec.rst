@@ -511,7 +511,47 @@ Level          Core (um)               Outline (um)
 ``mcc_top``    \-                      425.088 x 216.810
 =============  ======================  ======================
 
-10.1 Sizes
+10.1 Station regions
+--------------------
+
+The top's stations are held in regions of the floorplan, so that the port
+budgets of section 5 and the partition budgets hold at every rebuild and
+not only where timing-driven placement happens to leave them. The regions
+are found by query from the die outline and the placed partitions. The
+placement script places once, moves every station register that lies
+outside its region into it, holds the stations while it places the rest of
+the logic again, and then legalizes them. The stage fails if a station
+register stands outside its region, and writes ``3_place_stations.rpt``.
+
+The placer's own region constraint was not used, because it fences a
+region's whole area off from every other cell. That would keep the AXI
+master out of the north strip and the ports' buffers out of the edge
+margins. The regions are listed below (um, from the die's south-west
+corner).
+
+=============  ==========================================  ============================  =========
+Region         Stations                                    Extent                        Registers
+=============  ==========================================  ============================  =========
+port, west     port stations of pipes 0 and 1              x 1.080 to 25.080,            94
+                                                           y 1.080 to 53.064
+port, east     port stations of pipes 2 and 3              x 400.008 to 424.008,         94
+                                                           y 1.080 to 53.064
+edge, west     edge stations of pipes 0 and 1              x 1.080 to 13.320,            538
+                                                           y 54.144 to 176.724
+edge, east     edge stations of pipes 2 and 3              x 411.354 to 424.008,         538
+                                                           y 54.144 to 176.724
+north          progress stations, miss stations of the     x 1.080 to 424.008,           460
+               AXI master, fill registers                  y 177.804 to 215.730
+centre foot    progress transport registers                x 194.370 to 230.304,         68
+                                                           y 44.376 to 53.064
+=============  ==========================================  ============================  =========
+
+Each bank drop of the fill bus has its own repeater, placed in the north
+strip 1.5 um above the bank's pin. A fill bit therefore loads the read data
+register with four repeater inputs, and every bank pin is driven over a
+short stub (Tarnow-MCC bus plan, section 6).
+
+10.2 Sizes
 ----------
 
 The outlines are derived from the trial synthesis and the macros. The bank's
