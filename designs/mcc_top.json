@@ -22,7 +22,7 @@
       "+test=watermark",
       "+test=release",
       "+test=axi_error",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_traffic,core_reset_first",
       "+test=apb_reset",
       "+test=registers",
       "+test=victim",

@@ -614,3 +614,53 @@ Chain       Domain               Scan ports at the top
 ==========  ===================  ==========================
 
 ``scan_out`` follows the same numbering.
+
+12 Test plan
+============
+
+The top-level testbench runs the tests below under Verilator. A run names
+one test or several, separated by commas, with ``+test=``. Tests of one run
+follow each other, and each starts from both resets. The plusargs column gives
+the run of the sign-off bench that holds the test.
+
+======================  ============================================================  ========================================================
+Test                    What it shows                                                 Plusargs
+======================  ============================================================  ========================================================
+``workload``            four lines a cycle from conflict-free hits at 9 cycles        ``+test=workload``
+``miss``                misses, merges, a full miss queue and hits at every distance  ``+test=miss +seed=1``
+                        from a fill
+``watermark``           every progress bit at the gate boundary, the last rows and    ``+test=watermark``
+                        head-of-line holding
+``release``             a release under full hit traffic, reuse of a slot and fills   ``+test=release``
+                        across a release
+``axi_error``           error reads, ``FILL_ERROR`` and ``ERROR_LINE``                ``+test=axi_error``
+``core_reset``          ``rst_n`` alone with misses outstanding and a read waiting    ``+test=core_reset,core_reset_traffic,core_reset_first``
+                        for ``arready``, APB accesses during it, registers back at
+                        their reset values and writes cut by it
+``core_reset_traffic``  ``rst_n`` alone four times while every pipe goes on offering  ``+test=core_reset,core_reset_traffic,core_reset_first``
+                        requests through the reset and the tag clear
+``core_reset_first``    a request, a progress write and an APB write first offered    ``+test=core_reset,core_reset_traffic,core_reset_first``
+                        in the cycle in which ``rst_n`` rises, with the first two
+                        held off and then taken at the first edge with ready high,
+                        and the APB write refused or landed whole
+``apb_reset``           ``presetn`` alone under pipe traffic, cutting APB writes at   ``+test=apb_reset``
+                        each of eight edges, and an APB access in the first cycle
+                        after it rises
+``registers``           reset values, read and write of every register and address    ``+test=registers``
+                        generation
+``victim``              victim choice and pseudo-LRU order in every set               ``+test=victim``
+``starve``              allocator order, a miss among other pipes' misses and replay  ``+test=starve``
+                        order
+``random``              random traffic, progress, releases, error reads and           ``+test=random +seed=2`` and ``+seed=3``
+                        ``arready`` stalls
+======================  ============================================================  ========================================================
+
+Every test also runs the scoreboard, which fails on a wrong line, a missing,
+second or unrequested response and a response before the gate opens, and
+checks the handshake rules around each reset. It holds every response to the
+hit latency bound of 14 cycles when the testbench can show that the request was
+a hit that met no contention and no watermark wait: the request passed the
+gate on arrival, no release ran and no memory traffic was in flight, no
+request of its pipe was queued ahead of it, and no other access held its bank
+in the cycle in which it would be granted. Each run notes the largest such
+latency of every pipe.
