@@ -629,6 +629,10 @@ Test                    What it shows                                           
 ``workload``            four lines a cycle from conflict-free hits at 9 cycles        ``+test=workload``
 ``miss``                misses, merges, a full miss queue and hits at every distance  ``+test=miss +seed=1``
                         from a fill
+``fill_retire``         a lookup timed at each cycle from the read of a lone miss     ``+test=miss +seed=1``, after ``miss``
+                        until its install, with the miss in every fill-buffer entry
+                        and in several miss-queue slots, so that an entry that
+                        retired before its last waiter would cause a second read
 ``watermark``           every progress bit at the gate boundary, the last rows and    ``+test=watermark``
                         head-of-line holding
 ``release``             a release under full hit traffic, reuse of a slot and fills   ``+test=release``
