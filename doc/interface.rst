@@ -287,6 +287,17 @@ APB accesses to core registers end with ``pslverr`` while the core is in
 reset, as seen through a synchronizer in ``pclk``. The APB slave and ``ID``
 are not affected.
 
+The reset synchronizer holds every core register in reset for at least two
+rising edges of ``clk``, however short the pulse on ``rst_n``. Whether a
+register write that meets the first of those edges took effect is therefore
+not visible at the ports. The second edge resets the register again, and
+between the two edges no AXI read is issued and no APB access reads a core
+register. With ``scan_mode`` high the synchronizers are bypassed, and a pulse
+across a single edge resets the core for that edge only. That is a test
+condition, not an operating mode. Such a pulse lets the progress ``ready``
+rise in the cycle after it, because the partitions take their reset one edge
+later than the top.
+
 5.2 APB reset alone
 -------------------
 
