@@ -48,28 +48,12 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash $(TOP_DIR)/5_1_grt.odb
 # =============================================================================
 
 $(TOP_DIR)/5_2_eco.hash: $(TOP_DIR)/5_route.odb FORCE
-	$(call write_hash,$(TOP_DIR)/5_route.odb $(BACKEND_TOP_COMMON) flow/eco_top.tcl flow/extract.tcl \
+	$(call write_hash,$(TOP_DIR)/5_route.odb $(BACKEND_TOP_COMMON) flow/eco_top.tcl flow/eco_top_session.tcl flow/extract.tcl \
 		$(SDC_PLACE_top) $(PARTITION_VIEWS),$(THREADS))
 
-# One pass with both corners, then one for each corner alone, as sign-off
-# times them. A pass that repairs nothing copies its source.
-define eco_pass
-	@echo "mcc_top: eco pass $(1), log in $(TOP_DIR)/logs/5_2_eco_$(1).log"
-	@start=$$(date +%s); \
-	LEVEL=mcc_top BUILD_DIR=$(TOP_DIR) BUILD_ROOT=$(BUILD) SDC_FILES="$(SDC_PLACE_top)" \
-	ECO_PASS=$(1) ECO_CORNERS="$(2)" ECO_SOURCE=$(3) ECO_RESULT=$(4) \
-		$(OPENROAD) -no_init -no_splash -exit flow/eco_top.tcl > $(TOP_DIR)/logs/5_2_eco_$(1).log 2>&1; \
-	status=$$?; \
-	echo "elapsed $$(( $$(date +%s) - start )) s" >> $(TOP_DIR)/logs/5_2_eco_$(1).log; \
-	if [ $$status -ne 0 ]; then grep -E -m 20 'ERROR|Error' $(TOP_DIR)/logs/5_2_eco_$(1).log; exit $$status; fi
-endef
-
+# An ECO that repairs nothing copies the routed database, with its time
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_2_eco.hash $(TOP_DIR)/5_route.odb
-	@mkdir -p $(TOP_DIR)/logs
-	$(call eco_pass,both,slow fast,5_route,5_2_eco_both)
-	$(call eco_pass,fast,fast,5_2_eco_both,5_2_eco_fast)
-	$(call eco_pass,typical,typical,5_2_eco_fast,5_2_eco_typical)
-	$(call eco_pass,slow,slow,5_2_eco_typical,5_2_eco)
+	$(call openroad_stage,eco_top,mcc_top,$(SDC_PLACE_top))
 	@touch $@
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_eco.odb FORCE

@@ -1,0 +1,202 @@
+# =============================================================================
+# eco_top_session.tcl    One session of the top's timing ECO
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+set action $::env(ECO_ACTION)
+set label  $::env(ECO_LABEL)
+read_db $::env(ECO_DB_IN)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+proc report_line {key value} {
+    set report [open $::build_dir/5_2_eco.rpt a]
+    puts $report [format "%-40s %s" "${::label}_$key" $value]
+    close $report
+}
+
+proc in_ns {value} {
+    return [format %.4f [expr {$value / 1000.0}]]
+}
+
+# =============================================================================
+# Timing views
+# =============================================================================
+
+# Only the corners of the session are loaded, so that the port budgets
+# refer to the register that sign-off chooses when it times that corner
+proc load_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [dict get {slow SS typical TT fast FF} $corner]
+        foreach lib $::env(LIBS_$tag) {
+            read_liberty -corner $corner $lib
+        }
+        foreach partition $::partition_levels {
+            read_liberty -corner $corner $::build_root/$partition/${partition}_$corner.lib
+        }
+    }
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_estimates
+    set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+}
+
+proc electrical_count {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+switch $action {
+
+    # =========================================================================
+    # Repair at the session's corners, without routing
+    # =========================================================================
+
+    repair {
+        set corners $::env(ECO_CORNERS)
+        load_corners $corners
+        set setup [worst_slack -max]
+        set hold  [worst_slack -min]
+        set electrical [electrical_count]
+        report_line corners [join $corners ,]
+        report_line setup_before_ns [in_ns $setup]
+        report_line hold_before_ns [in_ns $hold]
+        report_line electrical_before $electrical
+
+        set masters {}
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+
+        # Slew and capacitance misses are buffered, and setup is mended by
+        # sizing alone, so that no wire grows. Nets that an earlier session
+        # of this round changed carry their old extraction, or none.
+        set hold_margin $::env(ECO_HOLD_MARGIN)
+        if {"slow" in $corners && $electrical} {
+            repair_design
+        }
+        if {"slow" in $corners && $setup < $::env(ECO_SETUP_FLOOR)} {
+            repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+                -skip_buffer_removal
+        }
+        if {[worst_slack -min] < $::env(ECO_HOLD_FLOOR)} {
+            repair_timing -hold -hold_margin $hold_margin
+        }
+        report_line setup_estimated_ns [in_ns [worst_slack -max]]
+        report_line hold_estimated_ns [in_ns [worst_slack -min]]
+
+        set changed 0
+        set list [open $::env(ECO_CHANGED) a]
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+                puts $list $name
+                incr changed
+            }
+        }
+        close $list
+        report_line changed_cells $changed
+        write_db $::env(ECO_DB_OUT)
+    }
+
+    # =========================================================================
+    # Legalization and routing of the changed cells
+    # =========================================================================
+
+    route {
+        set names {}
+        set handle [open $::env(ECO_CHANGED)]
+        foreach name [split [read $handle] "\n"] {
+            if {$name ne "" && [$block findInst $name] ne "NULL"} {
+                dict set names $name 1
+            }
+        }
+        close $handle
+        set changed [lmap name [dict keys $names] {$block findInst $name}]
+
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M7 0.25
+        global_route -start_incremental
+
+        # The cells were changed in other sessions, so their pins are
+        # connected again here for the incremental router to see their nets
+        set nets {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $net
+                dict set nets [$net getName] $net
+            }
+        }
+
+        # Only new and resized cells move in legalization
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        global_connect
+
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::build_dir/5_2_eco_${label}_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+        # Every changed net must come out routed
+        set open 0
+        dict for {name net} $nets {
+            if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                puts "net $name has no wire after routing"
+                incr open
+            }
+        }
+        report_line changed_cells [llength $changed]
+        report_line rerouted_nets [dict size $nets]
+        report_line unrouted_nets $open
+        if {$open} {
+            error "$open changed nets have no wire after routing"
+        }
+        write_db $::env(ECO_DB_OUT)
+    }
+
+    # =========================================================================
+    # Extracted timing at one corner
+    # =========================================================================
+
+    check {
+        set corner $::env(ECO_CORNERS)
+        load_corners $corner
+        set setup [worst_slack -max]
+        set hold  [worst_slack -min]
+        set electrical [electrical_count]
+        report_line setup_ns [in_ns $setup]
+        report_line hold_ns [in_ns $hold]
+        report_line electrical $electrical
+        report_checks -path_delay min -group_path_count 5 > $::build_dir/5_2_eco_${label}_hold.rpt
+        set result [open $::env(ECO_RESULT) w]
+        puts $result "$setup $hold $electrical"
+        close $result
+    }
+
+    default {
+        error "unknown ECO action $action"
+    }
+}
