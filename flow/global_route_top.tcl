@@ -38,6 +38,16 @@ puts $report [format "setup_before_repair_ns %.4f" [expr {[worst_slack -max] / 1
 puts $report [format "hold_before_repair_ns %.4f" [expr {[worst_slack -min] / 1000.0}]]
 close $report
 
+# The fill repeaters are held from placement through the clock tree. The
+# resizer cannot buffer a net whose loads are dont_touch (RSZ-3006), so
+# they are released here and the fill trunks from the read data register
+# can be repaired on routed estimates.
+set repeaters [get_cells -quiet fill_rep_*]
+if {[llength $repeaters] == 0} {
+    error "no fill repeater in the placed top"
+}
+unset_dont_touch $repeaters
+
 repair_design
 global_route -start_incremental
 detailed_placement
