@@ -47,10 +47,11 @@ proc count_lines {file} {
 
 # A round repairs with both corners loaded, then with the fast, typical and
 # slow corners alone, routes every changed cell once, extracts, and times
-# each corner alone. The hold margin covers only the routed wire of the new
-# hold buffers, whose nets are estimated in repair: the worst endpoint of
-# run R09 lost 15.5 ps once they were routed. A second round follows only
-# on a miss.
+# each corner alone. A session repairs only on a miss of its extracted
+# timing. The hold margin then covers only the routed wire of the new hold
+# buffers, whose nets are estimated in repair: the worst endpoint of run
+# R09 lost 15.5 ps once they were routed. A second round follows only on a
+# miss after routing.
 set hold_margin 16
 set passes {both {slow fast} fast fast typical typical slow slow}
 set database $build_dir/5_route.odb
@@ -68,9 +69,7 @@ for {set round 1} {$round <= 2 && !$met} {incr round} {
         run_session 5_2_eco_r${round}_$pass [dict create \
             ECO_ACTION repair ECO_LABEL r${round}_$pass ECO_CORNERS $corners \
             ECO_DB_IN $work ECO_DB_OUT $work ECO_SPEF $spef ECO_CHANGED $changed_file \
-            ECO_HOLD_MARGIN $hold_margin \
-            ECO_HOLD_FLOOR [expr {$round == 1 ? $hold_margin : 0}] \
-            ECO_SETUP_FLOOR [expr {$round == 1 ? 5 : 0}]]
+            ECO_HOLD_MARGIN $hold_margin ECO_HOLD_FLOOR 0 ECO_SETUP_FLOOR 0]
     }
     set changed [count_lines $changed_file]
     incr changed_total $changed
