@@ -317,38 +317,29 @@ top worst setup slack, placement               +0.0067 ns                top pla
 top worst setup and hold slack, global route   +0.0105 ns, +0.0080 ns    top global route after the clock tree
 =============================================  ========================  ==============================================
 
-The top's placement does not yet hold every station where this plan puts
-it, because the placement script sets no regions. The positions below were
-read from that placement.
+The top's placement holds the stations in the regions of the Tarnow-MCC
+specification, section 10.1, and fails if one stands outside. The places
+read from the top of run R13 after global routing are listed below.
 
 =================================  ===============================  ==============================================
-Station                            Planned                          Placed
+Station                            Planned                          Placed in R13
 =================================  ===============================  ==============================================
-port stations                      ends of the south strip          request registers beside the arbiter's west
-                                                                    and east edges (x 138 to 155 and 271 to 284)
-                                                                    and ten bits of pipe 1 at the west die edge,
-                                                                    credit counters within 55 um of the arbiter
-partition reset register           beside the arbiter               north strip above the channel between
-                                                                    ``u_bank0`` and ``u_bank1``, x 109.1, y 188.3
-progress transport registers       foot of the centre channel       valid bits and two data bits there, the other
-                                                                    data bits spread from y 45 to 214 over the
-                                                                    north strip (32), the centre channel (18) and
-                                                                    the east end of the die (12)
-address lookup stage of the AXI    north strip, with the AXI        south strip and the channel between
-master                             master                           ``u_bank0`` and ``u_bank1`` (y 47 to 170),
-                                                                    with the rest of the address pipeline up that
-                                                                    channel to the north strip
+port stations                      ends of the south strip          x 2.1 to 22.6 (pipes 0, 1) and 401.0 to 421.5
+                                                                    (pipes 2, 3), y 4.3 to 51.6
+edge stations                      edge margins                     x 2.1 to 10.9 and 412.3 to 421.6, y 62.1 to
+                                                                    140.4, each beside its pin
+progress stations, miss stations,  north strip                      y 178.7 to 214.4
+fill registers
+progress transport registers       foot of the centre channel       x 195.4 to 227.8, y 45.4 to 51.8
+partition reset register           beside the arbiter (no region)   north strip, x 103.3, y 207.9
+address lookup stage of the AXI    north strip (no region)          south strip and the channel between
+master                                                              ``u_bank0`` and ``u_bank1``
 =================================  ===============================  ==============================================
 
-Port stations beside the arbiter still fit, because the pipe ports leave
-the top 1078 - 445 = 633 ps for the run from the pins to the station. The
-partition reset register stands about 285 um of wire from the arbiter's
-reset pin. After the top's global route its output reaches that pin 358 ps
-after its clock edge at the slow corner, inside the 400 ps of class D, and
-the reset pin of ``u_bank3``, the last to be reached, after 582 ps, inside
-the 650 ps of class C. The address lookup stage stands next to the
-configuration registers, so the address configuration (660 bits) does not
-climb the centre channel as section 3 plans.
+The partition reset register and the address lookup stage have no region.
+The reset register's paths are timed at classes C and D, and the address
+configuration (660 bits) stays inside the top, so their places change only
+the top's own timing, which sign-off judges at every rebuild.
 
 Not yet measured: the flat slack of every bus (setup, hold and slew across
 both levels with extracted parasitics), hold at every partition boundary
