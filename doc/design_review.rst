@@ -181,7 +181,8 @@ counts as closed only when every run that covers it has passed.
 +==================================================+================================+==============================+
 | ``+test=workload``, ``+test=miss +seed=1``,      | runs of the top-level          | run in CI, all pass          |
 | ``+test=watermark``, ``+test=release``,          | testbench ``mcc_tb``           |                              |
-| ``+test=axi_error``, ``+test=core_reset``,       |                                |                              |
+| ``+test=axi_error``, ``+test=core_reset,         |                                |                              |
+| core_reset_traffic,core_reset_first``,           |                                |                              |
 | ``+test=apb_reset``, ``+test=registers``,        |                                |                              |
 | ``+test=victim``, ``+test=starve``,              |                                |                              |
 | ``+test=random +seed=2``, ``+test=random         |                                |                              |
