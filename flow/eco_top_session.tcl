@@ -158,7 +158,41 @@ switch $action {
             }
         }
         global_route -end_incremental
+
+        # A net between two new cells can leave the incremental router
+        # without guides (229 of 2,603 in run R13), and the detailed router
+        # then leaves it open. Such a net gets guides on M1 to M3 over its
+        # pins, widened by 1 um.
+        set tech [[ord::get_db] getTech]
+        set guided 0
+        dict for {name net} $nets {
+            if {[llength [$net getGuides]] || [llength [$net getITerms]] < 2} {
+                continue
+            }
+            set x0 1e12
+            set y0 1e12
+            set x1 -1e12
+            set y1 -1e12
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+            set die [$block getDieArea]
+            set rect [odb::new_Rect [expr {max([$die xMin], int($x0) - 1000)}] [expr {max([$die yMin], int($y0) - 1000)}] \
+                [expr {min([$die xMax], int($x1) + 1000)}] [expr {min([$die yMax], int($y1) + 1000)}]]
+            foreach layer_name {M1 M2 M3} {
+                set layer [$tech findLayer $layer_name]
+                odb::dbGuide_create $net $layer $layer $rect 0
+            }
+            incr guided
+        }
+        report_line guided_nets $guided
+
         detailed_route -output_drc $::build_dir/5_2_eco_${label}_drc.rpt -drc_report_iter_step 10 -verbose 1
+        write_db $::env(ECO_DB_OUT)
 
         # Every changed net must come out routed
         set open 0
@@ -174,7 +208,6 @@ switch $action {
         if {$open} {
             error "$open changed nets have no wire after routing"
         }
-        write_db $::env(ECO_DB_OUT)
     }
 
     # =========================================================================
