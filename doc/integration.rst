@@ -98,25 +98,25 @@ The top has not been routed yet, so its hand-off views have not been built
 3 Die and pins
 ==============
 
-The die of the current floorplan measures 422.784 x 216.810 um. The outline
-follows the partition abstracts until it is frozen at RTL freeze. The macro
-routes its signals on M2 to M7. M8 and M9 carry its power mesh and nothing
-else.
+The die measures 425.088 x 216.810 um, the outline frozen with the RTL.
+The macro routes its signals on M2 to M7. M8 and M9 carry its power mesh
+and nothing else.
 
-The pins are placed as listed below. Coordinates are those of the current
-floorplan, in um from the south-west corner.
+The pins are placed as listed below, in um from the south-west corner, as
+read from the routed top of run R13.
 
 =========  ==================================================  =======  ====================================================================
 Side       Ports                                               Layer    Position
 =========  ==================================================  =======  ====================================================================
-west       ``pipe0_``, ``pipe1_``                              M4, M6   requests from y 1.2 to 52.1, responses from y 62.4 to 132.5
-east       ``pipe2_``, ``pipe3_``                              M4, M6   as on the west edge
-north      ``prog0_``, ``prog1_``                              M5       x 1.2 to 38.2
-north      ``axi_``                                            M5       x 39.3 to 383.5
-north      ``prog2_``, ``prog3_``                              M5       x 384.6 to 421.6
-south      ``clk``, ``rst_n``, ``pclk``, ``presetn``           M5       ``clk`` at x 211.31, the others within 12 um of it
-south      ``apb_``                                            M5       x 74.8 to 148.3, west of the arbiter
-south      ``scan_en``, ``scan_mode``, ``scan_in``,            M5       x 274.0 to 347.8, east of the arbiter
+west       ``pipe0_``, ``pipe1_``                              M4, M6   requests from y 1.2 to 52.1, responses from y 62.4 to 132.4
+east       ``pipe2_``, ``pipe3_``                              M4, M6   requests from y 1.2 to 52.1, responses from y 62.5 to 132.5
+north      ``prog0_``, ``prog1_``                              M5       x 1.2 to 38.4
+north      ``axi_``                                            M5       x 39.5 to 385.6
+north      ``prog2_``, ``prog3_``                              M5       x 386.7 to 423.9
+south      ``clk``, ``rst_n``, ``pclk``, ``presetn``           M5       ``clk`` at x 212.460, ``pclk`` at 211.500, ``rst_n`` at 200.556,
+                                                                        ``presetn`` at 224.460
+south      ``apb_``                                            M5       x 75.4 to 149.5, west of the arbiter
+south      ``scan_en``, ``scan_mode``, ``scan_in``,            M5       x 275.1 to 349.5, east of the arbiter
            ``scan_out``
 =========  ==================================================  =======  ====================================================================
 
@@ -223,21 +223,22 @@ and ``scan_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
 ``presetn`` drive the resets directly. The synchronizer flip-flops are kept
 off the chains. In mode ``func`` both scan controls must be held low.
 
-The chain lengths of the current placement are listed below.
+The chain lengths of the routed levels of runs R11 (partitions) and R13
+(top) are listed below.
 
 ==========  ==========  ==========
 Chains      Level       Flops
 ==========  ==========  ==========
 0 to 7      banks       1,838 each
-8           arbiter     1,449
-9           arbiter     1,450
-10          top         3,584
+8           arbiter     1,433
+9           arbiter     1,434
+10          top         3,580
 11          top         83
 ==========  ==========  ==========
 
 Every scan flip-flop shifts through an inverting output, so chains 8 and 11,
 which have an odd length, deliver their data inverted. A full load of chain
-10 takes 3,584 shift cycles, 35.8 us at 100 MHz.
+10 takes 3,580 shift cycles, 35.8 us at 100 MHz.
 
 7 Port timing
 =============

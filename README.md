@@ -11,11 +11,13 @@ four times and an arbiter partition.
 ![Placed bank partition: data SRAMs along the north edge, tag SRAMs along the south, the lane band between them](doc/images/mcc_bank_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
-with the outlines of every level (`doc/spec.rst`, section 10). Every level
-has been routed to GDS and judged by a full, recorded sign-off run. Both
-partitions are signed off (SIGNOFF PASS, R11). The top of R09 is open on
-hold at 17 endpoints, slew on the fill bus and the partitions' own verdicts
-(R10). The top is being rebuilt on the final partitions of R11 (R12).
+with the outlines of every level (`doc/spec.rst`, section 10). Both
+partitions are signed off (SIGNOFF PASS) on the GDS that the top reads,
+with the die-area goals of their frozen outlines. The top has been rebuilt
+on their final views with its stations held in regions, one repeater per
+fill-bus drop and a timing ECO that times each corner alone (run R13). The
+top's recorded sign-off is still that of the R09 layout (R10), open on
+hold, fill-bus slew and the partitions' verdicts of that time.
 
 ## Targets and results
 
@@ -25,18 +27,19 @@ SRAM models are estimates, as are the top's figures before extraction.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles | bench `+test=workload`, sign-off bench |
+| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top +0.0504 ns on the partitions' views; flat across both levels +0.0199 ns (R09 views) | R11, R10, R09 |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top -0.0100 ns (misses, 17 endpoints at input ports and scan paths) | R11, R10 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock arrivals on the R09 views: 421 to 544 ps, skew 122.8 ps at SS (misses), 76.0 ps at FF; the R12 tree, balanced on corrected partition latencies, gives 461 to 522 ps and 61 ps at SS at global routing (estimate) | R10, R12 |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the top's input ports miss hold (above) | R10, R11 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R13 +0.0471 ns after routing (flow, extracted) | R11, R13 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R13 -0.0106 ns after routing at FF alone, before its ECO | R11, R13 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | the R13 tree gives 468 to 528 ps and 59.6 ps at SS at global routing (estimate); R09's flat arrivals missed at 122.8 ps | R13, R10 |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the R10 top missed hold at input ports (below) | R10, R11 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
+| Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728 um2 (sign-off goals pass) | R11 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
 | SLVT share | at most 28% | bank 0.0%, arbiter 0.0% of cells after synthesis, top 0.1% after placement | R11, R03 |
-| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 (sign-off routing passed at every level) | R10, R11 |
+| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R11, R13 |
 | Static IR drop | 1% per partition, 2% top | arbiter 0.24%, bank 0.71%, top 1.03% (all estimates on Liberty power) | R11, R10 |
-| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 28 of 30 | sign-off mutants |
+| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30 | sign-off mutants |
 | Size | about 113,000 cells | 113,563 after synthesis | R01 |
 
 ## Status
@@ -44,46 +47,40 @@ SRAM models are estimates, as are the top's figures before extraction.
 Closed: the specification, interface specification and review table; the
 Murphi message and cycle models; the Python reference model; the RTL of every
 level at full size; the self-checking testbench (12 runs, all pass, coverage
-99.3% of lines and 98.3% of branches); constraints by mode; synthesis,
-floorplan, power grid, scan, clock trees, routing, timing ECO, GDS and
-abstracts of both partitions; the sign-off of both partitions (R11), with
-the bank's IR drop and register naming; the top's clock tree by regions and channel
-trunks (R08); the flat clock check across both levels (R10); the hand-off
-rules (`make handoff`).
+99.3% of lines and 98.3% of branches, every uncontended hit held to 14
+cycles, each reset alone in mid-traffic and at its first cycle); constraints
+by mode; synthesis, floorplan, power grid, scan, clock trees, routing,
+timing ECO, GDS and abstracts of both partitions and their sign-off (R11,
+again on their final GDS with the die-area goals); the top's station
+regions and fill repeaters (R13); the flat clock check across both levels
+and the flat timing check of every bus through every bank position; the
+hand-off rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top of R10: hold at 17 endpoints (-10.0 ps at FF), because sign-off
-  reads input ports up to 16.5 ps tighter than the flow and the ECO's own
-  hold buffers lost up to 15.5 ps once routed (the ECO margin is now
-  20 ps); slew up to 0.363 ns on the fill bus, because the partitions'
-  views stated no input transition limit (they now state 250 ps); the
-  partitions' own verdicts;
-- the skew across both levels, 122.8 ps at SS on the R09 views, because
-  the abstracts' latency reports had no wire parasitics and the top was
-  balanced 40 ps short (fixed in the abstract stage; the R12 tree is built
-  on the corrected reports);
-- the top on the partitions' final views: R12 was started on the bank's
-  views before its second ECO and stopped in detailed routing, and the top
-  was started again on the final views; then its ECO, flat timing and the
-  flat clock check, its sign-off and the hand-off views of the top, which
-  need its sign-off first.
+- the top of R13: its ECO, final stage, sign-off, flat timing and flat
+  clock check;
+- the top's pending rows (slack, electrical, levels), which describe the
+  R09 layout of R10;
+- the release run: one `make signoff` from a clean checkout, which builds
+  every level from synthesis (more than eight hours on this machine), has
+  not been run.
 
-Known weaknesses: two mutants of the bank survive, in which a fill-buffer
-entry retires while a waiter is still queued (entry 4, or a waiter in
-miss-queue slot 3); the bench does not time a lookup into the cycle or two
-where that shows. One mutant of the top (a slot-base write enable that
+Known weaknesses: one mutant of the top (a slot-base write enable that
 ignores the reset only in the first reset cycle) survives, because no port
-can show it. Before the progress-during-release rule changed, one optimized
-Verilator build answered a request of a released slot that other builds of
-the same sources held; the cause was not traced and the case no longer
-arises in the bench. The top's stations are placed by timing rather than
-fenced at the strip ends. The top's sinks lie near 500 ps, above the 400 ps
-that the plan aimed at, because the global router takes no wire across a
-partition and the north strip's trunks go round them. The top of R09
-was built before the synthesis change, which the partitions of R11 have.
-The sign-off command's layout rules check samples windows of the die (190
-of the top's 946), so a violation outside those windows is not seen.
+sequence in the specified modes can show it (interface specification,
+section 5.1). Before the progress-during-release rule changed, one
+optimized Verilator build answered a request of a released slot that other
+builds of the same sources held; rebuilt at that commit with four sets of
+options, every build gave the same result, so the cause was not traced. The
+top's sinks lie near 500 ps, above the 400 ps that the plan aimed at,
+because the global router takes no wire across a partition and the north
+strip's trunks go round them. The partition reset register and the address
+lookup stage of the AXI master have no placement region. The flat timing
+check reads the slew at the first gates behind a partition pin against the
+pin's 250 ps limit, which is stricter than the limit intends. The sign-off
+command's layout rules check samples windows of the die (190 of the top's
+946), so a violation outside those windows is not seen.
 
 ## Tools
 
