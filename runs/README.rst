@@ -55,4 +55,9 @@ R12   mcc_top   placement                      +0.0290   0         \-         \-
 R12   mcc_top   clock tree                     +0.0275   0         +0.0092    \-        \-    \-          r12_top_third_pass.rst
 R12   mcc_top   global route                   +0.0104   0         +0.0080    0         \-    \-          r12_top_third_pass.rst
 R12   mcc_top   detailed route, stopped        \-        \-        \-         0         9030  \-          r12_top_third_pass.rst
+R13   mcc_top   placement, stations held       +0.0194   0         \-         \-        \-    \-          r13_top_fourth_pass.rst
+R13   mcc_top   clock tree                     +0.0344   0         +0.0083    \-        \-    \-          r13_top_fourth_pass.rst
+R13   mcc_top   global route                   +0.0208   0         +0.0080    0         \-    \-          r13_top_fourth_pass.rst
+R13   mcc_top   detailed route                 +0.0471   0         -0.0137    0         0     \-          r13_top_fourth_pass.rst
+R13   mcc_top   ECO, each corner alone         +0.0032   0         +0.0042    0         0     \-          r13_top_fourth_pass.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

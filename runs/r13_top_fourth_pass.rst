@@ -47,13 +47,15 @@ registers and the partitions' sinks at the slow corner, the partitions'
 sinks taken as the arrival at their clock pins plus the latency that their
 views state.
 
-=============  =========  =========  =========  ==========  ====================  ========
-Stage          WNS (ns)   TNS (ns)   Hold (ns)  Overflow    Insertion, skew (ps)  Time (s)
-=============  =========  =========  =========  ==========  ====================  ========
-placement      +0.0194    0          \-         \-          \-                    1,545
-clock tree     +0.0344    0          +0.0083    \-          454 to 498, 43.4      504
-global route   +0.0208    0          +0.0080    0           468 to 528, 59.6      258
-=============  =========  =========  =========  ==========  ====================  ========
+=================  =========  =========  =========  ==========  ====================  ========
+Stage              WNS (ns)   TNS (ns)   Hold (ns)  Overflow    Insertion, skew (ps)  Time (s)
+=================  =========  =========  =========  ==========  ====================  ========
+placement          +0.0194    0          \-         \-          \-                    1,545
+clock tree         +0.0344    0          +0.0083    \-          454 to 498, 43.4      504
+global route       +0.0208    0          +0.0080    0           468 to 528, 59.6      258
+detailed route     +0.0471    0          -0.0137    0           \-                    5,086
+ECO, round 1       +0.0032    0          +0.0042    0           \-                    2,903
+=================  =========  =========  =========  ==========  ====================  ========
 
 Placement moved 571 of the 1,792 station registers into their regions
 (every port station register, 104 of the 1,076 edge station registers, 222
@@ -63,3 +65,44 @@ stage. Before its repair, global routing read -0.0458 ns of setup and
 corner the sinks lie between 268 and 322 ps (54.2 ps) at global routing.
 These figures rest on estimated wires, and the partitions' SRAMs on their
 typical-only views.
+
+The detailed router ended with no violation after 16 passes. The routed
+top's extracted timing with both corners loaded was +0.0471 ns of setup and
+-0.0137 ns of hold, and one slew miss. The ECO figures are the worst over
+the three corners, each timed alone on the extraction after the ECO's
+routing. Its sessions read as follows (ns).
+
+==================================  ========  ========  ==========  =============
+Session                             Setup     Hold      Electrical  Cells changed
+==================================  ========  ========  ==========  =============
+both corners, routed                +0.0471   -0.0137   1           409
+fast alone, after the first         +0.2495   -0.0106   0           1,120
+typical alone                       +0.1756   +0.0215   0           0
+slow alone                          +0.0184   +0.0364   0           0
+after routing, slow                 +0.0032   +0.0361   1           \-
+after routing, typical              +0.1630   +0.0213   1           \-
+after routing, fast                 +0.2418   +0.0042   1           \-
+==================================  ========  ========  ==========  =============
+
+The fast corner alone read -10.6 ps after the two-corner repair had brought
+hold to +16.0 ps, which is the difference of the port budgets' reference
+registers that R10 found, now repaired where sign-off sees it. The fast
+session's repair reached +16.0 ps on estimated wires of its new buffers,
+and +4.2 ps after they were routed and extracted, so the routed loss was
+11.8 ps this time, inside the 16 ps margin. A second round was not run.
+
+The ECO's first routing session ended with 229 of its 2,603 nets open.
+They joined two new hold buffers, and the incremental global router had
+left them without guides, so the detailed router skipped them. The session
+now gives such nets guides on M1 to M3 over their pins and writes the
+database before it checks for open nets. The routing session was run again
+with that script on the same repaired database, and every net was routed.
+The stage's driver had stopped at the failed session, so the route, the
+extraction and the three corner checks were run by a copy of the driver's
+last steps, and the round's database was taken as the ECO's result.
+
+One slew miss stays: ``wire11908/A`` sees 395.6 ps at the slow corner
+against 320 ps. Its driver, a ``BUFx2`` that the global-route repair placed
+in the channel between ``u_bank0`` and ``u_bank1``, drives a buffer in the
+centre channel around ``u_bank1``. It was there before the ECO, and the
+ECO's ``repair_design`` did not change it.
