@@ -8,7 +8,7 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Placed bank partition: data SRAMs along the north edge, tag SRAMs along the south, the lane band between them](doc/images/mcc_bank_placed.png)
+![Routed top of run R13: the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
 with the outlines of every level (`doc/spec.rst`, section 10). Both
