@@ -41,40 +41,29 @@ Every top-level bus is listed below with its launch and capture registers.
 Edges are those of the hit pipeline in the Tarnow-MCC specification,
 section 5.1. The budget classes are derived in section 4.
 
-=================================  =====  =============================================  =============================================  =====  ===============
-Bus                                Bits   Launch register                                Capture register                               Class  Flat slack (ns)
-=================================  =====  =============================================  =============================================  =====  ===============
-Requests                           164    port station request register (top, edge 0)    gate stage (arbiter, edge 1)                   C      +0.373 / +0.019
-Credits                            4      credit register (arbiter)                      credit counter and ``req_ready`` (top)         E      +0.400 / +0.084
-Progress, north run                68     progress station (top, north strip)            progress transport register (top)              T      top only
-Progress, to the arbiter           68     progress transport register (top)              slot progress registers (arbiter)              D      +0.151 / +0.045
-Configuration and release          10     configuration registers (top)                  gate and release control (arbiter)             D      +0.116 / +0.052
-Initialization and release end     2      ``init_done`` and ``rel_done`` (arbiter)       progress ``ready``, ``RELEASE_BUSY`` (top)     E      +0.116 / +0.052
-Address configuration              660    slot base, plane offset and pitch (top)        address lookup stage of the AXI master (top)   T      top only
-Error report                       29     read data register of the AXI master (top)     ``FILL_ERROR`` and ``ERROR_LINE`` (top)        T      top only
-Grants and release state           201    grant register (arbiter, edge 3)               grant input register (bank, edge 4)            A      +0.161 / +0.025
-Replays and ready                  32     replay pulse and ``ready`` registers (bank)    replay queues and allocator (arbiter)          B      +0.276 / +0.074
-Tag clear and release status       8      ``init_done`` and ``rel_busy`` (bank)          credit and release control (arbiter)           A      +0.116 / +0.052
-Return lanes W0, W1, E2, E3        1,076  line register (bank, edge 8)                   edge station (top, edge 9)                     L      +0.252 / +0.031
-Misses                             128    miss send register (bank)                      miss station of the AXI master (top)           E      +0.032 / +0.087
-Miss ready                         4      miss station (top)                             miss send register (bank)                      C      +0.032 / +0.087
-Fill                               264    read data register of the AXI master (top)     fill buffer (bank)                             C      +0.210 / +0.050
-Partition reset                    1      partition reset register (top)                 reset of every partition                       C, D   +0.101 / +0.129
-Scan                               26     scan ports and controls (die edge)             first and last flop of each chain              S      +0.167 / +0.016
-=================================  =====  =============================================  =============================================  =====  ===============
+=================================  =====  =============================================  =============================================  =====
+Bus                                Bits   Launch register                                Capture register                               Class
+=================================  =====  =============================================  =============================================  =====
+Requests                           164    port station request register (top, edge 0)    gate stage (arbiter, edge 1)                   C
+Credits                            4      credit register (arbiter)                      credit counter and ``req_ready`` (top)         E
+Progress, north run                68     progress station (top, north strip)            progress transport register (top)              T
+Progress, to the arbiter           68     progress transport register (top)              slot progress registers (arbiter)              D
+Configuration and release          10     configuration registers (top)                  gate and release control (arbiter)             D
+Initialization and release end     2      ``init_done`` and ``rel_done`` (arbiter)       progress ``ready``, ``RELEASE_BUSY`` (top)     E
+Address configuration              660    slot base, plane offset and pitch (top)        address lookup stage of the AXI master (top)   T
+Error report                       29     read data register of the AXI master (top)     ``FILL_ERROR`` and ``ERROR_LINE`` (top)        T
+Grants and release state           201    grant register (arbiter, edge 3)               grant input register (bank, edge 4)            A
+Replays and ready                  32     replay pulse and ``ready`` registers (bank)    replay queues and allocator (arbiter)          B
+Tag clear and release status       8      ``init_done`` and ``rel_busy`` (bank)          credit and release control (arbiter)           A
+Return lanes W0, W1, E2, E3        1,076  line register (bank, edge 8)                   edge station (top, edge 9)                     L
+Misses                             128    miss send register (bank)                      miss station of the AXI master (top)           E
+Miss ready                         4      miss station (top)                             miss send register (bank)                      C
+Fill                               264    read data register of the AXI master (top)     fill buffer (bank)                             C
+Partition reset                    1      partition reset register (top)                 reset of every partition                       C, D
+Scan                               26     scan ports and controls (die edge)             first and last flop of each chain              S
+=================================  =====  =============================================  =============================================  =====
 
-The column Flat slack gives setup at the slow corner and hold at the fast
-corner, in ns, from ``make check-flat-timing-flow`` on the final netlists
-and extraction of every level of runs R07 and R09, with the worst path
-through the bus's partition pins. Rows that share partition pins share
-their figures, and the buses that stay inside the top (top only) are timed
-among all paths, whose worst setup is +0.020 ns and whose worst hold is the
-top's own -0.0075 ns. Every bus meets both. The fill bus breaks the
-partitions' 320 ps slew limit at 1,083 of their input pins, the
-configuration bus at 8 and the partition reset at 1, because the top's
-repair does not see a transition limit on a partition pin (run R09,
-section 3). ``make check-flat-timing`` times the same on sign-off's own
-netlists and extraction.
+The measured slack and slew of every bus are given in section 9.
 
 Off the hit path, the progress bus passes two top stations (the north
 station and the transport register at the foot of the centre channel), and
@@ -313,8 +302,11 @@ hit latency                                    9 cycles                  testben
 channel width                                  11.934 um                 top floorplan
 lane slots per bank edge                       1,191, 115 spare          bank floorplan
 worst slot feedthrough                         150.7 ps against 150 ps   bank placement, run R02b
-top worst setup slack, placement               +0.0067 ns                top placement, run R09
-top worst setup and hold slack, global route   +0.0105 ns, +0.0080 ns    top global route after the clock tree
+top worst setup slack, placement               +0.0194 ns                top placement, run R13
+top worst setup and hold slack, global route   +0.0208 ns, +0.0080 ns    top global route, run R13
+top setup and hold slack after the ECO         +0.0032 ns, +0.0042 ns    each corner alone, extracted, run R13
+flat clock insertion and skew, SS              505.4 ps, 69.7 ps         ``check-clock-levels``, R11 and R13
+flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check-clock-levels``, R11 and R13
 =============================================  ========================  ==============================================
 
 The top's placement holds the stations in the regions of the Tarnow-MCC
@@ -341,8 +333,71 @@ The reset register's paths are timed at classes C and D, and the address
 configuration (660 bits) stays inside the top, so their places change only
 the top's own timing, which sign-off judges at every rebuild.
 
-Not yet measured: the flat slack of every bus (setup, hold and slew across
-both levels with extracted parasitics), hold at every partition boundary
-with extracted parasitics, the clock arrival targets after detailed routing
-of the top, and the routing of the lanes through the channels and past the
-via stacks of the top's grid.
+9.1 Flat timing
+---------------
+
+Every bus was timed across both levels by ``make check-flat-timing-flow``
+on the final netlists and the extraction of every level of runs R11
+(partitions) and R13 (top), each corner in a session of its own, in mode
+``func``. The table gives setup and hold slack in ns at the slow (SS) and
+fast (FF) corners, the worst slew at the first gates behind the bus's
+partition input pins (limit 0.250 ns) and at the top's cells on the bus's
+nets (limit 0.320 ns), and the count of slew, capacitance and fanout
+violations at SS and FF. A lane row is the lane through that bank
+position: the end positions take the tied inputs (``u_bank3`` for W0 and
+W1, ``u_bank0`` for E2 and E3) and the own line, the middle positions the
+lane from the far banks as well. Figures inside the banks rest on the
+typical-only SRAM models, so they are estimates.
+
+==============================  ========  ========  ========  ========  ===============  ===============  ======
+Bus                             Setup SS  Setup FF  Hold SS   Hold FF   Pin slew SS/FF   Top slew SS/FF   Viol.
+==============================  ========  ========  ========  ========  ===============  ===============  ======
+requests                        0.4167    0.6921    0.1301    0.0598    0.0881 / 0.0459  0.1926 / 0.1632  0/0
+credits                         0.3949    0.7407    0.2384    0.1184    \-               0.1565 / 0.1267  0/0
+progress north run              0.4466    0.6835    0.0998    0.0604    \-               0.2742 / 0.2239  0/0
+progress to the arbiter         0.3085    0.7008    0.1381    0.0641    0.0961 / 0.0426  0.0813 / 0.0375  0/0
+configuration and release       0.1004    0.5770    0.2317    0.0972    0.1378 / 0.0859  0.2265 / 0.1024  0/0
+initialization and release end  0.6331    0.8645    0.1481    0.0649    \-               0.0539 / 0.0409  0/0
+address configuration           0.2184    0.6279    0.0568    0.0159    \-               0.0986 / 0.0682  0/0
+error report                    0.1920    0.5519    0.0758    0.0274    \-               0.0574 / 0.0339  0/0
+grants and release state        0.4766    0.7697    0.1242    0.0458    0.1539 / 0.1300  0.1704 / 0.1389  0/0
+replays and ready               0.1733    0.5398    0.1079    0.0578    0.1048 / 0.0880  0.0284 / 0.0182  0/0
+tag clear and release status    0.3086    0.6646    0.1727    0.0882    0.0852 / 0.0616  0.0343 / 0.0207  0/0
+lane W0 u_bank0                 0.2879    0.6137    0.0557    0.0099    0.0255 / 0.0167  0.0205 / 0.0122  0/0
+lane W0 u_bank1                 0.2879    0.6137    0.1941    0.0890    0.0245 / 0.0159  \-               0/0
+lane W0 u_bank2                 0.2879    0.6137    0.2738    0.1396    0.0252 / 0.0161  \-               0/0
+lane W0 u_bank3                 0.2879    0.6137    0.3816    0.2139    0.0026 / 0.0031  \-               0/0
+lane W1 u_bank0                 0.2951    0.6159    0.0520    0.0080    0.0262 / 0.0157  0.0206 / 0.0119  0/0
+lane W1 u_bank1                 0.2951    0.6159    0.1900    0.0830    0.0260 / 0.0153  \-               0/0
+lane W1 u_bank2                 0.2951    0.6159    0.2704    0.1348    0.0250 / 0.0152  \-               0/0
+lane W1 u_bank3                 0.2951    0.6159    0.3802    0.2099    0.0015 / 0.0017  \-               0/0
+lane E2 u_bank0                 0.3194    0.6205    0.3428    0.1978    0.0043 / 0.0050  \-               0/0
+lane E2 u_bank1                 0.3194    0.6205    0.2831    0.1583    0.0291 / 0.0189  \-               0/0
+lane E2 u_bank2                 0.3194    0.6205    0.1721    0.0945    0.0285 / 0.0186  \-               0/0
+lane E2 u_bank3                 0.3194    0.6205    0.0906    0.0494    0.0278 / 0.0185  0.0184 / 0.0101  0/0
+lane E3 u_bank0                 0.3045    0.6249    0.3569    0.1983    0.0044 / 0.0048  \-               0/0
+lane E3 u_bank1                 0.3045    0.6249    0.2883    0.1562    0.0329 / 0.0199  \-               0/0
+lane E3 u_bank2                 0.3045    0.6249    0.1721    0.0914    0.0313 / 0.0196  \-               0/0
+lane E3 u_bank3                 0.3045    0.6249    0.0884    0.0477    0.0317 / 0.0196  0.0182 / 0.0099  0/0
+misses                          0.1149    0.5656    0.1221    0.0525    \-               0.2745 / 0.2587  0/0
+miss ready                      0.2480    0.5846    0.2263    0.1199    0.1191 / 0.0981  0.3068 / 0.2776  0/0
+fill                            0.1342    0.4987    0.1552    0.0650    0.0339 / 0.0194  0.2840 / 0.2439  0/0
+partition reset                 0.0601    0.4763    0.2976    0.1650    0.1144 / 0.0952  0.1340 / 0.1227  0/0
+scan                            0.1474    0.3576    0.0912    0.0416    0.1206 / 0.0978  0.1681 / 0.1624  0/0
+all paths                       -0.0019   0.2449    0.0370    0.0069    \-               \-               1/1
+==============================  ========  ========  ========  ========  ===============  ===============  ======
+
+Every bus meets setup, hold and both slew limits at both corners. The fill
+bus, which reached 0.755 ns at the bank pins of R09, now shows 0.034 ns
+behind its repeaters. The whole design misses by 1.9 ps of setup at SS, on
+``axi_arready`` into the AXI master's skid register, because the flat
+session refers the port budgets to the mean arrival of every register of
+both levels rather than of the top's own. It also holds one slew miss
+(``wire11908/A``, 395.6 ps at SS). Mode ``shift`` gives the same hold and
+slew, with setup at its 10 ns period. Both stand in the specification's
+open items.
+
+Not yet measured: the top's sign-off on the R13 layout, and the routing of
+the lanes through the channels against the bank's slot budgets segment by
+segment, since the flat check gives each lane's worst path from the far
+bank.

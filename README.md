@@ -31,7 +31,7 @@ SRAM models are estimates, as are the top's figures before extraction.
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R13 +0.0032 ns after its ECO (flow, extracted, SS alone) | R11, R13 |
 | Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R13 +0.0042 ns after its ECO (flow, extracted, FF alone) | R11, R13 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | the R13 tree gives 468 to 528 ps and 59.6 ps at SS at global routing (estimate); R09's flat arrivals missed at 122.8 ps | R13, R10 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 505.4 ps, skew 69.7 ps at SS; 308.9 ps, 61.5 ps at FF (pass) | R11 and R13, `check-clock-levels` |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the R10 top missed hold at input ports (below) | R10, R11 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
 | Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728 um2 (sign-off goals pass) | R11 |
@@ -58,9 +58,13 @@ hand-off rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top of R13: its final stage, sign-off, flat timing and flat clock
-  check; its ECO met setup and hold at every corner alone and left one
-  slew miss (395.6 ps against 320 ps at SS on one repair buffer's input);
+- the top of R13: its sign-off; its ECO met setup and hold at every corner
+  alone and left one slew miss (395.6 ps against 320 ps at SS on one repair
+  buffer's input);
+- flat timing across both levels: every bus meets setup, hold and slew at
+  SS and FF, but the whole design misses 1.9 ps of setup on `axi_arready`,
+  where the flat session refers the port budget to the mean arrival of
+  both levels, and holds the slew miss above;
 - the top's pending rows (slack, electrical, levels), which describe the
   R09 layout of R10;
 - the release run: one `make signoff` from a clean checkout, which builds
