@@ -12,12 +12,14 @@ four times and an arbiter partition.
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
 with the outlines of every level (`doc/spec.rst`, section 10). Both
-partitions are signed off (SIGNOFF PASS) on the GDS that the top reads,
-with the die-area goals of their frozen outlines. The top has been rebuilt
-on their final views with its stations held in regions, one repeater per
-fill-bus drop and a timing ECO that times each corner alone (run R13). The
-top's recorded sign-off is still that of the R09 layout (R10), open on
-hold, fill-bus slew and the partitions' verdicts of that time.
+partitions are signed off (SIGNOFF PASS, R11) on the GDS that the top
+reads, with the die-area goals of their frozen outlines. The top has been
+rebuilt on their final views (run R13) with its stations held in regions,
+one repeater per fill-bus drop and a timing ECO that times each corner
+alone. On that layout, sign-off's slack check passes at every corner and
+mode, and one pin misses the slew limit. Its full sign-off run has not
+been recorded yet, so the top's recorded run is still that of the R09
+layout (R10).
 
 ## Targets and results
 
@@ -58,15 +60,16 @@ hand-off rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top of R13: its sign-off; its ECO met setup and hold at every corner
-  alone and left one slew miss (395.6 ps against 320 ps at SS on one repair
-  buffer's input);
+- the top of R13: one slew miss (`wire11908/A`, 0.3956 ns against 0.32 ns
+  at SS), left by the global-route repair and not changed by the ECO; its
+  full sign-off run, which waits for the partitions' runs on the current
+  testbench (`levels`);
 - flat timing across both levels: every bus meets setup, hold and slew at
   SS and FF, but the whole design misses 1.9 ps of setup on `axi_arready`,
   where the flat session refers the port budget to the mean arrival of
   both levels, and holds the slew miss above;
-- the top's pending rows (slack, electrical, levels), which describe the
-  R09 layout of R10;
+- the hand-off views of the top (`make handoff`), which are built from its
+  signed-off database;
 - the release run: one `make signoff` from a clean checkout, which builds
   every level from synthesis (more than eight hours on this machine), has
   not been run.
