@@ -201,13 +201,16 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | and arbiter (run R11) and on |
 |                                                  |                                | the top (run R10)            |
 +--------------------------------------------------+--------------------------------+------------------------------+
-| insertion-delay and skew script                  | ``make check-clock-levels``,   | fails at SS on the flat R09  |
-|                                                  | flat                           | views (122.8 ps, run R10),   |
-|                                                  |                                | passes at FF                 |
+| insertion-delay and skew script                  | ``make check-clock-levels``,   | passes on the final views of |
+|                                                  | flat                           | R11 and R13: 505.4 ps and    |
+|                                                  |                                | 69.7 ps at SS, 308.9 ps and  |
+|                                                  |                                | 61.5 ps at FF                |
 +--------------------------------------------------+--------------------------------+------------------------------+
-| flat timing script                               | ``make check-flat-timing``     | run on the final views (R09):|
-|                                                  |                                | every bus meets setup and    |
-|                                                  |                                | hold, fails on fill slew     |
+| flat timing script                               | ``make check-flat-timing-flow``| run on the final views of    |
+|                                                  |                                | R11 and R13: every bus meets |
+|                                                  |                                | setup, hold and slew; fails  |
+|                                                  |                                | on 1.9 ps of setup at one    |
+|                                                  |                                | port and one slew miss       |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | four-state reset simulation                      | ``make check-reset-xprop``,    | run in CI, passes            |
 |                                                  | Icarus                         |                              |
