@@ -62,8 +62,8 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - the top of R13: one slew miss (`wire11908/A`, 0.3956 ns against 0.32 ns
   at SS), left by the global-route repair and not changed by the ECO; its
-  full sign-off run, which waits for the partitions' runs on the current
-  testbench (`levels`);
+  full sign-off run; its `levels` check does not accept the partitions'
+  passing runs as having judged the GDS that it reads (`signoff/pending`);
 - flat timing across both levels: every bus meets setup, hold and slew at
   SS and FF, but the whole design misses 1.9 ps of setup on `axi_arready`,
   where the flat session refers the port budget to the mean arrival of
