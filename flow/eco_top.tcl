@@ -6,7 +6,9 @@ source [file dirname [info script]]/common.tcl
 
 set start [clock seconds]
 set report_file $build_dir/5_2_eco.rpt
-file delete $report_file
+if {![info exists ::env(ECO_RESUME_ROUND)] || $::env(ECO_RESUME_ROUND) <= 1} {
+    file delete $report_file
+}
 set session_script [file dirname [info script]]/eco_top_session.tcl
 set extract_script [file dirname [info script]]/extract.tcl
 
@@ -50,17 +52,44 @@ proc count_lines {file} {
 # each corner alone. A session repairs only on a miss of its extracted
 # timing. The hold margin then covers only the routed wire of the new hold
 # buffers, whose nets are estimated in repair: the worst endpoint of run
-# R09 lost 15.5 ps once they were routed. A second round follows only on a
-# miss after routing.
+# R09 lost 15.5 ps once they were routed. A further round, up to three,
+# follows only on a miss after routing.
+#
+# A later round repairs at each corner alone, the slow corner first, so
+# that a buffer which it adds for slew is in place before the fast
+# corner's hold repair.
+#
+# ECO_RESUME_ROUND = N resumes an interrupted stage at round N from the
+# routed database and extraction of round N-1 in the build folder; the run
+# record states when a result was made so.
 set hold_margin 16
-set passes {both {slow fast} fast fast typical typical slow slow}
-set database $build_dir/5_route.odb
-set spef $build_dir/5_2_eco_round0.spef
-extract_routed $database $spef
+set passes_first {both {slow fast} fast fast typical typical slow slow}
+set passes_later {slow slow fast fast typical typical}
+set first_round 1
 set changed_total 0
+if {[info exists ::env(ECO_RESUME_ROUND)] && $::env(ECO_RESUME_ROUND) > 1} {
+    set first_round $::env(ECO_RESUME_ROUND)
+    set previous [expr {$first_round - 1}]
+    set database $build_dir/5_2_eco_round$previous.odb
+    set spef $build_dir/5_2_eco_round$previous.spef
+    foreach file [list $database $spef $build_dir/5_2_eco_round$previous.changed] {
+        if {![file exists $file]} {
+            error "cannot resume at round $first_round: $file is missing"
+        }
+    }
+    set changed_total [count_lines $build_dir/5_2_eco_round$previous.changed]
+    set report [open $report_file a]
+    puts $report [format "%-40s %d" resumed_at_round $first_round]
+    close $report
+} else {
+    set database $build_dir/5_route.odb
+    set spef $build_dir/5_2_eco_round0.spef
+    extract_routed $database $spef
+}
 set met 0
 
-for {set round 1} {$round <= 2 && !$met} {incr round} {
+for {set round $first_round} {$round <= 3 && !$met} {incr round} {
+    set passes [expr {$round == 1 ? $passes_first : $passes_later}]
     set work $build_dir/5_2_eco_work.odb
     set changed_file $build_dir/5_2_eco_round$round.changed
     file copy -force $database $work

@@ -51,6 +51,77 @@ proc electrical_count {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Pins over their slew limit, from the timer's own report
+proc slew_violating_pins {} {
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# A buffer halfway along the routed path of each pin that is still over
+# its slew limit after repair_design. repair_design sizes its buffering by
+# the Steiner estimate of a net, and a net that the router took around a
+# partition on M2 and M3 is far longer and more resistive than that: the
+# buffer goes to the middle of the net's route guides, walked from the
+# driver, and the legalizer then moves it to the nearest free site.
+proc buffer_slew_misses {cell} {
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach name [slew_violating_pins] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set db_net [$block findNet [get_full_name $net]]
+        set boxes {}
+        foreach guide [$db_net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] < 2} {
+                continue
+            }
+            set box [$guide getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {![llength $boxes]} {
+            error "slew miss at $name: its net [get_full_name $net] has no route guides"
+        }
+        set total 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set total [expr {$total + max($x1 - $x0, $y1 - $y0)}]
+        }
+        set walked 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set length [expr {max($x1 - $x0, $y1 - $y0)}]
+            if {$walked + $length >= $total / 2.0} {
+                set part [expr {($total / 2.0 - $walked) / double($length)}]
+                if {$x1 - $x0 >= $y1 - $y0} {
+                    set x [expr {$x0 + $part * ($x1 - $x0)}]
+                    set y [expr {($y0 + $y1) / 2.0}]
+                } else {
+                    set x [expr {($x0 + $x1) / 2.0}]
+                    set y [expr {$y0 + $part * ($y1 - $y0)}]
+                }
+                break
+            }
+            set walked [expr {$walked + $length}]
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
+        puts "slew miss at $name: [format %.1f [expr {$total / double($dbu)}]] um of guides, buffer at ($x, $y)"
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [list $x $y] \
+            -buffer_name slew_buffer_$inserted -net_name slew_net_$inserted
+        incr inserted
+    }
+    return $inserted
+}
+
 switch $action {
 
     # =========================================================================
@@ -79,6 +150,9 @@ switch $action {
         set hold_margin $::env(ECO_HOLD_MARGIN)
         if {"slow" in $corners && $electrical} {
             repair_design
+            if {[electrical_count]} {
+                report_line slew_buffers [buffer_slew_misses BUFx4f_ASAP7_75t_R]
+            }
         }
         if {"slow" in $corners && $setup < $::env(ECO_SETUP_FLOOR)} {
             repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
