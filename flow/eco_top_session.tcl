@@ -65,12 +65,14 @@ proc slew_violating_pins {} {
     return $pins
 }
 
-# A buffer halfway along the routed path of each pin that is still over
-# its slew limit after repair_design. repair_design sizes its buffering by
-# the Steiner estimate of a net, and a net that the router took around a
-# partition on M2 and M3 is far longer and more resistive than that: the
-# buffer goes to the middle of the net's route guides, walked from the
-# driver, and the legalizer then moves it to the nearest free site.
+# A buffer halfway along the routed path of each pin over its slew limit
+# in the extracted timing, ahead of repair_design. repair_design places its
+# buffers by the Steiner tree of a net: for wire11908/A of run R13, whose
+# net the router took 214 um around u_bank1 on M2 and M3, it put a BUFx2
+# over u_bank1, which the legalizer would have moved back beside the
+# driver. Here the buffer goes to the middle of the net's route guides,
+# walked from the driver, and the legalizer moves it to the nearest free
+# site.
 proc buffer_slew_misses {cell} {
     set block [ord::get_db_block]
     set inserted 0
@@ -149,10 +151,8 @@ switch $action {
         # of this round changed carry their old extraction, or none.
         set hold_margin $::env(ECO_HOLD_MARGIN)
         if {"slow" in $corners && $electrical} {
+            report_line slew_buffers [buffer_slew_misses BUFx4f_ASAP7_75t_R]
             repair_design
-            if {[electrical_count]} {
-                report_line slew_buffers [buffer_slew_misses BUFx4f_ASAP7_75t_R]
-            }
         }
         if {"slow" in $corners && $setup < $::env(ECO_SETUP_FLOOR)} {
             repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
