@@ -189,6 +189,20 @@ instance's SPEF with ``read_spef -path``, then the mode's constraints with
 propagated clocks. The SRAMs keep the doubled derate of the bank's own
 constraints. Every driver that has a load must carry parasitics.
 
+The mode's constraints refer the port budgets to the register nearest the
+mean clock arrival of the session's registers (``at_mean_arrival`` of the
+sign-off command's SDC helper). In the top's own sign-off the partitions
+are timing views, so that mean is over the top's registers alone. In the
+flat session the partitions' registers would join it, and being clocked
+later they would move the reference of every port budget (run R13: 505.6
+ps against 469.2 ps at SS). The check therefore reads a copy of the mode's
+constraints, written beside its reports, in which each ``at_mean_arrival``
+is replaced by the same choice over the top's own registers: the mean of
+their clock arrivals, midway between early and late, and the register
+nearest it. The log prints the chosen register and the mean. With the
+reference of both levels, run R13 missed 1.9 ps of setup at SS on
+``axi_arready``; with the top's, the same views read +2.2 ps.
+
 The sessions are listed below. The four sessions of a target run at once,
 one thread each, and together take 3 to 5 minutes on a routed build.
 

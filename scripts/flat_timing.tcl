@@ -11,10 +11,74 @@ set mode $::env(MODE)
 # Constraints
 # =============================================================================
 
-# The SDC references port budgets to the mean register arrival once the
-# tree is built; placed levels keep ideal clocks.
+# The SDC refers the port budgets to the register nearest the mean clock
+# arrival of the session's registers (at_mean_arrival) once the tree is
+# built; placed levels keep ideal clocks. In the top's sign-off the
+# partitions are timing views, so that mean is over the top's own
+# registers. Here the partitions' registers are in the session too, and
+# being clocked later they would move the reference of every port budget
+# (run R13: 505.6 ps against the top's own mean, and axi_arready -1.9 ps
+# at SS). The flat session therefore reads the same SDC with the reference
+# chosen the same way over the top's own registers: the clock pins of the
+# top's flops, midway between early and late arrival, and the register
+# nearest their mean.
+source [file join [file dirname [info script]] .. flow corners.tcl]
+proc top_reference {clock} {
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set name [get_full_name $pin]
+        if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+            continue
+        }
+        # One corner is loaded, under the session's default name
+        set found [clock_arrivals $pin]
+        if {[dict size $found] != 1} {
+            fail "clock arrival of $name at [dict size $found] corners, expected one"
+            finish
+        }
+        set sides [lindex $found 1]
+        if {[dict size $sides] == 2} {
+            dict set arrivals $name [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+        }
+    }
+    if {![dict size $arrivals]} {
+        fail "no register of the top is clocked by $clock"
+        finish
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set best ""
+    foreach name [lsort [dict keys $arrivals]] {
+        set off [expr {abs([dict get $arrivals $name] - $mean)}]
+        if {$best eq "" || $off < $best_off} {
+            set best $name
+            set best_off $off
+        }
+    }
+    puts [format "port reference of %s: %s, %.1f ps, mean of %d top registers %.1f ps" \
+        $clock $best [dict get $arrivals $best] [llength $values] $mean]
+    return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
-read_sdc $::env(FLAT_SDC)
+set sdc_in [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set references [regsub -all {\[at_mean_arrival (\w+)\]} $sdc_text {[top_reference \1]} sdc_text]
+if {$references == 0} {
+    fail "no at_mean_arrival in $::env(FLAT_SDC)"
+    finish
+}
+set flat_sdc $out_dir/flat_$run_name.sdc
+set sdc_out [open $flat_sdc w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
+read_sdc $flat_sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
