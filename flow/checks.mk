@@ -214,9 +214,10 @@ check-flat-timing-placed:
 		|| { tail -5 $(FLAT_PLACED_DIR)/$(level)/views.log; exit 1; }$(newline))
 	$(call flat_sessions,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_PLACED_DIR))
 
-# Four bad inputs on the placed views in functional mode at the slow
+# Five bad inputs on the placed views in functional mode at the slow
 # corner, each of which must fail: the bank's slow SPEF missing, a clock
-# period cut to 500 ps, a hold uncertainty raised to 500 ps, and a 300 ps
+# period cut to 500 ps, a hold uncertainty raised to 500 ps, port budgets
+# with no reference register for the check to choose, and a 300 ps
 # edge at the first gate behind one lane pin of u_bank2. The placed views
 # fail on their own fill and scan slews, so each case is judged by its own
 # failure line.
@@ -229,16 +230,17 @@ check-flat-timing-bad:
 	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_bank/layout $(FLAT_BAD_DIR)/views/mcc_bank/layout
 	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/short_period.sdc
 	sed -f tests/cases/flat_timing_bad/hold_margin.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/hold_margin.sdc
+	sed -f tests/cases/flat_timing_bad/fixed_reference.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/fixed_reference.sdc
 	cat constraints/mcc_top.func.sdc tests/cases/flat_timing_bad/slow_lane_pin.sdc > $(FLAT_BAD_DIR)/slow_lane_pin.sdc
-	@for case in short_period hold_margin; do \
+	@for case in short_period hold_margin fixed_reference; do \
 		! cmp -s constraints/mcc_top.func.sdc $(FLAT_BAD_DIR)/$$case.sdc \
 			|| { echo "FAIL $$case.sed no longer matches the SDC"; exit 1; }; \
 	done
 	@{ $(call flat_run,func,slow,$(FLAT_BAD_DIR)/views,signoff,ideal,$(FLAT_BAD_DIR)/missing_spef); } & \
-	for case in short_period hold_margin slow_lane_pin; do \
+	for case in short_period hold_margin fixed_reference slow_lane_pin; do \
 		{ $(call flat_run,func,slow,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_BAD_DIR)/$$case,$(FLAT_BAD_DIR)/$$case.sdc); } & \
 	done; wait
-	@for case in missing_spef short_period hold_margin slow_lane_pin; do \
+	@for case in missing_spef short_period hold_margin fixed_reference slow_lane_pin; do \
 		if { $(call flat_verdict,func,slow,$(FLAT_BAD_DIR)/$$case); } > /dev/null; then \
 			echo "FAIL flat_timing.tcl passed the bad input $$case"; exit 1; fi; \
 	done
@@ -248,11 +250,13 @@ check-flat-timing-bad:
 		|| { echo "FAIL negative setup slack not reported"; exit 1; }
 	@grep -m 1 '^FAIL bus .* hold slack -' $(FLAT_BAD_DIR)/hold_margin/flat_func_slow.log \
 		|| { echo "FAIL negative hold slack not reported"; exit 1; }
+	@grep -m 1 '^FAIL no at_mean_arrival in ' $(FLAT_BAD_DIR)/fixed_reference/flat_func_slow.log \
+		|| { echo "FAIL constraints without the port reference not reported"; exit 1; }
 	@grep -m 1 '^FAIL bus lane W0 u_bank2 slew 0.3000 ns at a partition input pin' $(FLAT_BAD_DIR)/slow_lane_pin/flat_func_slow.log \
 		|| { echo "FAIL the slow lane pin was not reported"; exit 1; }
 	@! grep '^FAIL bus lane' $(FLAT_BAD_DIR)/slow_lane_pin/flat_func_slow.log | grep -v '^FAIL bus lane W0 u_bank2 ' \
 		|| { echo "FAIL the slow lane pin was reported at another position"; exit 1; }
-	@echo "flat_timing.tcl rejects the missing SPEF, the cut period, the hold margin and the slow lane pin"
+	@echo "flat_timing.tcl rejects the missing SPEF, the cut period, the hold margin, the constraints without a port reference and the slow lane pin"
 
 # =============================================================================
 # Every bad case
