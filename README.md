@@ -122,6 +122,12 @@ the early sign-off of every level.
 Each layout stage reruns when the content of its inputs changes, and the
 detailed router's thread count (`THREADS`) is part of its inputs.
 
+Sign-off runs read the build folder inside the project root (`build`,
+which may be a link to a folder elsewhere). A run that is given a folder
+outside the root with `-D build=PATH` lists no layout among the inputs of
+its report, and the top's `levels` check then finds no run of a
+partition's own that judged the GDS it reads.
+
 Documents: `doc/spec.rst` (the specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and behaviour), `doc/design_review.rst`,
 `doc/protocol_models.rst`, `doc/bus_plan.rst`, `doc/integration.rst`,
