@@ -305,8 +305,12 @@ worst slot feedthrough                         150.7 ps against 150 ps   bank pl
 top worst setup slack, placement               +0.0194 ns                top placement, run R13
 top worst setup and hold slack, global route   +0.0208 ns, +0.0080 ns    top global route, run R13
 top setup and hold slack after the ECO         +0.0032 ns, +0.0042 ns    each corner alone, extracted, run R13
-flat clock insertion and skew, SS              505.4 ps, 69.7 ps         ``check-clock-levels``, R11 and R13
-flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check-clock-levels``, R11 and R13
+top setup and hold slack, second ECO round     +0.0032 ns, +0.0042 ns    each corner alone, extracted, run R14
+top setup and hold slack, sign-off             +0.0022 ns, +0.0149 ns    ``--only electrical,slack``, run R14
+flat clock insertion and skew, SS              505.4 ps, 69.7 ps         ``check-clock-levels``, R11 and R14
+flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check-clock-levels``, R11 and R14
+flat timing, whole design, SS                  +0.0022 ns, +0.0370 ns    ``check-flat-timing-flow``, R11 and R14
+flat timing, whole design, FF                  +0.2459 ns, +0.0069 ns    ``check-flat-timing-flow``, R11 and R14
 =============================================  ========================  ==============================================
 
 The top's placement holds the stations in the regions of the Tarnow-MCC
@@ -389,15 +393,26 @@ all paths                       -0.0019   0.2449    0.0370    0.0069    \-      
 
 Every bus meets setup, hold and both slew limits at both corners. The fill
 bus, which reached 0.755 ns at the bank pins of R09, now shows 0.034 ns
-behind its repeaters. The whole design misses by 1.9 ps of setup at SS, on
-``axi_arready`` into the AXI master's skid register, because the flat
-session refers the port budgets to the mean arrival of every register of
-both levels rather than of the top's own. It also holds one slew miss
-(``wire11908/A``, 395.6 ps at SS). Mode ``shift`` gives the same hold and
-slew, with setup at its 10 ns period. Both stand in the specification's
-open items.
+behind its repeaters. In this run the whole design missed 1.9 ps of setup
+at SS, on ``axi_arready`` into the AXI master's skid register, because the
+flat session referred the port budgets to the mean arrival of every
+register of both levels rather than of the top's own, and it held one slew
+miss (``wire11908/A``, 395.6 ps at SS). Mode ``shift`` gives the same hold
+and slew, with setup at its 10 ns period.
 
-Not yet measured: the top's sign-off on the R13 layout, and the routing of
+Run R14 changed both. The check now refers the port budgets to the top's
+own registers, as the top's sign-off does (Tarnow-MCC project checks, section 5),
+and the top's second ECO round buffered the slew miss midway along its
+net. On the R11 partitions and the R14 top, ``check-flat-timing-flow``
+passed in both modes at SS and FF with none of the 32 buses failing; the
+whole design read +0.0022 ns of setup and +0.0370 ns of hold at SS and
++0.2459 ns and +0.0069 ns at FF, with no slew, capacitance or fanout
+violation. The per-bus figures of R14 were lost with its build folder, so
+the table above stays that of R13; R14 changed one cell and two nets of
+that layout.
+
+Not yet measured: the top's full sign-off and the flat timing on the
+sign-off command's outputs, and the routing of
 the lanes through the channels against the bank's slot budgets segment by
 segment, since the flat check gives each lane's worst path from the far
 bank.

@@ -92,8 +92,8 @@ The SRAM macros have only a typical timing view. The bank constraints
 derate them by 10% instead of 5%, and every figure that rests on them is an
 estimate.
 
-The top has not been routed yet, so its hand-off views have not been built
-(section 9).
+The top's hand-off views are built from its signed-off database, which
+does not exist yet, so they have not been built (section 9).
 
 3 Die and pins
 ==============
@@ -263,9 +263,18 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 that changes right at the clock edge. The delays count from the mean clock
 arrival at the macro's own port registers, not from the ``clk`` pin. The
 chip's clock tree must
-therefore bring the registers on the far side of each port to that arrival,
-which the macro aims at about 400 ps after the ``clk`` pin at the slow
-corner. ``rst_n`` and ``presetn`` are bounded to one period of their clock.
+therefore bring the registers on the far side of each port to that arrival.
+The plan aimed at about 400 ps after the ``clk`` pin at the slow corner. On
+the routed top of run R14 the reference register of the ``clk`` budgets
+(the top register nearest the mean arrival of the top's own registers,
+``pipe3_rsp_data[192]_reg`` at SS) is reached 469.2 ps after the ``clk``
+pin at SS and 278.3 ps at FF, and that of the ``pclk`` budgets 91.7 ps and
+54.1 ps after the ``pclk`` pin (flat timing check, flow extraction). These
+are the latencies to balance to. Every ``clk`` sink of both levels lies at
+most 505.4 ps after the pin at SS, with 69.7 ps of skew (308.9 ps and 61.5
+ps at FF). A rebuild moves these figures by a few ps, and the hand-off
+views state those of the signed-off layout. ``rst_n`` and ``presetn`` are
+bounded to one period of their clock.
 
 8 Rules for firmware and neighbours
 ===================================
@@ -289,10 +298,12 @@ the macro.
 9 Status
 ========
 
-The design is not signed off. Every level is synthesized and placed, and
-the testbench passes on the RTL with a hit latency of 9 cycles. The open
-items are the clock trees, routing, GDS, abstracts from routed partitions,
-the full sign-off at every level, flat timing across both levels, the IR
-drop, the scan shift and four-state reset simulations, coverage in CI, and
-RTL freeze. The bus plan lists where the top's placement does not yet hold
-its stations.
+The design is not signed off. Both partitions are signed off (run R11) on
+the GDS that the top reads. The top has been routed to GDS on their final
+views (runs R13 and R14); on the R14 layout the sign-off command's
+electrical and slack checks pass, and the flat checks of the clock and of
+every bus across both levels pass on the flow's extraction. The top's full
+sign-off was cut off before its verdict and its build was lost with the
+build machine, so every level is being rebuilt (run R15). The top's
+hand-off views follow its sign-off. The figures of sections 3 and 7 that
+name R13 or R14 are to be read again on the signed-off layout.

@@ -60,4 +60,7 @@ R13   mcc_top   clock tree                     +0.0344   0         +0.0083    \-
 R13   mcc_top   global route                   +0.0208   0         +0.0080    0         \-    \-          r13_top_fourth_pass.rst
 R13   mcc_top   detailed route                 +0.0471   0         -0.0137    0         0     \-          r13_top_fourth_pass.rst
 R13   mcc_top   ECO, each corner alone         +0.0032   0         +0.0042    0         0     \-          r13_top_fourth_pass.rst
+R14   mcc_top   ECO round 2, final             +0.0032   0         +0.0042    0         0     \-          r14_top_eco_round2.rst
+R14   mcc_top   sign-off electrical, slack     +0.0022   \-        +0.0149    \-        \-    \-          r14_top_eco_round2.rst
+R14   levels    flat timing, flow views        +0.0022   \-        +0.0069    \-        \-    \-          r14_top_eco_round2.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -14,12 +14,16 @@ The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
 with the outlines of every level (`doc/spec.rst`, section 10). Both
 partitions are signed off (SIGNOFF PASS, R11) on the GDS that the top
 reads, with the die-area goals of their frozen outlines. The top has been
-rebuilt on their final views (run R13) with its stations held in regions,
-one repeater per fill-bus drop and a timing ECO that times each corner
-alone. On that layout, sign-off's slack check passes at every corner and
-mode, and one pin misses the slew limit. Its full sign-off run has not
-been recorded yet, so the top's recorded run is still that of the R09
-layout (R10).
+built on their final views (runs R13 and R14) with its stations held in
+regions, one repeater per fill-bus drop and a timing ECO that times each
+corner alone and buffers a routed slew miss midway along its net. On the
+R14 layout, sign-off's electrical and slack checks pass (setup +2.2 ps,
+hold +14.9 ps), the top's `levels` check passes, and the flat checks of
+the clock and of every bus across both levels pass. The top's full
+sign-off run on that layout was cut off before its verdict when the build
+machine was shut down, and its build folder was lost with the machine, so
+the top's recorded run is still that of the R09 layout (R10). Every level
+is being rebuilt from synthesis (run R15).
 
 ## Targets and results
 
@@ -31,10 +35,10 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R13 +0.0032 ns after its ECO (flow, extracted, SS alone) | R11, R13 |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R13 +0.0042 ns after its ECO (flow, extracted, FF alone) | R11, R13 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 505.4 ps, skew 69.7 ps at SS; 308.9 ps, 61.5 ps at FF (pass) | R11 and R13, `check-clock-levels` |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup met at every level; the R10 top missed hold at input ports (below) | R10, R11 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R14 +0.0022 ns (sign-off `--only electrical,slack`) | R11, R14 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R14 +0.0149 ns (sign-off `--only electrical,slack`), +0.0042 ns in the flow (extracted, FF alone) | R11, R14 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 505.4 ps, skew 69.7 ps at SS; 308.9 ps, 61.5 ps at FF (pass) | R11 and R14, `check-clock-levels` |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the R14 top (sign-off slack check) and on every bus across both levels (flat timing, flow views) | R11, R14 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
 | Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728 um2 (sign-off goals pass) | R11 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
@@ -60,14 +64,14 @@ hand-off rules (`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top of R13: one slew miss (`wire11908/A`, 0.3956 ns against 0.32 ns
-  at SS), left by the global-route repair and not changed by the ECO; its
-  full sign-off run; its `levels` check does not accept the partitions'
-  passing runs as having judged the GDS that it reads (`signoff/pending`);
-- flat timing across both levels: every bus meets setup, hold and slew at
-  SS and FF, but the whole design misses 1.9 ps of setup on `axi_arready`,
-  where the flat session refers the port budget to the mean arrival of
-  both levels, and holds the slew miss above;
+- the top's full sign-off: not yet run to its verdict on a layout of
+  the current flow (R14 was cut off; R15 is being built);
+- flat timing across both levels on the signed-off outputs
+  (`make check-flat-timing`): on the flow's views of R14 every bus and the
+  whole design meet setup, hold and slew at SS and FF (whole design +2.2 ps
+  setup at SS, +6.9 ps hold at FF), but the check on the sign-off
+  command's outputs needs the top's full sign-off first
+  (`signoff/pending`);
 - the hand-off views of the top (`make handoff`), which are built from its
   signed-off database;
 - the release run: one `make signoff` from a clean checkout, which builds
