@@ -73,13 +73,23 @@ proc slew_violating_pins {} {
 # driver. Here the buffer goes to the middle of the net's route guides,
 # walked from the driver, and the legalizer moves it to the nearest free
 # site.
+# The timer lists drivers and loads; a driver's own miss is left to
+# repair_design, and the violating loads of one net share one buffer.
 proc buffer_slew_misses {cell} {
     set block [ord::get_db_block]
     set inserted 0
+    set loads {}
     foreach name [slew_violating_pins] {
         set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        set db_net [$block findNet [get_full_name $net]]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net_name pins} $loads {
+        set net [get_nets $net_name]
+        set name [get_full_name [lindex $pins 0]]
+        set db_net [$block findNet $net_name]
         set boxes {}
         foreach guide [$db_net getGuides] {
             if {[[$guide getLayer] getRoutingLevel] < 2} {
@@ -116,9 +126,9 @@ proc buffer_slew_misses {cell} {
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         set x [expr {$x / $dbu}]
         set y [expr {$y / $dbu}]
-        puts "slew miss at $name: [format %.1f [expr {$total / double($dbu)}]] um of guides, buffer at ($x, $y)"
-        insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [list $x $y] \
-            -buffer_name slew_buffer_$inserted -net_name slew_net_$inserted
+        puts "slew miss at $name ([llength $pins] of the net's loads): [format %.1f [expr {$total / double($dbu)}]] um of guides, buffer at ($x, $y)"
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name slew_buffer_${::label}_$inserted -net_name slew_net_${::label}_$inserted
         incr inserted
     }
     return $inserted
