@@ -8,6 +8,13 @@ SHELL       := /bin/bash
 THREADS ?= 4
 export THREADS
 
+# The detailed router's and the ECO's thread count, pinned per level so that
+# a rebuild repeats the runs of record exactly (bank 8, arbiter 6, top 8).
+# Each is part of its stage's inputs; THREADS does not change them.
+ROUTE_THREADS_mcc_bank ?= 8
+ROUTE_THREADS_mcc_arb  ?= 6
+ROUTE_THREADS_mcc_top  ?= 8
+
 # Yosys's abc stalls on a long temporary path
 export TMPDIR := /tmp
 

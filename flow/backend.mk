@@ -34,14 +34,14 @@ $(BUILD)/$(LEVEL_$(1))/5_1_grt.odb: $(BUILD)/$(LEVEL_$(1))/5_1_grt.hash $(BUILD)
 	$$(call openroad_stage,global_route,$(LEVEL_$(1)),$(SDC_PLACE_$(1)))
 
 $(BUILD)/$(LEVEL_$(1))/5_route.hash: $(BUILD)/$(LEVEL_$(1))/5_1_grt.odb FORCE
-	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/5_1_grt.odb $(BACKEND_COMMON) flow/route.tcl,$(THREADS))
+	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/5_1_grt.odb $(BACKEND_COMMON) flow/route.tcl,$(ROUTE_THREADS_$(LEVEL_$(1))))
 
 $(BUILD)/$(LEVEL_$(1))/5_route.odb: $(BUILD)/$(LEVEL_$(1))/5_route.hash $(BUILD)/$(LEVEL_$(1))/5_1_grt.odb
 	$$(call openroad_stage,route,$(LEVEL_$(1)),$(SDC_PLACE_$(1)))
 
 $(BUILD)/$(LEVEL_$(1))/5_2_eco.hash: $(BUILD)/$(LEVEL_$(1))/5_route.odb FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/5_route.odb $(BACKEND_COMMON) flow/eco.tcl \
-		$(SDC_PLACE_$(1)),$(THREADS))
+		$(SDC_PLACE_$(1)),$(ROUTE_THREADS_$(LEVEL_$(1))))
 
 # An ECO that repairs nothing copies the routed database, with its time
 $(BUILD)/$(LEVEL_$(1))/5_2_eco.odb: $(BUILD)/$(LEVEL_$(1))/5_2_eco.hash $(BUILD)/$(LEVEL_$(1))/5_route.odb

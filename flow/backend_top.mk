@@ -38,7 +38,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash $(TOP_DIR)/4_cts.odb
 	$(call openroad_stage,global_route_top,mcc_top,$(SDC_PLACE_top))
 
 $(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call write_hash,$(TOP_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route_top.tcl,$(THREADS))
+	$(call write_hash,$(TOP_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route_top.tcl,$(ROUTE_THREADS_mcc_top))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash $(TOP_DIR)/5_1_grt.odb
 	$(call openroad_stage,route_top,mcc_top)
@@ -49,7 +49,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash $(TOP_DIR)/5_1_grt.odb
 
 $(TOP_DIR)/5_2_eco.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call write_hash,$(TOP_DIR)/5_route.odb $(BACKEND_TOP_COMMON) flow/eco_top.tcl flow/eco_top_session.tcl flow/extract.tcl \
-		$(SDC_PLACE_top) $(PARTITION_VIEWS),$(THREADS))
+		$(SDC_PLACE_top) $(PARTITION_VIEWS),$(ROUTE_THREADS_mcc_top))
 
 # An ECO that repairs nothing copies the routed database, with its time
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_2_eco.hash $(TOP_DIR)/5_route.odb

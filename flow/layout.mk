@@ -11,6 +11,7 @@ define openroad_stage
 	@echo "$(2): $(1), log in $(@D)/logs/$(basename $(@F)).log"
 	@start=$$(date +%s); \
 	LEVEL=$(2) BUILD_DIR=$(@D) BUILD_ROOT=$(BUILD) SDC_FILES="$(3)" VIEW=$(4) \
+	THREADS=$(or $(ROUTE_THREADS_$(strip $(2))),$(THREADS)) \
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 		$(OPENROAD) -no_init -no_splash -exit flow/$(1).tcl > $(@D)/logs/$(basename $(@F)).log 2>&1; \
 	status=$$?; \

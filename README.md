@@ -124,7 +124,10 @@ the early sign-off of every level.
 | `make check-bad` | each project check on its bad input |
 
 Each layout stage reruns when the content of its inputs changes, and the
-detailed router's thread count (`THREADS`) is part of its inputs.
+detailed router's and the ECO's thread count is part of its inputs. It is
+pinned per level (`ROUTE_THREADS_mcc_bank` 8, `ROUTE_THREADS_mcc_arb` 6,
+`ROUTE_THREADS_mcc_top` 8), so that a rebuild repeats the runs of record;
+`THREADS` sets the other tools' threads and leaves the layout unchanged.
 
 Sign-off runs read the build folder inside the project root (`build`,
 which may be a link to a folder elsewhere). A run that is given a folder
