@@ -202,12 +202,12 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | the top (run R10)            |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | insertion-delay and skew script                  | ``make check-clock-levels``,   | passes on the final views of |
-|                                                  | flat                           | R11 and R14: 505.4 ps and    |
+|                                                  | flat                           | R15: 505.4 ps and            |
 |                                                  |                                | 69.7 ps at SS, 308.9 ps and  |
 |                                                  |                                | 61.5 ps at FF                |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | flat timing script                               | ``make check-flat-timing-flow``| passes on the final views of |
-|                                                  |                                | R11 and R14: every bus and   |
+|                                                  |                                | R15: every bus and           |
 |                                                  |                                | the whole design meet setup, |
 |                                                  |                                | hold and slew at SS and FF;  |
 |                                                  |                                | not yet run on sign-off's    |

@@ -63,4 +63,13 @@ R13   mcc_top   ECO, each corner alone         +0.0032   0         +0.0042    0 
 R14   mcc_top   ECO round 2, final             +0.0032   0         +0.0042    0         0     \-          r14_top_eco_round2.rst
 R14   mcc_top   sign-off electrical, slack     +0.0022   \-        +0.0149    \-        \-    \-          r14_top_eco_round2.rst
 R14   levels    flat timing, flow views        +0.0022   \-        +0.0069    \-        \-    \-          r14_top_eco_round2.rst
+R15   mcc_bank  global route                   +0.0018   0         +0.0082    0         \-    \-          r15_rebuild.rst
+R15   mcc_bank  ECO, final, sign-off           +0.0005   0         +0.0069    0         0     3,313       r15_rebuild.rst
+R15   mcc_arb   final, GDS, sign-off           +0.0078   0         +0.0099    0         0     2,784       r15_rebuild.rst
+R15   mcc_top   placement                      +0.0194   0         \-         \-        \-    \-          r15_rebuild.rst
+R15   mcc_top   clock tree                     +0.0344   0         +0.0083    \-        \-    \-          r15_rebuild.rst
+R15   mcc_top   global route                   +0.0208   0         +0.0080    0         \-    \-          r15_rebuild.rst
+R15   mcc_top   detailed route                 +0.0471   0         -0.0137    0         0     \-          r15_rebuild.rst
+R15   mcc_top   ECO, one round, final          +0.0032   0         +0.0042    0         0     \-          r15_rebuild.rst
+R15   levels    flat timing, flow views        +0.0022   \-        +0.0069    \-        \-    \-          r15_rebuild.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -1,0 +1,97 @@
+=======================================================
+R15 Every level rebuilt from synthesis on a new machine
+=======================================================
+
+1 Run
+=====
+
+The build machine of R14 was shut down and replaced, and its build folder
+was lost with it. Every level was therefore built again from synthesis in
+an empty build folder: the partitions from a checkout of commit
+``fc0e87c``, the top from ``b26e7bc``, whose changes since ``fc0e87c``
+reach only the top's ECO script and the thread settings. The bank's router
+and ECO ran on 8 threads, the arbiter's on 6 and the top's on 8, as in
+R11 and R13.
+
+The top's first start was given ``THREADS=8`` on the command line. Its
+make then took the arbiter's route stage for changed, since that stage's
+hash holds its thread count (6), and began routing the arbiter again after
+the top's placement. It was stopped before the stage wrote its database.
+The arbiter's route hash was set back to its content of 6 threads, and the
+thread count of the router and the ECO is now pinned per level in the
+Makefile (``ROUTE_THREADS_mcc_bank`` 8, ``ROUTE_THREADS_mcc_arb`` 6,
+``ROUTE_THREADS_mcc_top`` 8), so that one ``THREADS`` for the whole build
+no longer changes a level's layout. The top was restarted from its clock
+tree on the same placement.
+
+2 Partitions
+============
+
+Both partitions came out with the figures of R11 at every stage that R11
+recorded. Their sign-off runs, from a checkout of ``018a431`` with the
+build folder inside the project root, gave SIGNOFF PASS with the figures
+of ``runs/signoff.csv`` unchanged.
+
+============  ==================  ==========  ==========  =========
+Level         Stage               Setup (ns)  Hold (ns)   Time (s)
+============  ==================  ==========  ==========  =========
+``mcc_bank``  global route        +0.0018     +0.0082     547
+``mcc_bank``  ECO, one round      +0.0005     +0.0069     1,430
+``mcc_bank``  sign-off            +0.000464   +0.006863   about 960
+``mcc_arb``   route               \-          \-          1,826
+``mcc_arb``   final               +0.0072     +0.0101     39
+``mcc_arb``   sign-off            +0.007807   +0.009893   about 620
+============  ==================  ==========  ==========  =========
+
+The sign-off verdicts read::
+
+    SIGNOFF PASS mcc_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+3 Top
+=====
+
+The top's stages up to detailed routing gave the figures of R13 to the
+last digit.
+
+=================  =========  =========  =========  ========
+Stage              WNS (ns)   TNS (ns)   Hold (ns)  Time (s)
+=================  =========  =========  =========  ========
+placement          +0.0194    0          \-         1,168
+clock tree         +0.0344    0          +0.0083    390
+global route       +0.0208    0          +0.0080    227
+detailed route     +0.0471    0          -0.0137    4,013
+ECO, one round     +0.0032    0          +0.0042    2,789
+final              +0.0032    0          +0.0149    94
+=================  =========  =========  =========  ========
+
+The detailed router ended with no violation (67 minutes against R13's 85,
+on a machine that ran nothing else at the time). The ECO met every limit in
+its first round, which now holds the midway slew buffer of R14: the session
+with both corners found the one slew miss of R13 (``wire11908/A``) and put
+a ``BUFx4f`` at x 173.28, y 178.125 in the north strip, halfway along
+229.1 um of route guides. The round changed 1,529 cells, routed 2,603 nets
+again with none left open, and took 2,789 s, of which 40 minutes were
+detailed routing. Its checks after routing and extraction, each corner
+timed alone, read as follows (ns).
+
+=========  ========  ========  =========================
+Corner     Setup     Hold      Slew, capacitance, fanout
+=========  ========  ========  =========================
+slow       +0.0032   +0.0361   0
+typical    +0.1630   +0.0213   0
+fast       +0.2418   +0.0042   0
+=========  ========  ========  =========================
+
+These are the figures of R14, reached in one round where R13 and R14 took
+two. The final stage's insertion figures, with extracted parasitics, are
+listed below (ps); a partition's row counts its clock pin and the latency
+that its view states.
+
+===============  ===============  =======  ===============  =======
+Sinks            SS min to max    SS skew  FF min to max    FF skew
+===============  ===============  =======  ===============  =======
+top ``clk``      436.2 to 492.3   56.1     247.6 to 298.4   50.8
+top ``pclk``     89.7 to 93.9     4.3      52.4 to 56.2     3.8
+both levels      436.2 to 502.1   66.0     247.6 to 308.0   60.4
+===============  ===============  =======  ===============  =======
