@@ -298,12 +298,16 @@ the macro.
 9 Status
 ========
 
-The design is not signed off. Both partitions are signed off (run R11) on
-the GDS that the top reads. The top has been routed to GDS on their final
-views (runs R13 and R14); on the R14 layout the sign-off command's
-electrical and slack checks pass, and the flat checks of the clock and of
-every bus across both levels pass on the flow's extraction. The top's full
-sign-off was cut off before its verdict and its build was lost with the
-build machine, so every level is being rebuilt (run R15). The top's
-hand-off views follow its sign-off. The figures of sections 3 and 7 that
-name R13 or R14 are to be read again on the signed-off layout.
+The design is not signed off. After the build machine was replaced, every
+level was built again from synthesis (run R15). Both partitions came out
+identical to R11 and are signed off (SIGNOFF PASS) on the GDS that the top
+reads. The top was routed to GDS on their final views and met every limit
+of its ECO at every corner on the flow's extraction; the flat checks of the
+clock and of every bus across both levels pass on that extraction. The
+top's full sign-off on R15 failed one rule of the layout rules check, on
+the tag SRAMs inside the banks, which have no layout; every other check
+passed. The top's hand-off views
+are built by ``make handoff`` from its final database; they stand as
+hand-off views only once that database is signed off. The figures of
+sections 3 and 7 that name R13 or R14 hold for R15, whose top reproduced
+R13 to its detailed routing and R14's figures after its ECO.

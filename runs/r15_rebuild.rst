@@ -95,3 +95,73 @@ top ``clk``      436.2 to 492.3   56.1     247.6 to 298.4   50.8
 top ``pclk``     89.7 to 93.9     4.3      52.4 to 56.2     3.8
 both levels      436.2 to 502.1   66.0     247.6 to 308.0   60.4
 ===============  ===============  =======  ===============  =======
+
+4 Checks across both levels
+===========================
+
+``make check-clock-levels check-flat-timing-flow`` on the final netlists
+and the flow's extraction of every level:
+
+* clock: pass at SS (``clk`` at most 505.4 ps, skew 69.7 ps; ``pclk`` 93.8
+  ps, 4.2 ps) and at FF (308.9 ps, 61.5 ps; 56.2 ps, 3.8 ps);
+* timing: pass in modes ``func`` and ``shift`` at SS and FF, none of the
+  32 buses failing. The whole design reads +0.0022 ns of setup and +0.0370
+  ns of hold at SS and +0.2458 ns and +0.0069 ns at FF in ``func``, and
+  +0.7439 ns and +0.8965 ns of setup in ``shift``, with no slew,
+  capacitance or fanout violation. The bus plan, section 9.1, lists every
+  bus.
+
+``make check-flat-timing`` then read the sign-off command's netlists and
+extraction of every level, the partitions' from their completed sign-off
+runs and the top's from its sign-off run below, once that run had written
+them. It passed in both modes at both corners with the same figures, and
+its pending row was removed.
+
+5 Hand-off views
+================
+
+``make handoff`` built the top's GDS with both partitions merged, its LEF,
+Liberty at the slow, typical and fast corners, its netlist and SPEF and the
+SDC of both modes, and for each partition its netlist, SPEF, LEF, Liberty
+per corner and its constraints, in about seven minutes, from the final
+databases of this run. The views are not committed.
+
+6 The top's sign-off
+====================
+
+The top's full sign-off ran from a checkout of ``b26e7bc`` with the build
+folder inside the project root, and took 57 minutes::
+
+    SIGNOFF FAIL mcc_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but the layout rules passed, among them ``slack`` (setup
++0.002189 ns, hold +0.01494 ns, the worst over the sign-off command's
+corners and modes), ``electrical``, ``levels`` (2 of 2 partitions),
+``goals``, ``lvs``, ``ir`` and ``routing``. The layout rules check failed
+on one rule::
+
+    fail rule/M4.W.3: 706 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (100.30, 56.45) in mcc_top, (100.61, 56.45) in mcc_top, (99.89, 56.83) in mcc_top and 703 more; stock blocks have none
+    note: the deck ran on 190 of the die's 946 windows; --seed draws others
+
+Every one of the 706 markers lies inside the outline of a tag SRAM
+(``fakeram7_64x28``, 14.63 x 6.0 um, at y 55.25 to 61.25 in each bank
+instance), each marker an edge 96 nm long of an M4 shape. The SRAMs have
+no layout: they are empty cells in the partitions' GDS. The bank's own run
+notes that it takes such black boxes as their LEF pins, and found no
+marker of this rule; the top's run gave no such note and read the empty
+cells, so the bank's M4 wires that end on the SRAMs' pins stand alone
+there. This is the likely cause; it was found from the markers' places and
+was not tried. The mend planned is to write the SRAMs' LEF pin shapes into
+the partitions' GDS, then to build the bank's and the top's GDS and sign
+both off again. The row stands in ``signoff/pending`` as
+``mcc_top:drc``. The run's figures were not recorded in
+``runs/signoff.csv``, since the run did not pass; its power figure, 129.7
+mW on the workload, is read against the 8.8 mW of R10 in the next run.
+
+The project's other checks ran on the final netlists of this run:
+``check-scan`` (every chain of every level traced and shifted, pass),
+``check-reset-xprop`` (pass), and ``check-floorplan`` (0 failures).
+``check-bad`` failed in this build folder: its flat-timing bad cases need
+the placed views that ``make check-flat-timing-placed`` writes, which this
+build had not made (``FAIL run check-flat-timing-placed first``); the other
+bad cases were rejected as intended. It was not run again.

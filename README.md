@@ -8,22 +8,22 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of run R13: the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of run R15: the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `23f0fbd`
-with the outlines of every level (`doc/spec.rst`, section 10). Both
-partitions are signed off (SIGNOFF PASS, R11) on the GDS that the top
-reads, with the die-area goals of their frozen outlines. The top has been
-built on their final views (runs R13 and R14) with its stations held in
-regions, one repeater per fill-bus drop and a timing ECO that times each
-corner alone and buffers a routed slew miss midway along its net. On the
-R14 layout, sign-off's electrical and slack checks pass (setup +2.2 ps,
-hold +14.9 ps), the top's `levels` check passes, and the flat checks of
-the clock and of every bus across both levels pass. The top's full
-sign-off run on that layout was cut off before its verdict when the build
-machine was shut down, and its build folder was lost with the machine, so
-the top's recorded run is still that of the R09 layout (R10). Every level
-is being rebuilt from synthesis (run R15).
+with the outlines of every level (`doc/spec.rst`, section 10). After the
+build machine was replaced, every level was built again from synthesis
+(run R15); the partitions came out identical to R11 and were signed off
+again (SIGNOFF PASS) on the GDS that the top reads, with the die-area goals
+of their frozen outlines. The top was built on their final views with its
+stations held in regions, one repeater per fill-bus drop, and a timing ECO
+that times each corner alone and buffers a routed slew miss midway along
+its net; it met every limit in the ECO's first round. On that layout the
+flat checks of the clock and of every bus across both levels pass on the
+flow's extraction and on the sign-off command's. The top's full sign-off
+run on R15 gave SIGNOFF FAIL on one rule of the layout rules check, M4.W.3, whose 706 markers all lie on the tag SRAMs
+inside the banks, which have no layout; every other check passed, among
+them slack (setup +2.2 ps, hold +14.9 ps), electrical, levels and goals.
 
 ## Targets and results
 
@@ -35,15 +35,15 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R14 +0.0022 ns (sign-off `--only electrical,slack`) | R11, R14 |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R14 +0.0149 ns (sign-off `--only electrical,slack`), +0.0042 ns in the flow (extracted, FF alone) | R11, R14 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 505.4 ps, skew 69.7 ps at SS; 308.9 ps, 61.5 ps at FF (pass) | R11 and R14, `check-clock-levels` |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the R14 top (sign-off slack check) and on every bus across both levels (flat timing, flow views) | R11, R14 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0078 ns, bank +0.0005 ns; top of R15 +0.0022 ns (sign-off slack check; the run failed on one layout rule) | R11, R15 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0099 ns, bank +0.0069 ns; top of R15 +0.0149 ns (sign-off slack check), +0.0042 ns in the flow (extracted, FF alone) | R11, R15 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 505.4 ps, skew 69.7 ps at SS; 308.9 ps, 61.5 ps at FF (pass) | R15, `check-clock-levels` |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the R15 top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs) | R15 |
 | Utilization at floorplan | bank 53%, arbiter 58% | 53.0%, 58.0% | `check_floorplan.py` |
 | Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728 um2 (sign-off goals pass) | R11 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
 | SLVT share | at most 28% | bank 0.0%, arbiter 0.0% of cells after synthesis, top 0.1% after placement | R11, R03 |
-| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R11, R13 |
+| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R15 |
 | Static IR drop | 1% per partition, 2% top | arbiter 0.24%, bank 0.71%, top 1.03% (all estimates on Liberty power) | R11, R10 |
 | Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30 | sign-off mutants |
 | Size | about 113,000 cells | 113,563 after synthesis | R01 |
@@ -59,24 +59,30 @@ by mode; synthesis, floorplan, power grid, scan, clock trees, routing,
 timing ECO, GDS and abstracts of both partitions and their sign-off (R11,
 again on their final GDS with the die-area goals); the top's station
 regions and fill repeaters (R13); the flat clock check across both levels
-and the flat timing check of every bus through every bank position; the
-hand-off rules (`make handoff`).
+and the flat timing check of every bus through every bank position, which
+pass on R15 on the flow's extraction and, for timing, on the sign-off
+command's netlists and extraction (`make check-flat-timing`, whole design
++2.2 ps setup at SS, +6.9 ps hold at FF); the hand-off rules
+(`make handoff`).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top's full sign-off: not yet run to its verdict on a layout of
-  the current flow (R14 was cut off; R15 is being built);
-- flat timing across both levels on the signed-off outputs
-  (`make check-flat-timing`): on the flow's views of R14 every bus and the
-  whole design meet setup, hold and slew at SS and FF (whole design +2.2 ps
-  setup at SS, +6.9 ps hold at FF), but the check on the sign-off
-  command's outputs needs the top's full sign-off first
-  (`signoff/pending`);
-- the hand-off views of the top (`make handoff`), which are built from its
-  signed-off database;
-- the release run: one `make signoff` from a clean checkout, which builds
-  every level from synthesis (more than eight hours on this machine), has
-  not been run.
+- the top's layout rules check (`signoff/pending`, `mcc_top:drc`): 706
+  markers of M4.W.3 in 190 of 946 windows, every one inside a tag SRAM
+  (`fakeram7_64x28`) of a bank instance. The SRAMs are empty cells in the
+  partitions' GDS; the bank's own run takes them as their LEF pins, the
+  top's run reads them empty. The likely mend, not yet tried, is to write
+  the SRAMs' LEF pin shapes into the partitions' GDS and sign the bank and
+  the top off again;
+- the hand-off views of the top: `make handoff` builds all of them from the
+  final databases of R15 (about seven minutes), but they stand as hand-off
+  views only once the top is signed off;
+- the release run: one `make signoff` from a clean checkout and an empty
+  build folder has not been run. By the stage times of R15 it takes about
+  five and a half hours on this machine (about four hours to the top's
+  GDS, then the top's sign-off of about an hour and the checks). `make
+  signoff` now writes the placed flat views before the bad-input checks,
+  which need them; that order has not been run as one command.
 
 Known weaknesses: one mutant of the top (a slot-base write enable that
 ignores the reset only in the first reset cycle) survives, because no port
@@ -92,7 +98,11 @@ lookup stage of the AXI master have no placement region. The flat timing
 check reads the slew at the first gates behind a partition pin against the
 pin's 250 ps limit, which is stricter than the limit intends. The sign-off
 command's layout rules check samples windows of the die (190 of the top's
-946), so a violation outside those windows is not seen.
+946), so a violation outside those windows is not seen. The ECO's midway
+slew buffer walks a net's route guides in the order that the database
+holds them, which need not be the path from the driver; for the one net it
+has buffered (R14, R15) the buffer landed in the north strip, on the net's
+path.
 
 ## Tools
 
