@@ -145,7 +145,7 @@ signoff: final-bank final-arb
 	signoff run signoff/mcc_arb.toml --out $(SIGNOFF_DIR)/mcc_arb
 	$(MAKE) final-top
 	signoff run signoff/mcc_top.toml --out $(SIGNOFF_DIR)/mcc_top
-	$(MAKE) check-flat-timing-placed
+	$(MAKE) flat-placed-views
 	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-bad \
 		SCAN_STAGE=final
 	$(MAKE) check-floorplan

@@ -346,8 +346,11 @@ passes only when the check fails with the expected message.
 |                            |                                              | row                                  |
 +----------------------------+----------------------------------------------+--------------------------------------+
 
-The flat timing bad cases use the views of ``check-flat-timing-placed``,
-which must run first.
+The flat timing bad cases use the placed views that ``make
+flat-placed-views`` writes (``check-flat-timing-placed`` writes them too),
+which must exist first. ``make signoff`` writes them before the bad cases,
+since the placed check's own verdict fails on the placed levels' unbuffered
+scan and fill nets.
 
 7 Running the checks
 ====================

@@ -206,12 +206,16 @@ check-flat-timing-flow:
 # figure of this run is an estimate.
 FLAT_PLACED_DIR := $(CHECK_DIR)/flat_timing_placed
 
-check-flat-timing-placed:
+# The placed views alone, which the bad inputs below read
+.PHONY: flat-placed-views
+flat-placed-views:
 	$(foreach level,mcc_top mcc_bank mcc_arb,@mkdir -p $(FLAT_PLACED_DIR)/$(level)$(newline)\
 	LEVEL=$(level) BUILD_DIR=$(FLAT_PLACED_DIR)/$(level) BUILD_ROOT=$(CHECK_INPUT) \
 	DATABASE=$(CHECK_INPUT)/$(level)/3_place.odb OUT_DIR=$(FLAT_PLACED_DIR)/$(level) \
 		$(CHECK_OPENROAD) scripts/estimated_views.tcl > $(FLAT_PLACED_DIR)/$(level)/views.log 2>&1 \
 		|| { tail -5 $(FLAT_PLACED_DIR)/$(level)/views.log; exit 1; }$(newline))
+
+check-flat-timing-placed: flat-placed-views
 	$(call flat_sessions,$(FLAT_PLACED_DIR),signoff,ideal,$(FLAT_PLACED_DIR))
 
 # Five bad inputs on the placed views in functional mode at the slow
@@ -225,7 +229,7 @@ FLAT_BAD_DIR := $(FLAT_DIR)/bad
 
 check-flat-timing-bad:
 	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/views/mcc_bank/parasitics
-	@test -f $(FLAT_PLACED_DIR)/mcc_top/layout/final.v || { echo "FAIL run check-flat-timing-placed first"; exit 1; }
+	@test -f $(FLAT_PLACED_DIR)/mcc_top/layout/final.v || { echo "FAIL run make flat-placed-views first"; exit 1; }
 	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_top $(abspath $(FLAT_PLACED_DIR))/mcc_arb $(FLAT_BAD_DIR)/views/
 	ln -s $(abspath $(FLAT_PLACED_DIR))/mcc_bank/layout $(FLAT_BAD_DIR)/views/mcc_bank/layout
 	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/mcc_top.func.sdc > $(FLAT_BAD_DIR)/short_period.sdc
