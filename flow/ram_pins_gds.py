@@ -24,7 +24,8 @@ from decimal import Decimal
 
 import klayout.db as db
 
-DBU = Decimal("0.001")
+GRID = Decimal("0.001")        # manufacturing grid, um
+DBU = 0.00025                   # database unit of the cell libraries' GDS
 
 
 def layer_numbers(tech_file):
@@ -38,11 +39,11 @@ def layer_numbers(tech_file):
     return numbers
 
 
-def to_dbu(value):
-    units = Decimal(value) / DBU
+def on_grid(value):
+    units = Decimal(value) / GRID
     if units != units.to_integral_value():
-        raise SystemExit(f"ram_pins_gds: {value} is off the {DBU} um grid")
-    return int(units)
+        raise SystemExit(f"ram_pins_gds: {value} is off the {GRID} um grid")
+    return float(Decimal(value))
 
 
 def read_pins(lef_file):
@@ -65,7 +66,7 @@ def read_pins(lef_file):
         elif key == "RECT" and in_port:
             if layer is None or len(words) < 6:
                 raise SystemExit(f"ram_pins_gds: {lef_file}:{number}: unread RECT")
-            yield macro, layer, pin, [to_dbu(w) for w in words[1:5]]
+            yield macro, layer, pin, [on_grid(w) for w in words[1:5]]
         elif key == "END":
             if in_port and len(words) == 1:
                 in_port = False
@@ -82,7 +83,7 @@ def main(argv):
     tech_file, out_file, lef_files = argv[1], argv[2], argv[3:]
     numbers = layer_numbers(tech_file)
     layout = db.Layout()
-    layout.dbu = float(DBU)
+    layout.dbu = DBU
     counts = {}
     for lef_file in lef_files:
         found = 0
@@ -91,12 +92,14 @@ def main(argv):
                 raise SystemExit(f"ram_pins_gds: {lef_file}: pin {pin} on unmapped layer {layer}")
             cell = layout.cell(macro) or layout.create_cell(macro)
             index = layout.layer(*numbers[layer])
-            cell.shapes(index).insert(db.Box(*box))
+            cell.shapes(index).insert(db.DBox(*box))
             counts[macro] = counts.get(macro, 0) + 1
             found += 1
         if found == 0:
             raise SystemExit(f"ram_pins_gds: no pin shape found in {lef_file}")
-    layout.write(out_file)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(out_file, options)
     for macro, count in sorted(counts.items()):
         print(f"ram_pins_gds: {macro}: {count} pin rectangles")
 
