@@ -136,19 +136,31 @@ model:
 # Sign-off
 # =============================================================================
 
-# Every level from the RTL to GDS, the full sign-off of each, and the
-# project's own checks. It takes hours and runs outside CI.
+# Every level from the RTL to GDS, the full sign-off of each, the project's
+# own checks and the hand-off views. It takes hours and runs outside CI.
+# Under make -j the partitions build side by side, and their sign-off runs
+# go on while the top is built; the top's run reads their reports (levels).
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
-signoff: final-bank final-arb
-	signoff run signoff/mcc_bank.toml --out $(SIGNOFF_DIR)/mcc_bank
-	signoff run signoff/mcc_arb.toml --out $(SIGNOFF_DIR)/mcc_arb
-	$(MAKE) final-top
-	signoff run signoff/mcc_top.toml --out $(SIGNOFF_DIR)/mcc_top
+signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-bank signoff-arb signoff-top
+signoff-bank: final-bank
+	$(call signoff_level,mcc_bank)
+
+signoff-arb: final-arb
+	$(call signoff_level,mcc_arb)
+
+signoff-top: final-top signoff-bank signoff-arb
+	$(call signoff_level,mcc_top)
+
+signoff: signoff-top
 	$(MAKE) flat-placed-views
 	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-bad \
 		SCAN_STAGE=final
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan handoff
 
 # Constraints and taps of every level against its synthesized netlist
 signoff-early: synth
