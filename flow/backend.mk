@@ -13,17 +13,6 @@ SDC_SHIFT_arb  := constraints/mcc_arb.ports.sdc constraints/mcc_arb.shift.sdc
 GDS_LEFS := $(TECH_LEF) $(SC_LEFS) $(RAM_LEFS)
 PYTHON_EXE ?= python3
 
-# The SRAMs' pin metal, drawn from their LEFs, fills their empty cells in
-# the GDS of the partition that holds them (the bank; the arbiter has none)
-RAM_PINS_GDS := $(VIEW_CACHE)/ram_pins.gds
-RAM_PINS_GDS_bank := $(RAM_PINS_GDS)
-RAM_PINS_GDS_arb  :=
-
-$(RAM_PINS_GDS): flow/ram_pins_gds.py $(RAM_LEFS) $(KLAYOUT_TECH)
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/ram_pins_gds.py $(KLAYOUT_TECH) $@.tmp $(RAM_LEFS)
-	@mv $@.tmp $@
-
 # =============================================================================
 # Stages of one partition
 # =============================================================================
@@ -69,14 +58,14 @@ $(BUILD)/$(LEVEL_$(1))/final.odb: $(BUILD)/$(LEVEL_$(1))/final.hash $(BUILD)/$(L
 # The DEF, netlist and parasitics come with the database
 $(BUILD)/$(LEVEL_$(1))/final.def $(BUILD)/$(LEVEL_$(1))/final.v: $(BUILD)/$(LEVEL_$(1))/final.odb ;
 
-# Cells stay instances of the library's GDS. The SRAMs have no layout: their
-# cells hold only their LEF pins' metal (flow/ram_pins_gds.py).
-$(BUILD)/$(LEVEL_$(1))/final.gds: $(BUILD)/$(LEVEL_$(1))/final.def $(RAM_PINS_GDS_$(1))
+# Cells stay instances of the library's GDS. The SRAMs have no layout and
+# stay empty, as black boxes.
+$(BUILD)/$(LEVEL_$(1))/final.gds: $(BUILD)/$(LEVEL_$(1))/final.def
 	@echo "$(LEVEL_$(1)): GDS, log in $$(@D)/logs/final_gds.log"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 		--output $$(@D)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $$(@D)
-	@klayout -zz -rd design_name=$(LEVEL_$(1)) \
-		-rd in_def=$$(@D)/final.def -rd in_files="$(SC_GDS) $(RAM_PINS_GDS_$(1))" -rd seal_file= \
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL_$(1)) \
+		-rd in_def=$$(@D)/final.def -rd in_files="$(SC_GDS)" -rd seal_file= \
 		-rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $$(@D)/logs/final_gds.log 2>&1 \
 		|| { tail -20 $$(@D)/logs/final_gds.log; exit 1; }

@@ -66,12 +66,12 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 
 # The partitions' GDS replace their abstracts. The SRAMs inside them have
-# no layout: their cells hold only their LEF pins' metal, from the bank's GDS.
+# no layout and stay empty, as black boxes.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PARTITION_GDS)
 	@echo "mcc_top: GDS, log in $(@D)/logs/final_gds.log"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 		--output $(@D)/klayout.lyt --lef-files $(GDS_LEFS) $(PARTITION_LEFS) --reference-dir $(@D)
-	@klayout -zz -rd design_name=mcc_top \
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mcc_top \
 		-rd in_def=$(@D)/final.def -rd in_files="$(SC_GDS) $(PARTITION_GDS)" -rd seal_file= \
 		-rd out_file=$(@D)/final_part.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/final_gds.log 2>&1 \

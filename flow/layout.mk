@@ -56,10 +56,12 @@ PARTITION_LIBS := $(foreach level,mcc_bank mcc_arb,$(foreach corner,$(VIEW_CORNE
 # Stages of one level
 # =============================================================================
 
-# Each hash waits for the stage before, since it covers that stage's output
+# Each hash waits for the stage before, since it covers that stage's output,
+# and the top's for the partitions' views that it reads, which make -j
+# would otherwise build beside it
 
 define layout_level
-$(BUILD)/$(LEVEL_$(1))/1_floorplan.hash: $(BUILD)/$(LEVEL_$(1))/synth.v FORCE
+$(BUILD)/$(LEVEL_$(1))/1_floorplan.hash: $(BUILD)/$(LEVEL_$(1))/synth.v $(if $(filter top,$(1)),$(PARTITION_LEFS)) FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl \
 		flow/floorplan_$(1).tcl flow/scan_swap.tcl $(if $(filter top,$(1)),$(PARTITION_LEFS)))
 
@@ -72,7 +74,7 @@ $(BUILD)/$(LEVEL_$(1))/2_pdn.hash: $(BUILD)/$(LEVEL_$(1))/1_floorplan.odb FORCE
 $(BUILD)/$(LEVEL_$(1))/2_pdn.odb: $(BUILD)/$(LEVEL_$(1))/2_pdn.hash $(BUILD)/$(LEVEL_$(1))/1_floorplan.odb
 	$$(call openroad_stage,$(PDN_$(1)),$(LEVEL_$(1)))
 
-$(BUILD)/$(LEVEL_$(1))/3_place.hash: $(BUILD)/$(LEVEL_$(1))/2_pdn.odb FORCE
+$(BUILD)/$(LEVEL_$(1))/3_place.hash: $(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(if $(filter top,$(1)),$(PARTITION_LIBS)) FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(LAYOUT_COMMON) flow/$(PLACE_$(1)).tcl \
 		flow/scan_stitch.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl))
 
