@@ -158,7 +158,7 @@ signoff-top: final-top signoff-bank signoff-arb
 
 signoff: signoff-top
 	$(MAKE) flat-placed-views
-	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-bad \
+	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-drc-srams check-bad \
 		SCAN_STAGE=final
 	$(MAKE) check-floorplan handoff
 
