@@ -73,4 +73,5 @@ R15   mcc_top   detailed route                 +0.0471   0         -0.0137    0 
 R15   mcc_top   ECO, one round, final          +0.0032   0         +0.0042    0         0     \-          r15_rebuild.rst
 R15   mcc_top   sign-off, fails one DRC rule   +0.0022   0         +0.0149    \-        706   3,287       r15_rebuild.rst
 R15   levels    flat timing, flow views        +0.0022   \-        +0.0069    \-        \-    \-          r15_rebuild.rst
+R16   mcc_bank  sign-off, SRAM pins drawn      +0.0005   0         +0.0069    \-        64    3,313       r16_sram_pins.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================
