@@ -138,8 +138,8 @@ model:
 
 # Every level from the RTL to GDS, the full sign-off of each, the project's
 # own checks and the hand-off views. It takes hours and runs outside CI.
-# Under make -j the partitions build side by side, and their sign-off runs
-# go on while the top is built; the top's run reads their reports (levels).
+# Under make -j the partitions build side by side, their sign-off runs go
+# on while the top is built, and the top's run reads their reports (levels).
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -156,11 +156,20 @@ signoff-arb: final-arb
 signoff-top: final-top signoff-bank signoff-arb
 	$(call signoff_level,mcc_top)
 
-signoff: signoff-top
+# The checks that read the flow's views and the hand-off views go on beside
+# the top's sign-off run; flat timing on the sign-off command's outputs and
+# the SRAM marker check follow it.
+.PHONY: signoff-checks-flow signoff-handoff
+signoff-checks-flow: final-top
 	$(MAKE) flat-placed-views
-	$(MAKE) check-scan check-reset-xprop check-clock-levels check-flat-timing check-drc-srams check-bad \
-		SCAN_STAGE=final
-	$(MAKE) check-floorplan handoff
+	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final
+	$(MAKE) check-floorplan
+
+signoff-handoff: final-top
+	$(MAKE) handoff
+
+signoff: signoff-top signoff-checks-flow signoff-handoff
+	$(MAKE) check-flat-timing check-drc-srams
 
 # Constraints and taps of every level against its synthesized netlist
 signoff-early: synth
