@@ -282,8 +282,9 @@ check-drc-srams:
 	$(call drc_srams,$(SIGNOFF_OUT)/mcc_top/report.json,$(SIGNOFF_OUT)/mcc_top/drc/violations.txt,$(SIGNOFF_OUT)/mcc_bank/report.json) \
 		| tee $(DRC_SRAMS_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
 
-# A marker in the south strip, and a bank run whose drc failed, must fail;
-# the marker inside the tag SRAM alone must pass
+# A marker in the south strip, a bank run whose drc failed and a drc check
+# that did not run must fail; the marker inside the tag SRAM alone must
+# pass, with the top's drc failed or open (its row in the pending list)
 DRC_SRAMS_CASES := tests/cases/drc_srams_bad
 check-drc-srams-bad:
 	@mkdir -p $(DRC_SRAMS_DIR)/bad
@@ -298,8 +299,14 @@ check-drc-srams-bad:
 	@if $(call drc_srams,$(DRC_SRAMS_CASES)/top_report.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_drc_fail.json) \
 		> $(DRC_SRAMS_DIR)/bad/bank_fail.log 2>&1; then \
 		cat $(DRC_SRAMS_DIR)/bad/bank_fail.log; echo "FAIL check_drc_srams.py passed a bank whose drc failed"; exit 1; fi
-	@grep -h '^FAIL' $(DRC_SRAMS_DIR)/bad/outside.log $(DRC_SRAMS_DIR)/bad/bank_fail.log
-	@echo "check_drc_srams.py rejects the marker outside the SRAMs and the failed bank run"
+	@$(call drc_srams,$(DRC_SRAMS_CASES)/top_report_open.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
+		> $(DRC_SRAMS_DIR)/bad/open.log 2>&1 \
+		|| { cat $(DRC_SRAMS_DIR)/bad/open.log; echo "FAIL check_drc_srams.py rejected an open drc check with its marker inside"; exit 1; }
+	@if $(call drc_srams,$(DRC_SRAMS_CASES)/top_report_error.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
+		> $(DRC_SRAMS_DIR)/bad/error.log 2>&1; then \
+		cat $(DRC_SRAMS_DIR)/bad/error.log; echo "FAIL check_drc_srams.py passed a drc check that did not run"; exit 1; fi
+	@grep -h '^FAIL' $(DRC_SRAMS_DIR)/bad/outside.log $(DRC_SRAMS_DIR)/bad/bank_fail.log $(DRC_SRAMS_DIR)/bad/error.log
+	@echo "check_drc_srams.py rejects the marker outside the SRAMs, the failed bank run and the drc check that did not run"
 
 # =============================================================================
 # Every bad case

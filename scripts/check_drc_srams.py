@@ -133,7 +133,8 @@ def main():
     drc = top.get("checks", {}).get("drc")
     if drc is None:
         fail(f"{args.top_report} has no drc check")
-    if drc.get("status") not in ("pass", "fail"):
+    # A failing check whose items all stand in the pending list is 'open'
+    if drc.get("status") not in ("pass", "fail", "open"):
         fail(f"the top's drc check is {drc.get('status')}")
     rules = set()
     for item in drc.get("items", []):
@@ -142,6 +143,8 @@ def main():
                 fail(f"the top's drc fails {item.get('name')}, which is no layout rule")
             rules.add(item["name"][len("rule/"):])
     if not rules:
+        if drc.get("status") != "pass":
+            fail(f"the top's drc check is {drc.get('status')} with no failing item")
         print("the top's drc fails no rule: nothing to place")
         print("DRC SRAMS PASS")
         return
