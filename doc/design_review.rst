@@ -202,16 +202,20 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | the top (run R10)            |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | insertion-delay and skew script                  | ``make check-clock-levels``,   | passes on the final views of |
-|                                                  | flat                           | R15: 505.4 ps and            |
-|                                                  |                                | 69.7 ps at SS, 308.9 ps and  |
-|                                                  |                                | 61.5 ps at FF                |
+|                                                  | flat                           | R15 and of the release run   |
+|                                                  |                                | R17: 505.4 ps and 69.7 ps at |
+|                                                  |                                | SS, 308.9 ps and 61.5 ps at  |
+|                                                  |                                | FF                           |
 +--------------------------------------------------+--------------------------------+------------------------------+
-| flat timing script                               | ``make check-flat-timing-flow``| passes on the final views of |
-|                                                  |                                | R15: every bus and           |
-|                                                  |                                | the whole design meet setup, |
-|                                                  |                                | hold and slew at SS and FF;  |
-|                                                  |                                | not yet run on sign-off's    |
-|                                                  |                                | outputs                      |
+| flat timing script                               | ``make check-flat-timing``,    | passes on the sign-off       |
+|                                                  | ``check-flat-timing-flow``     | command's outputs of R15 and |
+|                                                  |                                | R17: every bus and the whole |
+|                                                  |                                | design meet setup, hold and  |
+|                                                  |                                | slew at SS and FF            |
++--------------------------------------------------+--------------------------------+------------------------------+
+| SRAM marker check (stands in for the pending     | ``make check-drc-srams``       | passes on R15 and R17: all   |
+| ``tool:`` row of the top's layout rules)         |                                | 706 M4.W.3 markers inside    |
+|                                                  |                                | the tag SRAMs                |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | four-state reset simulation                      | ``make check-reset-xprop``,    | run in CI, passes            |
 |                                                  | Icarus                         |                              |

@@ -11,7 +11,8 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-The design is not signed off (section 9).
+This is release 1.0: the partitions are signed off, the top is not,
+for one layout rule inside the SRAMs that have no layout (section 9).
 
 2 Deliverables
 ==============
@@ -92,8 +93,20 @@ The SRAM macros have only a typical timing view. The bank constraints
 derate them by 10% instead of 5%, and every figure that rests on them is an
 estimate.
 
-The top's hand-off views are built from its signed-off database, which
-does not exist yet, so they have not been built (section 9).
+The SRAM macros have no layout either. Their cells in ``mcc_top.gds`` are
+empty, at the places and in the orientation of the DEF, and the chip's
+layout takes each SRAM's own GDS in their place. The bank's power grid
+lands via pads on the SRAMs' M4 supply pins (the tag SRAM's are 96 nm
+high). A pad is legal only merged with its pin's metal, so the layout rules
+of the chip are judged with the SRAMs' layout in place. The sign-off
+command does this in the bank's own run, where it takes each SRAM as its
+LEF pins, but not in the top's, where the same empty cells lie inside the
+hardened banks and the pads over the tag SRAMs stand alone (706 markers of
+M4.W.3, runs R15 and R16; section 9).
+
+The hand-off views were built by the release run R17 from its final
+databases; the top's database passes every check of its sign-off run but
+the layout rule of section 9.
 
 3 Die and pins
 ==============
@@ -298,16 +311,15 @@ the macro.
 9 Status
 ========
 
-The design is not signed off. After the build machine was replaced, every
-level was built again from synthesis (run R15). Both partitions came out
-identical to R11 and are signed off (SIGNOFF PASS) on the GDS that the top
-reads. The top was routed to GDS on their final views and met every limit
-of its ECO at every corner on the flow's extraction; the flat checks of the
-clock and of every bus across both levels pass on that extraction. The
-top's full sign-off on R15 failed one rule of the layout rules check, on
-the tag SRAMs inside the banks, which have no layout; every other check
-passed. The top's hand-off views
-are built by ``make handoff`` from its final database; they stand as
-hand-off views only once that database is signed off. The figures of
-sections 3 and 7 that name R13 or R14 hold for R15, whose top reproduced
-R13 to its detailed routing and R14's figures after its ECO.
+Release 1.0 is commit ``79af537``, whose ``make signoff`` ran once from a
+clean checkout and an empty build folder (run R17). Both partitions are
+signed off (SIGNOFF PASS, in that run and with ``--release``) on the GDS
+that the top reads. The top is not signed off: its sign-off run passes
+every check but one layout rule, M4.W.3, whose 706 markers lie on the
+bank's grid via pads over the tag SRAMs, which have no layout (section 2).
+That item stands as a ``tool:`` row, and the project's SRAM marker check
+stands in for it and passes. The flat checks of the clock and of every bus
+across both levels pass on the release run. The hand-off views of
+section 2 were built by that run from its final databases. The release
+run reproduced R15 to the last digit at every stage, so the figures of
+sections 3 and 7 that name R13, R14 or R15 hold for it.

@@ -74,4 +74,8 @@ R15   mcc_top   ECO, one round, final          +0.0032   0         +0.0042    0 
 R15   mcc_top   sign-off, fails one DRC rule   +0.0022   0         +0.0149    \-        706   3,287       r15_rebuild.rst
 R15   levels    flat timing, flow views        +0.0022   \-        +0.0069    \-        \-    \-          r15_rebuild.rst
 R16   mcc_bank  sign-off, SRAM pins drawn      +0.0005   0         +0.0069    \-        64    3,313       r16_sram_pins.rst
+R17   mcc_arb   release: GDS, sign-off         +0.0078   0         +0.0099    0         0     2,784       r17_release.rst
+R17   mcc_bank  release: GDS, sign-off         +0.0005   0         +0.0069    0         0     3,313       r17_release.rst
+R17   mcc_top   release: GDS, sign-off (open)  +0.0022   0         +0.0149    0         706   3,287       r17_release.rst
+R17   levels    release: flat timing           +0.0022   \-        +0.0069    \-        \-    \-          r17_release.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================
