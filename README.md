@@ -139,8 +139,10 @@ rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
 The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
 the reference model's tests, the testbench, coverage and mutants through
 `signoff`, the bank through placement with its floorplan and scan shift
-checks, the four-state reset simulation, each check on its bad input, and
-the early sign-off of every level.
+checks, the four-state reset simulation, the floorplan, scan and reset
+checks on their bad inputs, and the early sign-off of every level. The bad
+cases of the clock, flat timing and SRAM marker checks need the routed
+levels and run in `make signoff` (`check-bad`), not in CI.
 
 | Command | Result |
 |---|---|
