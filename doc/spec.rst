@@ -653,8 +653,10 @@ Test                    What it shows                                           
 ``registers``           reset values, read and write of every register and address    ``+test=registers``
                         generation
 ``victim``              victim choice and pseudo-LRU order in every set               ``+test=victim``
-``starve``              allocator order, a miss among other pipes' misses and replay  ``+test=starve``
-                        order
+``starve``              allocator order, one pipe's replays in each pair of banks,    ``+test=starve``
+                        filled together and answered in consecutive cycles
+                        (sections 6.3 and 7.3), a miss among other pipes' misses
+                        and replay order
 ``random``              random traffic, progress, releases, error reads and           ``+test=random +seed=2`` and ``+seed=3``
                         ``arready`` stalls
 ======================  ============================================================  ========================================================
