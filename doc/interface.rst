@@ -240,6 +240,7 @@ A hit follows a miss to its line                             the later request m
 Two misses to one line                                       one AXI read serves both
 More than six distinct lines miss in one bank                the seventh and later wait for a free fill-buffer entry, oldest first, and each receives its line
 A replay and a new request of one pipe in the same cycle     the replay goes first, the new request one or more cycles later
+Replays of one pipe wait in several banks at once            one of them is granted in every cycle outside an invalidation walk; the order between the banks is free
 Two progress writes to one slot in the same cycle            the higher-numbered port's value is stored
 A progress write to a slot during its release                the write is dropped, and the slot stays closed until progress is written after the release
 A release while requests of the slot are outstanding         a request granted before the release receives the old picture's line; one not yet granted waits for new progress
