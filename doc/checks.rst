@@ -66,10 +66,12 @@ exactly as many cycles as the chain list has flip-flops, then carry the
 pattern with the inversion of the chain for at least 96 bits.
 
 Combinational cells are taken from the platform's RVT models and renamed
-for the other thresholds. The flip-flops, reset synchronizer flip-flops and
-clock gates use models written by the script, whose outputs change 10 ps
-after the clock edge. Without that delay, a flip-flop behind more buffers
-of a zero-delay clock tree would sample its neighbour's new value.
+for the other thresholds. The SRAMs take the models of the testbench, after
+the testbench package that they read. The flip-flops, reset synchronizer
+flip-flops and clock gates use models written by the script, whose outputs
+change 10 ps after the clock edge. Without that delay, a flip-flop behind
+more buffers of a zero-delay clock tree would sample its neighbour's new
+value.
 
 The bank takes about 45 s and the top, with every partition, about 16
 minutes.
@@ -78,9 +80,11 @@ minutes.
 ==================
 
 ``scripts/reset_xprop_tb.sv`` drives ``mcc_top`` in Icarus from the RTL of
-every level and the SRAM models of the testbench. Every data input is
-unknown whenever its valid is low, so that only handshakes can keep the
-control outputs known. The sequence is as follows:
+every level and the SRAM models of the testbench, with the testbench package
+that the models read. The package keeps its initial values here, so the
+models' reset check (Tarnow-MCC specification, section 12) is not armed.
+Every data input is unknown whenever its valid is low, so that only
+handshakes can keep the control outputs known. The sequence is as follows:
 
 1. ``rst_n`` and ``presetn`` are asserted at time zero and released;
 2. the tag clear runs until every ``req_ready`` and progress ``ready`` is

@@ -668,3 +668,8 @@ gate on arrival, no release ran and no memory traffic was in flight, no
 request of its pipe was queued ahead of it, and no other access held its bank
 in the cycle in which it would be granted. Each run notes the largest such
 latency of every pipe.
+
+The models of both SRAMs fail a run in which a chip enable is high at an edge
+while ``rst_n`` was low at the three edges before it. By then every register
+of the partitions has taken the reset, and the SRAMs must stay idle so that
+their contents survive it.

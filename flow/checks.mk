@@ -80,7 +80,7 @@ check-scan-bad:
 # =============================================================================
 
 XPROP_DIR   := $(CHECK_DIR)/reset_xprop
-XPROP_FILES  = $(1)/top/*.sv $(1)/arb/*.sv $(1)/bank/*.sv tb/models/*.v
+XPROP_FILES  = $(1)/top/*.sv $(1)/arb/*.sv $(1)/bank/*.sv tb/mcc_tb_pkg.sv tb/models/*.v
 
 # Compile and run the testbench on an RTL tree. Arguments: RTL folder, work
 # folder. Icarus warns that it makes some always_comb blocks sensitive to a

@@ -367,7 +367,7 @@ SEQUENTIAL = {
 }
 
 
-def write_models(cell_types, platform_dir, ram_models, cell_pins, path):
+def write_models(cell_types, platform_dir, ram_models, ram_package, cell_pins, path):
     sources = {}
     stdcell = os.path.join(platform_dir, "verilog", "stdcell")
     for file_name in sorted(os.listdir(stdcell)):
@@ -380,6 +380,10 @@ def write_models(cell_types, platform_dir, ram_models, cell_pins, path):
         # Flops change their output 10 ps after the edge, so that a flop on a
         # later branch of a zero-delay clock tree still samples the old value
         out.write("`define CLOCK_TO_OUTPUT 0.01\n\n")
+        # The RAM models read a package of the testbench
+        if cell_types & ram_models.keys():
+            with open(ram_package) as handle:
+                out.write(handle.read() + "\n")
         for cell in sorted(cell_types):
             family = re.match(r"^([A-Z]+?)(x\d+\w*)?_ASAP7_75t_(R|L|SL)$", cell)
             rvt = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
@@ -493,6 +497,7 @@ def main():
     lefs = os.environ["SC_LEFS"].split() + os.environ["RAM_LEFS"].split()
     cell_pins = read_lef_directions(lefs)
     ram_models = {name: os.path.join("tb", "models", name + ".v") for name in ("fakeram_256x64", "fakeram7_64x28")}
+    ram_package = os.path.join("tb", "mcc_tb_pkg.sv")
 
     modules = {}
     for path in arguments.netlist:
@@ -532,7 +537,7 @@ def main():
     for module in modules.values():
         cell_types.update(cell for cell, _, _ in module.instances if cell not in modules)
     models = os.path.join(arguments.work, "cells.v")
-    write_models(cell_types, platform_dir, ram_models, cell_pins, models)
+    write_models(cell_types, platform_dir, ram_models, ram_package, cell_pins, models)
     ports = []
     for name in top.ports:
         high, low = top.widths.get(name, (0, 0))
