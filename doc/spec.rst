@@ -627,8 +627,10 @@ the run of the sign-off bench that holds the test.
 Test                    What it shows                                                 Plusargs
 ======================  ============================================================  ========================================================
 ``workload``            four lines a cycle from conflict-free hits at 9 cycles        ``+test=workload``
-``miss``                misses, merges, a full miss queue and hits at every distance  ``+test=miss +seed=1``
-                        from a fill
+``miss``                misses, merges, a full miss queue, hits at every distance     ``+test=miss +seed=1``
+                        from a fill, and a freed fill-buffer entry reserved for the
+                        older of two misses waiting without one, in miss-queue
+                        slots 2 and 14, and for it alone
 ``fill_retire``         a lookup timed at each cycle from the read of a lone miss     ``+test=miss +seed=1``, after ``miss``
                         until its install, with the miss in every fill-buffer entry
                         and in several miss-queue slots, so that an entry that
