@@ -28,6 +28,76 @@ check_placement -verbose
 global_connect
 
 # =============================================================================
+# Supply via pads over the SRAMs
+# =============================================================================
+
+# The tag SRAMs' M4 supply pins are 96 nm bars, and the M4 pads of the grid's
+# vias onto them take the bar's height. The layout rules forbid an M4 shape
+# whose height is an even multiple of the layer's width. Inside the SRAM the
+# pad merges with its bar, but the SRAM cell is empty in the GDS, so in the
+# top's layout the pad stands alone. Each such pad is trimmed by half a width
+# at top and bottom, which keeps it inside the bar and legal on its own.
+set block    [ord::get_db_block]
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+set trimmed  {}
+foreach via [$block getVias] {
+    if {![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4"} {
+        continue
+    }
+    set rows      [$params getNumCutRows]
+    set enclosure [$params getYBottomEnclosure]
+    set height    [expr {2 * $enclosure + $rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+    if {$height % (2 * $m4_width) != 0 || $height > 20 * $m4_width} {
+        continue
+    }
+    if {2 * $enclosure < $m4_width} {
+        error "[$via getName]: its M4 pad of $height is too narrow to trim"
+    }
+    $params setYBottomEnclosure [expr {$enclosure - $m4_width / 2}]
+    $via setViaParams $params
+    lappend trimmed $via
+    puts "M4 pad of [$via getName] trimmed from $height to [expr {$height - $m4_width}]"
+}
+
+# Every trimmed pad must stand on an SRAM's supply pin
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+set pads 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] ni $trimmed} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            set inside 0
+            foreach outline $sram_boxes {
+                if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                error "a trimmed M4 pad of [[$box getBlockVia] getName] at $x $y lies outside every SRAM"
+            }
+            incr pads
+        }
+    }
+}
+puts "M4 pads trimmed: $pads, of [llength $trimmed] via definitions"
+
+# =============================================================================
 # Views
 # =============================================================================
 
