@@ -593,9 +593,12 @@ latest, at about 500 ps, so the partition clock pins are reached at about
 near 500 ps.
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
-Each tag SRAM has wide M5 straps of its own at half the core pitch. The top
-adds M7 straps, every 5.4 um over the banks, and an M8 and M9 mesh. The static IR-drop budget of 3%
-is split into 1% inside a partition and 2% in the top grid, with 2.0 mW per
+Each tag SRAM has wide M5 straps of its own at half the core pitch. The M4
+pads of their vias onto the SRAM's 96 nm supply pins are trimmed to 72 nm,
+inside the pin, because the layout rules forbid an M4 shape 96 nm high on its
+own, and the GDS holds no SRAM layout to merge it with. The top adds M7
+straps, every 5.4 um over the banks, and an M8 and M9 mesh. The static
+IR-drop budget of 3% is split into 1% inside a partition and 2% in the top grid, with 2.0 mW per
 ``fakeram_256x64`` and 0.4 mW per ``fakeram7_64x28``.
 
 Cells come from the RVT, LVT and SLVT libraries, with SLVT at most 28% of the
