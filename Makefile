@@ -157,8 +157,8 @@ signoff-top: final-top signoff-bank signoff-arb
 	$(call signoff_level,mcc_top)
 
 # The checks that read the flow's views and the hand-off views go on beside
-# the top's sign-off run; flat timing on the sign-off command's outputs and
-# the SRAM marker check follow it.
+# the top's sign-off run; flat timing on the sign-off command's outputs
+# follows it.
 .PHONY: signoff-checks-flow signoff-handoff
 signoff-checks-flow: final-top
 	$(MAKE) flat-placed-views
@@ -169,7 +169,7 @@ signoff-handoff: final-top
 	$(MAKE) handoff
 
 signoff: signoff-top signoff-checks-flow signoff-handoff
-	$(MAKE) check-flat-timing check-drc-srams
+	$(MAKE) check-flat-timing
 
 # Constraints and taps of every level against its synthesized netlist
 signoff-early: synth

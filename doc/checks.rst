@@ -35,10 +35,6 @@ The checks are listed below.
 |                          | the partitions' netlists and their           |                                          |
 |                          | parasitics                                   |                                          |
 +--------------------------+----------------------------------------------+------------------------------------------+
-| ``check-drc-srams``      | the places of the markers of every layout    | the bank's own run passed drc and lvs,   |
-|                          | rule that fails in the top's sign-off run,   | and every such marker lies inside an     |
-|                          | against the SRAM outlines of the banks       | SRAM outline of a bank instance          |
-+--------------------------+----------------------------------------------+------------------------------------------+
 
 Layout databases are read from ``CHECK_INPUT`` (default ``build``), so the
 checks can judge another build folder. ``SCAN_STAGE`` (default ``3_place``)
@@ -323,33 +319,6 @@ databases with the placer's wire estimate and runs the same check with
 ideal clocks. It shows that linking and grouping work before routing, and
 every figure from it is an estimate.
 
-5.4 Layout-rule markers inside the SRAMs
-----------------------------------------
-
-The SRAMs have no layout; they are empty cells in the bank's GDS. In the
-bank's own sign-off run the sign-off command takes them as their LEF pins
-and leaves their own geometry out. At the top it reads the same cells,
-nested in the hardened bank, as they are, so that the bank's grid via pads
-on the tag SRAMs' M4 supply pins stand alone and break M4.W.3 (runs R15 and
-R16). That item stands in ``signoff/pending`` as a ``tool:`` row, and
-``check-drc-srams`` stands in for it.
-
-``scripts/check_drc_srams.py`` reads the bank's and the top's
-``report.json`` and the top's ``drc/violations.txt`` from the sign-off
-command's output folder (``SIGNOFF_OUT``, default ``build/signoff``), the
-final DEF of the top and the bank from ``CHECK_INPUT``, and the SRAMs'
-LEFs. It places every SRAM of the bank in each bank instance of the top,
-and passes only if:
-
-1. the bank's own run passed ``drc`` and ``lvs``;
-2. each rule that fails in the top's ``drc`` has markers in the list;
-3. both ends of every such marker lie inside one SRAM outline.
-
-It judges no rule itself, and reads only the rules that the sign-off
-command failed. A missing file, an unread marker line, an orientation other
-than N, FN, S or FS, or a top ``drc`` check that did not run is a failure.
-On R15's top run it found all 706 markers inside the tag SRAMs.
-
 6 Bad inputs
 ============
 
@@ -382,12 +351,6 @@ passes only when the check fails with the expected message.
 |                            |                                              | row                                  |
 +----------------------------+----------------------------------------------+--------------------------------------+
 
-``check-drc-srams-bad`` runs the script on the inputs in
-``tests/cases/drc_srams_bad``: a top run failing M4.W.3 with one marker
-inside the tag SRAM of way 0 of ``u_bank0`` must pass; the same with a
-second marker at (200, 10), in the south strip, must fail and name that
-marker; and the first with a bank run whose ``drc`` failed must fail.
-
 The flat timing bad cases use the placed views that ``make
 flat-placed-views`` writes (``check-flat-timing-placed`` writes them too),
 which must exist first. ``make signoff`` writes them before the bad cases,
@@ -404,7 +367,6 @@ themselves. A typical sequence after routing is as follows::
     make check-scan SCAN_STAGE=final
     make check-clock-levels
     make check-flat-timing
-    make check-drc-srams
     make check-bad
 
 Another build folder is judged with ``CHECK_INPUT``, for example

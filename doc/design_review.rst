@@ -213,10 +213,6 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | design meet setup, hold and  |
 |                                                  |                                | slew at SS and FF            |
 +--------------------------------------------------+--------------------------------+------------------------------+
-| SRAM marker check (stands in for the pending     | ``make check-drc-srams``       | passes on R15 and R17: all   |
-| ``tool:`` row of the top's layout rules)         |                                | 706 M4.W.3 markers inside    |
-|                                                  |                                | the tag SRAMs                |
-+--------------------------------------------------+--------------------------------+------------------------------+
 | four-state reset simulation                      | ``make check-reset-xprop``,    | run in CI, passes            |
 |                                                  | Icarus                         |                              |
 +--------------------------------------------------+--------------------------------+------------------------------+

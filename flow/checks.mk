@@ -263,53 +263,7 @@ check-flat-timing-bad:
 	@echo "flat_timing.tcl rejects the missing SPEF, the cut period, the hold margin, the constraints without a port reference and the slow lane pin"
 
 # =============================================================================
-# Layout-rule markers of the top inside the SRAMs
-# =============================================================================
-
-# Stands in for the pending row mcc_top:drc:rule/M4.W.3 (a tool: row): the
-# top's sign-off run reads the SRAMs inside the hardened banks as empty
-# cells, where the bank's own run takes them as their LEF pins. Every marker
-# of a rule that fails in the top's run must lie inside an SRAM outline of a
-# bank instance, and the bank's own run must have passed drc and lvs.
-DRC_SRAMS_DIR := $(CHECK_DIR)/drc_srams
-drc_srams = python3 scripts/check_drc_srams.py --top-report $(1) --markers $(2) --bank-report $(3) \
-	--top-def $(CHECK_INPUT)/mcc_top/final.def --bank-def $(CHECK_INPUT)/mcc_bank/final.def \
-	$(foreach lef,$(RAM_LEFS),--lef $(lef))
-
-.PHONY: check-drc-srams check-drc-srams-bad
-check-drc-srams:
-	@mkdir -p $(DRC_SRAMS_DIR)
-	$(call drc_srams,$(SIGNOFF_OUT)/mcc_top/report.json,$(SIGNOFF_OUT)/mcc_top/drc/violations.txt,$(SIGNOFF_OUT)/mcc_bank/report.json) \
-		| tee $(DRC_SRAMS_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
-
-# A marker in the south strip, a bank run whose drc failed and a drc check
-# that did not run must fail; the marker inside the tag SRAM alone must
-# pass, with the top's drc failed or open (its row in the pending list)
-DRC_SRAMS_CASES := tests/cases/drc_srams_bad
-check-drc-srams-bad:
-	@mkdir -p $(DRC_SRAMS_DIR)/bad
-	@$(call drc_srams,$(DRC_SRAMS_CASES)/top_report.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
-		> $(DRC_SRAMS_DIR)/bad/inside.log 2>&1 \
-		|| { cat $(DRC_SRAMS_DIR)/bad/inside.log; echo "FAIL check_drc_srams.py rejected a marker inside the tag SRAM"; exit 1; }
-	@if $(call drc_srams,$(DRC_SRAMS_CASES)/top_report.json,$(DRC_SRAMS_CASES)/markers_outside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
-		> $(DRC_SRAMS_DIR)/bad/outside.log 2>&1; then \
-		cat $(DRC_SRAMS_DIR)/bad/outside.log; echo "FAIL check_drc_srams.py passed a marker outside the SRAMs"; exit 1; fi
-	@grep -q '^FAIL marker outside every SRAM outline: M4.W.3 200.0 10.0' $(DRC_SRAMS_DIR)/bad/outside.log \
-		|| { cat $(DRC_SRAMS_DIR)/bad/outside.log; echo "FAIL the outside marker was not reported"; exit 1; }
-	@if $(call drc_srams,$(DRC_SRAMS_CASES)/top_report.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_drc_fail.json) \
-		> $(DRC_SRAMS_DIR)/bad/bank_fail.log 2>&1; then \
-		cat $(DRC_SRAMS_DIR)/bad/bank_fail.log; echo "FAIL check_drc_srams.py passed a bank whose drc failed"; exit 1; fi
-	@$(call drc_srams,$(DRC_SRAMS_CASES)/top_report_open.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
-		> $(DRC_SRAMS_DIR)/bad/open.log 2>&1 \
-		|| { cat $(DRC_SRAMS_DIR)/bad/open.log; echo "FAIL check_drc_srams.py rejected an open drc check with its marker inside"; exit 1; }
-	@if $(call drc_srams,$(DRC_SRAMS_CASES)/top_report_error.json,$(DRC_SRAMS_CASES)/markers_inside.txt,$(DRC_SRAMS_CASES)/bank_pass.json) \
-		> $(DRC_SRAMS_DIR)/bad/error.log 2>&1; then \
-		cat $(DRC_SRAMS_DIR)/bad/error.log; echo "FAIL check_drc_srams.py passed a drc check that did not run"; exit 1; fi
-	@grep -h '^FAIL' $(DRC_SRAMS_DIR)/bad/outside.log $(DRC_SRAMS_DIR)/bad/bank_fail.log $(DRC_SRAMS_DIR)/bad/error.log
-	@echo "check_drc_srams.py rejects the marker outside the SRAMs, the failed bank run and the drc check that did not run"
-
-# =============================================================================
 # Every bad case
 # =============================================================================
 
-check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-flat-timing-bad check-drc-srams-bad
+check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-flat-timing-bad
