@@ -305,11 +305,11 @@ worst slot feedthrough                         150.7 ps against 150 ps   bank pl
 top worst setup slack, placement               +0.0194 ns                top placement, runs R13 and R15
 top worst setup and hold slack, global route   +0.0208 ns, +0.0080 ns    top global route, runs R13 and R15
 top setup and hold slack after the ECO         +0.0032 ns, +0.0042 ns    each corner alone, extracted, run R15
-top setup and hold slack, sign-off             +0.0022 ns, +0.0149 ns    full sign-off, release run R17
-flat clock insertion and skew, SS              505.4 ps, 69.7 ps         ``check-clock-levels``, runs R15, R17
-flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check-clock-levels``, runs R15, R17
-flat timing, whole design, SS                  +0.0022 ns, +0.0370 ns    ``check-flat-timing``, runs R15, R17
-flat timing, whole design, FF                  +0.2458 ns, +0.0069 ns    ``check-flat-timing``, runs R15, R17
+top setup and hold slack, sign-off             +0.0022 ns, +0.0149 ns    full sign-off, release runs R17, R18
+flat clock insertion and skew, SS              505.4 ps, 69.7 ps         ``check-clock-levels``, runs R15, R17, R18
+flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check-clock-levels``, runs R15, R17, R18
+flat timing, whole design, SS                  +0.0022 ns, +0.0370 ns    ``check-flat-timing``, runs R15, R17, R18
+flat timing, whole design, FF                  +0.2458 ns, +0.0069 ns    ``check-flat-timing``, runs R15, R17, R18
 =============================================  ========================  ==============================================
 
 The top's placement holds the stations in the regions of the Tarnow-MCC
@@ -343,9 +343,10 @@ Every bus was timed across both levels by ``make check-flat-timing-flow``
 on the final netlists and the flow's extraction of every level of run R15
 (the partitions identical to R11), each corner in a session of its own, in
 mode ``func``. ``make check-flat-timing`` on the sign-off command's
-netlists and extraction gave every line of the table unchanged, in R15 and
-in the release run R17, whose layout is R15's; the table is therefore the
-flat timing of the layout of release 1.0. The table gives setup and hold slack in ns at the slow (SS) and
+netlists and extraction gave every line of the table unchanged, in R15,
+in the release run R17, whose layout is R15's, and in the release run R18
+of release 1.1, which differs from R17 only in the bank's via pads over
+the tag SRAMs; the table is therefore the flat timing of release 1.1. The table gives setup and hold slack in ns at the slow (SS) and
 fast (FF) corners, the worst slew at the first gates behind the bus's
 partition input pins (limit 0.250 ns) and at the top's cells on the bus's
 nets (limit 0.320 ns), and the count of slew, capacitance and fanout

@@ -11,8 +11,7 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-This is release 1.0: the partitions are signed off, the top is not,
-for one layout rule inside the SRAMs that have no layout (section 9).
+This is release 1.1, signed off at every level (section 9).
 
 2 Deliverables
 ==============
@@ -96,17 +95,13 @@ estimate.
 The SRAM macros have no layout either. Their cells in ``mcc_top.gds`` are
 empty, at the places and in the orientation of the DEF, and the chip's
 layout takes each SRAM's own GDS in their place. The bank's power grid
-lands via pads on the SRAMs' M4 supply pins (the tag SRAM's are 96 nm
-high). A pad is legal only merged with its pin's metal, so the layout rules
-of the chip are judged with the SRAMs' layout in place. The sign-off
-command does this in the bank's own run, where it takes each SRAM as its
-LEF pins, but not in the top's, where the same empty cells lie inside the
-hardened banks and the pads over the tag SRAMs stand alone (706 markers of
-M4.W.3, runs R15 and R16; section 9).
+lands via pads on the SRAMs' M4 supply pins. Over the tag SRAMs, whose
+supply pins are 96 nm high, each pad is 72 nm high and lies inside its pin,
+so that it is legal on its own as well as merged with the SRAM's layout
+(run R18).
 
-The hand-off views were built by the release run R17 from its final
-databases; the top's database passes every check of its sign-off run but
-the layout rule of section 9.
+The hand-off views were built by the release run R18 from its final
+databases.
 
 3 Die and pins
 ==============
@@ -311,15 +306,16 @@ the macro.
 9 Status
 ========
 
-Release 1.0 is commit ``79af537``, whose ``make signoff`` ran once from a
-clean checkout and an empty build folder (run R17). Both partitions are
-signed off (SIGNOFF PASS, in that run and with ``--release``) on the GDS
-that the top reads. The top is not signed off: its sign-off run passes
-every check but one layout rule, M4.W.3, whose 706 markers lie on the
-bank's grid via pads over the tag SRAMs, which have no layout (section 2).
-That item stands as a ``tool:`` row, and the project's SRAM marker check
-stands in for it and passes. The flat checks of the clock and of every bus
-across both levels pass on the release run. The hand-off views of
-section 2 were built by that run from its final databases. The release
-run reproduced R15 to the last digit at every stage, so the figures of
-sections 3 and 7 that name R13, R14 or R15 hold for it.
+Release 1.1 is commit ``ca36066``. Its ``make signoff`` ran once from a
+clean checkout and an empty build folder (run R18) and gave SIGNOFF PASS
+for ``mcc_bank``, ``mcc_arb`` and ``mcc_top``; each level passed ``signoff
+run --release`` as well. It differs from release 1.0 (commit ``79af537``,
+run R17) only in the partitions' final stage, which now trims the via pads
+over the tag SRAMs (section 2). Every stage report of R18 gives R17's
+setup and hold figures, and R17 reproduced R15 to the last digit at every
+stage, so the figures of sections 3 and 7 that name R13, R14 or R15 hold
+for release 1.1. The flat checks of the clock and of every bus across both
+levels pass on R18: every line of its flat timing equals the table of the
+bus plan (runs R15, R17), and its clock insertion and skew of ``clk`` at
+SS and FF equal R17's. The hand-off views of
+section 2 were built by R18 from its final databases.

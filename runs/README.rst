@@ -78,4 +78,8 @@ R17   mcc_arb   release: GDS, sign-off         +0.0078   0         +0.0099    0 
 R17   mcc_bank  release: GDS, sign-off         +0.0005   0         +0.0069    0         0     3,313       r17_release.rst
 R17   mcc_top   release: GDS, sign-off (open)  +0.0022   0         +0.0149    0         706   3,287       r17_release.rst
 R17   levels    release: flat timing           +0.0022   \-        +0.0069    \-        \-    \-          r17_release.rst
+R18   mcc_bank  release: GDS, sign-off         +0.0005   0         +0.0069    0         0     3,313       r18_tag_pads.rst
+R18   mcc_arb   release: GDS, sign-off         +0.0078   0         +0.0099    0         0     2,784       r18_tag_pads.rst
+R18   mcc_top   release: GDS, sign-off         +0.0022   0         +0.0149    0         0     3,287       r18_tag_pads.rst
+R18   levels    release: flat timing           +0.0022   \-        +0.0069    \-        \-    \-          r18_tag_pads.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================
