@@ -183,8 +183,9 @@ counts as closed only when every run that covers it has passed.
 | ``+test=watermark``, ``+test=release``,          | testbench ``mcc_tb``           |                              |
 | ``+test=axi_error``, ``+test=core_reset,         |                                |                              |
 | core_reset_traffic,core_reset_first``,           |                                |                              |
-| ``+test=apb_reset``, ``+test=registers``,        |                                |                              |
-| ``+test=victim``, ``+test=starve``,              |                                |                              |
+| ``+test=apb_reset``, ``+test=registers,          |                                |                              |
+| control_reset``, ``+test=victim``,               |                                |                              |
+| ``+test=starve``,                                |                                |                              |
 | ``+test=random +seed=2``, ``+test=random         |                                |                              |
 | +seed=3``                                        |                                |                              |
 +--------------------------------------------------+--------------------------------+------------------------------+

@@ -166,7 +166,7 @@ Address    Name                Access  Domain  Reset         Fields
 =========  ==================  ======  ======  ============  ==========================================================
 0x000      ``ID``              RO      pclk    0x4D43_4301   identification
 0x004      ``STATUS``          RO      core    0x0000_0000   [0] ``RELEASE_BUSY``, [1] ``FILL_ERROR``
-0x008      ``CONTROL``         RW      core    0x0000_0100   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
+0x008      ``CONTROL``         RW      core    0x0000_0102   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
 0x00C      ``PITCH``           RW      core    0x0000_0000   [23:5] line-row pitch in bytes, [4:0] read 0
 0x010      ``PLANE1_OFFSET``   RW      core    0x0000_0000   [31:5] byte offset of plane 1, [4:0] read 0
 0x014      ``PLANE2_OFFSET``   RW      core    0x0000_0000   [31:5] byte offset of plane 2
@@ -186,6 +186,11 @@ register returns 0 without error.
 ``2 * line_y + 1 + MARGIN`` when ``CHROMA_VSUB`` is 1, and ``line_y +
 MARGIN`` when it is 0. The request passes the watermark gate when its slot's
 progress is 0xFFF or greater than the row that it needs.
+
+``MARGIN`` resets to 2 line rows (eight luma rows), which cover what an
+8-tap interpolation filter reads below a line. A fetch that a pipe issues
+before firmware has written ``CONTROL`` therefore waits for that margin like
+any other. Firmware can write any value.
 
 A write of slot ``s`` to ``RELEASE`` clears the progress of ``s`` and
 invalidates every line of ``s`` in every bank. ``RELEASE_BUSY`` is high from
@@ -275,8 +280,9 @@ low. Every
 request and progress write in the core is dropped, and no response is given
 for a request accepted before the reset. Progress, the configuration
 registers, ``FILL_ERROR`` and ``ERROR_LINE`` return to their reset values, and
-a running release is abandoned. ``rst_n`` also resets the memory fabric's
-port, so no read survives the reset.
+a running release is abandoned. ``CONTROL`` thus returns to ``MARGIN`` 2 and
+``CHROMA_VSUB`` 1 (section 3), whatever firmware wrote before. ``rst_n`` also
+resets the memory fabric's port, so no read survives the reset.
 
 The SRAM contents survive, but every bank clears its tags after the reset, so
 every line cached before it misses afterwards. ``req_ready`` and the progress

@@ -499,11 +499,15 @@ band, at least 70 um of M4 and M6 pin tracks, lies between them. SRAMs are
 placed R0 or MY only. Progress and configuration cross between the strips in
 the channel between ``u_bank1`` and ``u_bank2``.
 
-The RTL is frozen at commit ``23f0fbd``, the last commit that changed it,
-and the outlines below are frozen with it in the floorplan scripts
+The RTL was frozen at commit ``23f0fbd`` for releases 1.0 and 1.1, and the
+outlines below are frozen with it in the floorplan scripts
 (``frozen_outline``). They do not grow. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its
-commit message.
+commit message. Release 1.2 changes the RTL once: the reset value of
+``CONTROL`` (section 13), in the top's own logic. The frozen RTL stays as
+it is; the change is a patch that the build applies to a copy, and it is
+made on the routed top of release 1.1 as a functional ECO. The partitions
+are not touched.
 
 =============  ======================  ======================
 Level          Core (um)               Outline (um)
@@ -655,8 +659,14 @@ Test                    What it shows                                           
 ``apb_reset``           ``presetn`` alone under pipe traffic, cutting APB writes at   ``+test=apb_reset``
                         each of eight edges, and an APB access in the first cycle
                         after it rises
-``registers``           reset values, read and write of every register and address    ``+test=registers``
+``registers``           reset values, read and write of every register and address    ``+test=registers,control_reset``
                         generation
+``control_reset``       ``CONTROL`` back at its reset value after both resets and     ``+test=registers,control_reset``, after ``registers``
+                        after ``rst_n`` alone, and kept through ``presetn`` alone;
+                        before any ``CONTROL`` write, a fetch of plane 0 and one of
+                        a chroma plane held at progress equal to the row that they
+                        need with ``MARGIN`` 2, and let through by one row more,
+                        first as a miss and then as a hit within 12 cycles
 ``victim``              victim choice and pseudo-LRU order in every set               ``+test=victim``
 ``starve``              allocator order, one pipe's replays in each pair of banks,    ``+test=starve``
                         filled together and answered in consecutive cycles
@@ -680,3 +690,21 @@ The models of both SRAMs fail a run in which a chip enable is high at an edge
 while ``rst_n`` was low at the three edges before it. By then every register
 of the partitions has taken the reset, and the SRAMs must stay idle so that
 their contents survive it.
+
+13 Changes since release 1.1
+============================
+
+Release 1.2 changes the reset value of one register, as listed below.
+
+===========  ============  ============  ==============================================
+Register     Release 1.1   Release 1.2   Fields at reset
+===========  ============  ============  ==============================================
+``CONTROL``  0x0000_0100   0x0000_0102   ``MARGIN`` 2 line rows, ``CHROMA_VSUB`` 1
+===========  ============  ============  ==============================================
+
+With ``MARGIN`` at 0, a fetch that a pipe issued before firmware had written
+``CONTROL`` passed the watermark gate with no interpolation margin, although a
+fetch must wait until the rows that it needs, margin included, are final. Two
+line rows (eight luma rows) cover what an 8-tap interpolation filter reads
+below a line. Firmware can still write any value. The test ``control_reset``
+(section 12) covers the change.

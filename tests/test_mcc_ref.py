@@ -146,9 +146,65 @@ def test_bottom_row_of_444_chroma():
 
 def test_control_reset_value():
     cache = Cache()
-    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x100, False)
-    assert cache.registers.margin == 0
+    assert ref.CONTROL_RESET == 0x0000_0102
+    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x102, False)
+    assert cache.registers.margin == 2
     assert cache.registers.chroma_vsub == 1
+
+
+def reset_to_control_default(cache, kind):
+    """Write CONTROL away from its reset value, then apply one kind of reset."""
+    assert not cache.apb_write(ref.ADDRESS_CONTROL, 0x00F)
+    if kind == "core":
+        cache.set_core_reset(True)
+        cache.set_core_reset(False)
+    else:
+        cache.apb_reset()
+        cache.set_core_reset(True)
+        cache.set_core_reset(False)
+    assert not cache.apb_write(ref.ADDRESS_PITCH, 0x1_0000)
+    for slot in range(ref.SLOTS):
+        assert not cache.apb_write(ref.ADDRESS_SLOT_BASE + 8 * slot, slot * 0x100_0000)
+
+
+# plane 0 needs line_y + 2, a chroma plane 2 * line_y + 1 + 2 with CHROMA_VSUB 1
+@pytest.mark.parametrize("kind", ["core", "both"])
+@pytest.mark.parametrize("plane, line_y, need", [(0, 38, 40), (1, 19, 41), (3, 20, 43)])
+def test_fetch_before_control_write_waits_for_reset_margin(kind, plane, line_y, need):
+    cache = Cache(MemoryImage(seed=3))
+    reset_to_control_default(cache, kind)
+    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x102, False)
+    line = Line(5, plane, line_y, 6)
+    slot_rows = 5 << 12
+
+    waiting = fetch(cache, 0, line)
+    for rows in (0, line_y + 1, need):
+        cache.write_progress([(1, slot_rows | rows)])
+        cache.settle()
+        assert not cache.outstanding and not cache.responses
+
+    cache.write_progress([(1, slot_rows | (need + 1))])
+    cache.settle()
+    assert [read.line for read in cache.outstanding.values()] == [line]
+    serve_reads(cache)
+    assert answers(cache)[waiting.ident].data == cache.expected_data(line)
+
+    # the cached line waits at the gate as a hit does
+    cache.write_progress([(1, slot_rows | need)])
+    again = fetch(cache, 2, line)
+    cache.settle()
+    assert again.ident not in answers(cache)
+    cache.write_progress([(2, slot_rows | (need + 1))])
+    cache.settle()
+    assert answers(cache)[again.ident].source == "hit"
+    assert len(reads_of(cache, line)) == 1
+
+
+def test_apb_reset_alone_keeps_written_control():
+    cache = Cache()
+    assert not cache.apb_write(ref.ADDRESS_CONTROL, 0x00F)
+    cache.apb_reset()
+    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x00F, False)
 
 
 def test_progress_same_cycle_higher_port_wins():
@@ -496,7 +552,7 @@ def test_core_reset_clears_tags_registers_and_requests():
     assert not cache.can_accept(0)
     cache.set_core_reset(False)
 
-    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x100, False)
+    assert cache.apb_read(ref.ADDRESS_CONTROL) == (0x102, False)
     assert not cache.outstanding
     assert cache.progress == [0] * ref.SLOTS
     cache.responses.clear()
