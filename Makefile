@@ -31,6 +31,7 @@ include flow/platform.mk
 -include flow/checks.mk
 -include flow/backend_top.mk
 -include flow/handoff.mk
+-include flow/eco_func.mk
 
 # =============================================================================
 # Design descriptions
@@ -153,32 +154,87 @@ signoff-bank: final-bank
 signoff-arb: final-arb
 	$(call signoff_level,mcc_arb)
 
-signoff-top: final-top signoff-bank signoff-arb
-	$(call signoff_level,mcc_top)
+# The top of release 1.2 is the functional ECO's, signed off by its own
+# configuration into the top's usual folder; release 1.1's top is rebuilt
+# as the ECO's start and is not signed off again
+signoff-top: final-eco signoff-bank signoff-arb
+	signoff run signoff/mcc_top_eco.toml --out $(SIGNOFF_DIR)/mcc_top $(SIGNOFF_FLAGS)
 
 # The checks that read the flow's views and the hand-off views go on beside
 # the top's sign-off run; flat timing on the sign-off command's outputs
-# follows it.
+# follows it. They read the ECO's folder, which links the partitions, and
+# the four-state reset simulation runs on the patched RTL. The floorplan
+# check reads the release's placement, which the ECO keeps.
 .PHONY: signoff-checks-flow signoff-handoff
-signoff-checks-flow: final-top
-	$(MAKE) flat-placed-views
-	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final
-	$(MAKE) check-floorplan
+signoff-checks-flow: final-eco
+	$(MAKE) flat-placed-views CHECK_INPUT=$(ECO_ROOT)
+	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final \
+		CHECK_INPUT=$(ECO_ROOT) XPROP_RTL=$(ECO_SOURCE)/rtl
+	$(MAKE) check-floorplan drc-draws-bad
+	$(MAKE) cell-counts
 
-signoff-handoff: final-top
-	$(MAKE) handoff
+signoff-handoff: final-eco
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR)
 
 signoff: signoff-top signoff-checks-flow signoff-handoff
 	$(MAKE) check-flat-timing
 
+# The release bars at every level, each run in its own folder, after make
+# signoff has built and judged every level
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/mcc_bank.toml --release --out $(BUILD)/signoff-release/mcc_bank
+	signoff run signoff/mcc_arb.toml --release --out $(BUILD)/signoff-release/mcc_arb
+	signoff run signoff/mcc_top_eco.toml --release --out $(BUILD)/signoff-release/mcc_top
+
+# Further draws of the sign-off's sampled layout rules check: three seeds
+# at each level, each in its own folder, and the windows that the sign-off
+# run and the draws have read (scripts/drc_windows.py). Die sizes in um.
+DRC_SEEDS    := 1 2 3
+DRC_DRAWS    := $(BUILD)/signoff-drc
+DIE_mcc_bank := 90.018 122.580
+DIE_mcc_arb  := 121.608 38.880
+DIE_mcc_top  := 425.088 216.810
+CONFIG_mcc_bank := signoff/mcc_bank.toml
+CONFIG_mcc_arb  := signoff/mcc_arb.toml
+CONFIG_mcc_top  := signoff/mcc_top_eco.toml
+
+.PHONY: drc-draws drc-draws-bad $(foreach level,$(LEVELS),drc-draws-$(level))
+drc-draws: $(foreach level,mcc_bank mcc_arb mcc_top,drc-draws-$(level))
+
+$(foreach level,$(LEVELS),drc-draws-$(level)):
+	@test -f $(SIGNOFF_DIR)/$(@:drc-draws-%=%)/report.json \
+		|| { echo "FAIL no sign-off run of $(@:drc-draws-%=%) in $(SIGNOFF_DIR)"; exit 1; }
+	@for seed in $(DRC_SEEDS); do \
+		signoff run $(CONFIG_$(@:drc-draws-%=%)) --only drc --seed $$seed \
+			--out $(DRC_DRAWS)/$(@:drc-draws-%=%)-seed$$seed > $(DRC_DRAWS)-$(@:drc-draws-%=%)-seed$$seed.log 2>&1; \
+		tail -4 $(DRC_DRAWS)-$(@:drc-draws-%=%)-seed$$seed.log | grep -E 'drc|SIGNOFF'; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_$(@:drc-draws-%=%)) \
+		sign-off=$(SIGNOFF_DIR)/$(@:drc-draws-%=%) \
+		$(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DRAWS)/$(@:drc-draws-%=%)-seed$(seed)) \
+		| tee $(DRC_DRAWS)/$(@:drc-draws-%=%)-windows.txt
+
+# The window count must fail against a die one column wider
+drc-draws-bad:
+	@if $(PYTHON_EXE) scripts/drc_windows.py --die 131.608 38.880 sign-off=$(SIGNOFF_DIR)/mcc_arb \
+		> $(DRC_DRAWS)-bad.log 2>&1; then cat $(DRC_DRAWS)-bad.log; \
+		echo "FAIL drc_windows.py passed a wrong die"; exit 1; fi
+	@grep -q "the check counts 52 windows, this script 56" $(DRC_DRAWS)-bad.log \
+		|| { cat $(DRC_DRAWS)-bad.log; echo "FAIL drc_windows.py missed the wrong die"; exit 1; }
+	@grep '^FAIL' $(DRC_DRAWS)-bad.log
+	@echo "drc_windows.py rejects the wrong die"
+
 # Constraints and taps of every level against its synthesized netlist
-signoff-early: synth
+signoff-early: synth eco-synth
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/synth.v
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v
+	signoff run signoff/mcc_top_eco.toml --early $(ECO_DIR)/synth.v --out $(BUILD)/signoff/early-eco
 
-signoff-bench:
+signoff-bench: eco-source
 	signoff run signoff/mcc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/mcc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-bench-eco
 
 # =============================================================================
 # Continuous integration
@@ -192,19 +248,22 @@ ci-model:
 
 # Testbench, design description, coverage and mutants on the RTL; lock and design of
 # the partitions, whose benches are the top's
-ci-function:
+ci-function: eco-source
 	signoff run signoff/mcc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top
+	signoff run signoff/mcc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top-eco
+	$(MAKE) eco-test-first frozen-unchanged
 	signoff run signoff/mcc_bank.toml --only lock,design --out $(CI_DIR)/function-bank
 	signoff run signoff/mcc_arb.toml --only lock,design --out $(CI_DIR)/function-arb
 
 # The bank through placement, its floorplan and scan checks, the four-state
 # reset simulation, each with its bad case, and the constraints of every level
-ci-flow: place-bank synth-arb synth-top
+ci-flow: place-bank synth-arb synth-top eco-synth
 	$(MAKE) check-floorplan-bank check-floorplan-bad
 	$(MAKE) check-scan-bank check-scan-bad check-reset-xprop check-reset-xprop-bad
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/3_place.odb --out $(CI_DIR)/early-bank
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v --out $(CI_DIR)/early-arb
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v --out $(CI_DIR)/early-top
+	signoff run signoff/mcc_top_eco.toml --early $(ECO_DIR)/synth.v --out $(CI_DIR)/early-top-eco
 
 ci: ci-model ci-function ci-flow
 
@@ -213,8 +272,8 @@ ci: ci-model ci-function ci-flow
 # =============================================================================
 
 # The README's picture, drawn from the routed top by flow/layout_image.tcl
-doc/images/mcc_top_routed.png: $(BUILD)/mcc_top/final.odb flow/layout_image.tcl
-	BUILD_DIR=$(BUILD)/mcc_top IMAGE_STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+doc/images/mcc_top_routed.png: $(ECO_DIR)/final.odb flow/layout_image.tcl
+	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -exit flow/layout_image.tcl > $(BUILD)/doc_image.log 2>&1
 
 # The bank's placement, drawn for the specification

@@ -97,8 +97,11 @@ endef
 xprop_judge = grep -q '^RESET XPROP END errors 0$$' $(1) && grep -q '^DR-17 at .* all low 1$$' $(1) \
 	&& grep -q '^exit 0$$' $(1) && ! grep -q '^FAIL' $(1)
 
+# The RTL folder may be a patched copy (XPROP_RTL)
+XPROP_RTL ?= rtl
+
 check-reset-xprop:
-	$(call xprop_run,rtl,$(XPROP_DIR))
+	$(call xprop_run,$(XPROP_RTL),$(XPROP_DIR))
 	@grep -E '^(FAIL|DR-17|tag clear|APB read|RESET)' $(XPROP_DIR)/simulation.log
 	@if $(call xprop_judge,$(XPROP_DIR)/simulation.log); then echo "RESET XPROP PASS"; \
 		else echo "RESET XPROP FAIL, see $(XPROP_DIR)/simulation.log"; exit 1; fi
@@ -267,3 +270,30 @@ check-flat-timing-bad:
 # =============================================================================
 
 check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-flat-timing-bad
+
+# =============================================================================
+# Cell counts
+# =============================================================================
+
+# Each level's cells after synthesis, at placement and in the final
+# database, by kind, and over all levels with the bank counted four times.
+# The top's placement is release 1.1's, which the functional ECO keeps, and
+# its final database and synthesis are the ECO's.
+CELL_COUNTS := $(CHECK_DIR)/cell_counts.txt
+
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(CHECK_DIR) && rm -f $(CELL_COUNTS).part
+	@echo "level stage instances standard logic flops latches clock_gates buffers_inverters ties taps fillers decaps macros slvt slvt_pct" > $(CELL_COUNTS).part
+	@for item in mcc_bank:place:$(BUILD)/mcc_bank/3_place.odb mcc_bank:final:$(BUILD)/mcc_bank/final.odb \
+		mcc_arb:place:$(BUILD)/mcc_arb/3_place.odb mcc_arb:final:$(BUILD)/mcc_arb/final.odb \
+		mcc_top:place:$(BUILD)/mcc_top/3_place.odb mcc_top:final:$(ECO_DIR)/final.odb; do \
+		IFS=: read -r level stage database <<< "$$item"; \
+		LEVEL=$$level STAGE=$$stage DATABASE=$$database OUT=$(CELL_COUNTS).part \
+			$(CHECK_OPENROAD) scripts/cell_counts.tcl > $(CHECK_DIR)/cell_counts_$${level}_$$stage.log 2>&1 \
+			|| { tail -5 $(CHECK_DIR)/cell_counts_$${level}_$$stage.log; echo "FAIL cell count of $$database"; exit 1; }; \
+	done
+	@python3 scripts/cell_table.py $(CELL_COUNTS).part \
+		--synth mcc_bank=$(BUILD)/mcc_bank/synth_summary.txt mcc_arb=$(BUILD)/mcc_arb/synth_summary.txt \
+		mcc_top=$(ECO_DIR)/synth_summary.txt
+	@mv $(CELL_COUNTS).part $(CELL_COUNTS)

@@ -1,0 +1,186 @@
+# =============================================================================
+# eco_func.mk    Release 1.2: a functional ECO on the routed top of release 1.1
+# =============================================================================
+#
+# The frozen design of release 1.1 (rtl/, tb/, the layout scripts and
+# constraints) stays as it is, so that make rebuilds its databases in
+# $(BUILD)/mcc_bank, mcc_arb and mcc_top by the usual stages. Release 1.2
+# is built beside it, in $(ECO_ROOT):
+#   1. eco-source: a copy of rtl/ and tb/ with the patches of eco/ applied
+#      (the RTL change and the bench's test of it);
+#   2. the copy's top is synthesised by the same script into
+#      $(ECO_DIR)/synth.v, and scripts/eco_patch.py compares it with the
+#      release's synthesis register by register and derives the logic
+#      patch for the release's routed netlist;
+#   3. flow/eco_func_top.tcl applies the patch to the release's final
+#      database, the final stage (flow/finish_top.tcl) writes the views,
+#      and the GDS is merged as for the release;
+#   4. scripts/eco_diff.py holds the final DEF to the ECO's own list of
+#      changes against the release's.
+# $(ECO_ROOT) links the partitions, so that the project's checks read it as
+# a build folder (CHECK_INPUT).
+
+ECO_ROOT   := $(BUILD)/eco
+ECO_SOURCE := $(ECO_ROOT)/source
+ECO_DIR    := $(ECO_ROOT)/mcc_top
+ECO_PREFIX := eco12
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# The release whose routed top the ECO starts from, and the frozen files
+# that must be that release's own for make to rebuild it
+RELEASE_COMMIT := ca360660151a40c7676ce86abe393fa910b17c8b
+FROZEN_FILES = $(filter-out %.mk,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) flow constraints 2>/dev/null)) \
+	flow/platform.mk designs/mcc_top.json designs/mcc_bank.json designs/mcc_arb.json \
+	$(FILES_mcc_top) $(wildcard tb/*.sv tb/models/*.v)
+
+.PHONY: frozen-unchanged eco-source eco-synth eco-patch eco-func final-eco eco-test-first
+
+frozen-unchanged:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "FAIL release commit $(RELEASE_COMMIT) is not in this checkout's history"; exit 1; }
+	@git diff --quiet $(RELEASE_COMMIT) -- $(FROZEN_FILES) \
+		|| { git diff --stat $(RELEASE_COMMIT) -- $(FROZEN_FILES); \
+		     echo "FAIL these files of the frozen design differ from release commit $(RELEASE_COMMIT)"; exit 1; }
+	@echo "frozen design equal to release commit $(RELEASE_COMMIT): $(words $(FROZEN_FILES)) files"
+
+# =============================================================================
+# Patched copy of the RTL and the bench
+# =============================================================================
+
+$(ECO_ROOT)/source.hash: FORCE
+	$(call write_hash,$(ECO_PATCHES) $(FILES_mcc_top) $(wildcard tb/*.sv))
+
+$(ECO_SOURCE)/applied: $(ECO_ROOT)/source.hash
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch \
+			|| { echo "FAIL $$patch does not apply"; exit 1; }; \
+		echo "applied $$patch"; \
+	done
+	@ln -sfn ../mcc_bank $(ECO_ROOT)/mcc_bank
+	@ln -sfn ../mcc_arb $(ECO_ROOT)/mcc_arb
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# =============================================================================
+# Synthesis of the changed top
+# =============================================================================
+
+ECO_OWN_FILES = $(addprefix $(ECO_SOURCE)/,$(OWN_FILES_mcc_top))
+
+$(ECO_DIR)/synth.hash: $(ECO_SOURCE)/applied FORCE
+	$(call write_hash,designs/mcc_top_eco.json $(ECO_OWN_FILES) $(FILES_mcc_bank) $(FILES_mcc_arb) $(SYNTH_SCRIPTS),\
+		"$(BOX_ARGUMENT_mcc_top)" "$(ECO_OWN_FILES)" "$(PERIOD_PS_mcc_top)" \
+		"$(SYNTH_LIBS)" "$(SYNTH_FLOP_LIB)" "$(RAM_LIBS)" "$(DONT_USE_CELLS)" \
+		"$(SYNTH_DRIVER) $(SYNTH_LOAD_FF) $(SYNTH_BUFFER)" \
+		"$(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_CARRY_MAP)")
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash | $(SYNTH_LIBS) $(PLAIN_LIBS_SS)
+	@echo "synthesis of the changed mcc_top, log in $(@D)/synth.log"
+	DESIGN=mcc_top SYNTH_OUT=$(@D) CLOCK_PERIOD_PS=$(PERIOD_PS_mcc_top) \
+	SYNTH_FILES="$(ECO_OWN_FILES)" SYNTH_PARTITIONS="$(BOX_ARGUMENT_mcc_top)" \
+	yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+		|| { grep -E -m 20 'ERROR|error:' $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_summary.txt
+
+eco-synth: $(ECO_DIR)/synth.v
+
+# =============================================================================
+# Logic patch
+# =============================================================================
+
+RELEASE_TOP := $(BUILD)/mcc_top
+ECO_PATCH_INPUTS = $(RELEASE_TOP)/synth.v $(ECO_DIR)/synth.v $(RELEASE_TOP)/final.v \
+	$(RELEASE_TOP)/final.def $(BUILD)/mcc_bank/mcc_bank_slow.lib $(BUILD)/mcc_arb/mcc_arb_slow.lib
+
+$(ECO_DIR)/eco_patch.hash: $(ECO_PATCH_INPUTS) FORCE
+	$(call write_hash,$(ECO_PATCH_INPUTS) scripts/eco_patch.py $(PLAIN_LIBS_SS) $(RAM_LIBS),$(ECO_PREFIX))
+
+$(ECO_DIR)/eco_patch.json: $(ECO_DIR)/eco_patch.hash | frozen-unchanged
+	@echo "mcc_top: logic patch, report in $(@D)/eco_patch.rpt"
+	python3 scripts/eco_patch.py --top mcc_top \
+		--release-synth $(RELEASE_TOP)/synth.v --changed-synth $(ECO_DIR)/synth.v \
+		--routed $(RELEASE_TOP)/final.v --routed-def $(RELEASE_TOP)/final.def \
+		--liberty $(PLAIN_LIBS_SS) \
+		--block-liberty $(BUILD)/mcc_bank/mcc_bank_slow.lib $(BUILD)/mcc_arb/mcc_arb_slow.lib $(RAM_LIBS) \
+		--hold scan_en=0 scan_mode=0 --prefix $(ECO_PREFIX) \
+		--work $(@D)/eco_patch --patch $@.part --report $(@D)/eco_patch.rpt > $(@D)/eco_patch.log 2>&1 \
+		|| { tail -20 $(@D)/eco_patch.log; exit 1; }
+	@mv $@.part $@
+	@cat $(@D)/eco_patch.rpt
+
+eco-patch: $(ECO_DIR)/eco_patch.json
+
+# =============================================================================
+# ECO on the release's final database
+# =============================================================================
+
+$(ECO_DIR)/5_2_eco.hash: $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/final.odb FORCE
+	$(call write_hash,$(RELEASE_TOP)/final.odb $(ECO_DIR)/eco_patch.json $(LAYOUT_COMMON) \
+		flow/eco_func_top.tcl,$(ROUTE_THREADS_mcc_top))
+
+# The ECO's database takes the name that the final stage reads
+$(ECO_DIR)/5_2_eco.odb: export ECO_START := $(RELEASE_TOP)/final.odb
+$(ECO_DIR)/5_2_eco.odb: export ECO_PATCH := $(ECO_DIR)/eco_patch.json
+$(ECO_DIR)/5_2_eco.odb: $(ECO_DIR)/5_2_eco.hash $(ECO_DIR)/eco_patch.json
+	$(call openroad_stage,eco_func_top,mcc_top)
+	@grep -v -E '^(rerouted|removed) ' $(@D)/eco_func.rpt
+
+eco-func: $(ECO_DIR)/5_2_eco.odb
+
+# Final stage as for the release: fill, views, extraction and reports. The
+# scan chains and the placed database are the release's, which the ECO
+# keeps. The final DEF is then held to the ECO's own list of changes.
+$(ECO_DIR)/final.hash: $(ECO_DIR)/5_2_eco.odb FORCE
+	$(call write_hash,$(ECO_DIR)/5_2_eco.odb $(BACKEND_TOP_COMMON) flow/finish_top.tcl scripts/eco_diff.py \
+		$(RELEASE_TOP)/final.def $(RELEASE_TOP)/scan_chains.txt $(SDC_PLACE_top) $(PARTITION_VIEWS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash $(ECO_DIR)/5_2_eco.odb
+	$(call openroad_stage,finish_top,mcc_top,$(SDC_PLACE_top))
+	cp $(RELEASE_TOP)/scan_chains.txt $(@D)/scan_chains.txt
+	ln -sfn $(abspath $(RELEASE_TOP))/3_place.odb $(@D)/3_place.odb
+	python3 scripts/eco_diff.py $(RELEASE_TOP)/final.def $(@D)/final.def $(@D)/eco_changes.json \
+		--report $(@D)/eco_diff.rpt | grep -v -E '^(fillers_removed|nets_rerouted) '
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+
+# The GDS as the release's (flow/backend_top.mk)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PARTITION_GDS)
+	@echo "mcc_top: GDS of the ECO, log in $(@D)/logs/final_gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(@D)/klayout.lyt --lef-files $(GDS_LEFS) $(PARTITION_LEFS) --reference-dir $(@D)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mcc_top \
+		-rd in_def=$(@D)/final.def -rd in_files="$(SC_GDS) $(PARTITION_GDS)" -rd seal_file= \
+		-rd out_file=$(@D)/final_part.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/final_gds.log 2>&1 \
+		|| { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+	@mv $(@D)/final_part.gds $@
+
+final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
+# =============================================================================
+# The bench's new test on the release's RTL
+# =============================================================================
+
+# The patched bench on the unpatched RTL of release 1.1: control_reset must
+# fail there, on the value that CONTROL reads after reset
+ECO_FIRST_DIR := $(ECO_ROOT)/test_first
+
+eco-test-first: $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_FIRST_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+		--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+		--top-module $(BENCH_TOP_mcc_top) --Mdir $(ECO_FIRST_DIR) -o bench \
+		$(FILES_mcc_top) $(wildcard tb/models/*.v) $(wildcard $(ECO_SOURCE)/tb/*.sv) \
+		> $(ECO_FIRST_DIR)/build.log 2>&1 || { tail -30 $(ECO_FIRST_DIR)/build.log; exit 1; }
+	@if $(ECO_FIRST_DIR)/bench +test=control_reset +period_ns=$(PERIOD_NS_mcc_top) +verilator+quiet \
+		< /dev/null > $(ECO_FIRST_DIR)/control_reset.log 2>&1 \
+		&& [ "$$(grep -v '^- ' $(ECO_FIRST_DIR)/control_reset.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "FAIL control_reset passed on the RTL of release 1.1"; exit 1; fi
+	@grep -q 'BENCH FAIL CONTROL reads 0x00000100 after rst_n and presetn, expected 0x00000102' \
+		$(ECO_FIRST_DIR)/control_reset.log \
+		|| { tail -5 $(ECO_FIRST_DIR)/control_reset.log; echo "FAIL control_reset failed, but not on CONTROL's reset value"; exit 1; }
+	@grep -m 1 'BENCH FAIL' $(ECO_FIRST_DIR)/control_reset.log
+	@echo "control_reset fails on the RTL of release 1.1"

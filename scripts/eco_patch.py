@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_patch.py    Logic patch of a functional ECO, derived from two syntheses
+# =============================================================================
+#
+# Compares the synthesis of the release RTL with the synthesis of the
+# changed RTL register by register, and derives the patch that makes the
+# routed netlist of the release compute what the changed synthesis computes.
+#
+# Every netlist is read by Yosys (write_json) and simulated on random words:
+# input ports, register states and the outputs of blocks without a Liberty
+# function (partitions, SRAMs, clock gates) are free variables named alike
+# in every netlist, so that equal signatures mark nets that compute the
+# same function of them. Ports held by --hold (scan controls) are constants.
+#
+#  1. Registers whose next state, output ports and block inputs whose value
+#     differs between the two syntheses are the changed points.
+#  2. Each changed point's fan-in cone in the changed synthesis is walked
+#     from the point towards its inputs and stops at every net whose
+#     signature a net of the routed netlist has. The cells passed on the
+#     way are the cells that differ, and they form the patch; its inputs
+#     are nets of the routed netlist, the one whose driver lies nearest the
+#     changed register where several have the signature.
+#  3. The patched routed netlist is simulated again, and every register,
+#     output port and block input must then equal the changed synthesis.
+#
+# Signatures are a screening, not a proof: the sign-off's equivalence
+# check proves the final netlist against the changed synthesis.
+#
+# Writes the patch (JSON), read by flow/eco_func_top.tcl, and a report.
+# Exits 1 if a step fails or the patched netlist differs anywhere.
+
+import argparse
+import hashlib
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+
+WIDTH = 1024
+MASK = (1 << WIDTH) - 1
+
+
+def fail(message):
+    print("FAIL " + message)
+    sys.exit(1)
+
+
+# =============================================================================
+# Liberty functions
+# =============================================================================
+
+def liberty_cells(paths):
+    """Cell name -> {'dir': {pin: direction}, 'out': {pin: function},
+    'state': (var1, var2, next_state) or None, 'opaque': bool}."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        starts = [m for m in re.finditer(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text)]
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            name = match.group(1)
+            info = {"dir": {}, "out": {}, "state": None, "opaque": False}
+            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                rest = body[pin.end():pin.end() + 4000]
+                direction = re.search(r'direction\s*:\s*"?(\w+)"?\s*;', rest)
+                if direction:
+                    info["dir"][pin.group(1)] = direction.group(1)
+                function = re.match(r'(?:(?!\n\s*pin\s*\().)*?\bfunction\s*:\s*"([^"]*)"', rest, re.S)
+                if direction and direction.group(1) == "output" and function:
+                    info["out"][pin.group(1)] = function.group(1)
+            for bus in re.finditer(r'\n\s*bus\s*\(\s*"?(\w+)"?\s*\)', body):
+                info["opaque"] = True
+            ff = re.search(r'\b(ff|latch)\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', body)
+            if ff:
+                kind, var1, var2, inner = ff.groups()
+                key = "next_state" if kind == "ff" else "data_in"
+                next_state = re.search(key + r'\s*:\s*"([^"]*)"', inner)
+                if not next_state:
+                    fail("cell %s: %s without %s" % (name, kind, key))
+                info["state"] = (var1, var2, next_state.group(1))
+            elif re.search(r'\bstatetable\s*\(', body):
+                info["opaque"] = True
+            cells[name] = info
+    return cells
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r'(?<![\w])1(?![\w])', "MASK", expression)
+    expression = re.sub(r'(?<![\w])0(?![\w])', "0", expression)
+    return compile(expression.strip(), text, "eval")
+
+
+# =============================================================================
+# Netlists
+# =============================================================================
+
+def read_netlist(verilog, top, liberty, blackboxes, work, tag):
+    """Yosys reads the netlist against the Liberty cells and the blocks'
+    views, and writes its JSON."""
+    out = os.path.join(work, tag + ".json")
+    script = os.path.join(work, tag + ".ys")
+    with open(script, "w") as handle:
+        for path in liberty:
+            handle.write("read_liberty -lib -ignore_miss_func %s\n" % path)
+        for path in blackboxes:
+            if path.endswith(".v"):
+                handle.write("read_verilog -lib %s\n" % path)
+            else:
+                handle.write("read_liberty -lib -ignore_miss_func %s\n" % path)
+        handle.write("read_verilog -sv %s\n" % verilog)
+        handle.write("hierarchy -top %s\n" % top)
+        handle.write("write_json %s\n" % out)
+    log = os.path.join(work, tag + ".log")
+    with open(log, "w") as handle:
+        status = subprocess.call(["yosys", "-q", "-s", script], stdout=handle, stderr=subprocess.STDOUT)
+    if status != 0:
+        fail("yosys could not read %s, see %s" % (verilog, log))
+    return json.load(open(out))["modules"][top]
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+class Netlist:
+    def __init__(self, module, cells, holds, tag):
+        self.tag = tag
+        self.cells = {}
+        self.driver = {}          # bit -> (cell, pin, index) or ("port", name, index)
+        self.loads = {}           # bit -> [(cell, pin, index)]
+        self.ports = {}
+        for name, port in module["ports"].items():
+            self.ports[name] = port
+            if port["direction"] == "input":
+                for index, bit in enumerate(port["bits"]):
+                    self.driver[bit] = ("port", name, index)
+        for raw, cell in module["cells"].items():
+            name = clean(raw)
+            info = cells.get(cell["type"])
+            directions = cell.get("port_directions", {})
+            entry = {"type": cell["type"], "conn": cell["connections"], "dir": directions, "info": info}
+            self.cells[name] = entry
+            for pin, bits in cell["connections"].items():
+                direction = directions.get(pin) or (info["dir"].get(pin) if info else None)
+                if direction is None:
+                    fail("%s: pin %s of %s (%s) has no direction" % (tag, pin, name, cell["type"]))
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, str):
+                        continue
+                    if direction == "output":
+                        if bit in self.driver:
+                            fail("%s: net bit %d has two drivers" % (tag, bit))
+                        self.driver[bit] = (name, pin, index)
+                    else:
+                        self.loads.setdefault(bit, []).append((name, pin, index))
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, str):
+                    self.names.setdefault(bit, []).append(
+                        name if len(net["bits"]) == 1 else "%s[%d]" % (name, index))
+        self.holds = holds
+        self.values = {}
+
+    # Kinds of cell
+    def kind(self, name):
+        entry = self.cells[name]
+        info = entry["info"]
+        if info is None or info["opaque"]:
+            return "block"
+        if info["state"]:
+            return "register"
+        return "logic"
+
+
+def variable(name):
+    digest = hashlib.sha256(name.encode()).digest()
+    value = 0
+    counter = 0
+    while value.bit_length() < WIDTH:
+        value = (value << 256) | int.from_bytes(hashlib.sha256(digest + bytes([counter])).digest(), "big")
+        counter += 1
+    return value & MASK
+
+
+def simulate(netlist, extra=None):
+    """Signature of every bit. extra: patch cells added to the netlist."""
+    values = {}
+    cells = dict(netlist.cells)
+    driver = dict(netlist.driver)
+    if extra:
+        for name, entry in extra.items():
+            cells[name] = entry
+            for pin, bits in entry["conn"].items():
+                if entry["dir"][pin] == "output":
+                    for index, bit in enumerate(bits):
+                        driver[bit] = (name, pin, index)
+    compiled = {}
+
+    def constant(bit):
+        return {"0": 0, "1": MASK, "x": 0, "z": 0}[bit]
+
+    def register_state(name):
+        return variable("state:" + name)
+
+    def cell_output(name, pin, index):
+        entry = cells[name]
+        info = entry["info"]
+        if info is None or info["opaque"]:
+            return variable("block:%s/%s[%d]" % (name, pin, index))
+        function = info["out"].get(pin)
+        if function is None:
+            return variable("block:%s/%s[%d]" % (name, pin, index))
+        key = (entry["type"], pin)
+        if key not in compiled:
+            compiled[key] = compile_function(function)
+        scope = {"MASK": MASK}
+        if info["state"]:
+            var1, var2, _ = info["state"]
+            scope[var1] = register_state(name)
+            scope[var2] = ~scope[var1] & MASK
+        names = set(re.findall(r'[A-Za-z_]\w*', function)) - {"MASK"}
+        for input_pin in names:
+            if input_pin in scope:
+                continue
+            bits = entry["conn"].get(input_pin)
+            if bits is None:
+                fail("%s: %s pin %s is unconnected but read by its function" % (netlist.tag, name, input_pin))
+            scope[input_pin] = value_of(bits[0])
+        return eval(compiled[key], scope) & MASK
+
+    def inputs_of(name, pin, index):
+        entry = cells[name]
+        info = entry["info"]
+        if info is None or info["opaque"] or info["state"]:
+            return []
+        function = info["out"].get(pin)
+        if function is None:
+            return []
+        return [entry["conn"][p][0] for p in set(re.findall(r'[A-Za-z_]\w*', function)) if p in entry["conn"]]
+
+    def value_of(bit):
+        if isinstance(bit, str):
+            return constant(bit)
+        if bit in values:
+            return values[bit]
+        # iterative depth-first evaluation
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            source = driver.get(top)
+            if source is None:
+                values[top] = 0
+                stack.pop()
+                continue
+            if source[0] == "port":
+                port = source[1]
+                if port in netlist.holds:
+                    values[top] = MASK if netlist.holds[port] else 0
+                else:
+                    width = len(netlist.ports[port]["bits"])
+                    values[top] = variable("port:%s[%d]" % (port, source[2]) if width > 1 else "port:" + port)
+                stack.pop()
+                continue
+            pending = [b for b in inputs_of(*source) if not isinstance(b, str) and b not in values]
+            if pending:
+                if len(stack) > 200000:
+                    fail("%s: combinational loop near %s" % (netlist.tag, netlist.names.get(top)))
+                stack.extend(pending)
+                continue
+            values[top] = cell_output(*source)
+            stack.pop()
+        return values[bit]
+
+    def next_state(name):
+        entry = cells[name]
+        var1, var2, function = entry["info"]["state"]
+        scope = {"MASK": MASK}
+        for pin in set(re.findall(r'[A-Za-z_]\w*', function)) - {"MASK"}:
+            bits = entry["conn"].get(pin)
+            if bits is None:
+                fail("%s: register %s pin %s is unconnected" % (netlist.tag, name, pin))
+            scope[pin] = value_of(bits[0])
+        return eval(compile_function(function), scope) & MASK
+
+    return value_of, next_state
+
+
+def compare_points(netlist):
+    """Names of the points that are compared between netlists: registers'
+    next state, output ports, and the inputs of blocks."""
+    points = {}
+    for name, entry in netlist.cells.items():
+        kind = netlist.kind(name)
+        if kind == "register":
+            points["register " + name] = ("register", name)
+        elif kind == "block" and entry["info"] is None:
+            for pin, bits in entry["conn"].items():
+                if entry["dir"].get(pin) == "input":
+                    for index, bit in enumerate(bits):
+                        points["block input %s/%s[%d]" % (name, pin, index)] = ("bit", bit)
+    for name, port in netlist.ports.items():
+        if port["direction"] == "output":
+            for index, bit in enumerate(port["bits"]):
+                points["output %s[%d]" % (name, index)] = ("bit", bit)
+    return points
+
+
+def point_values(netlist, value_of, next_state, points):
+    result = {}
+    for key, (kind, item) in points.items():
+        result[key] = next_state(item) if kind == "register" else value_of(item)
+    return result
+
+
+# =============================================================================
+# Placement of the routed netlist
+# =============================================================================
+
+def def_locations(path):
+    locations = {}
+    units = 1000.0
+    in_components = False
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if in_components:
+            match = re.match(r'\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+            if match:
+                locations[clean(match.group(1))] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return locations
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--release-synth", required=True, help="synthesis of the release RTL")
+    parser.add_argument("--changed-synth", required=True, help="synthesis of the changed RTL")
+    parser.add_argument("--routed", required=True, help="routed netlist of the release")
+    parser.add_argument("--routed-def", required=True, help="routed DEF of the release, for locations")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--block-liberty", nargs="*", default=[], help="views of partitions and macros (Liberty, or a netlist read as a black box)")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in every netlist")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    holds = {}
+    for item in args.hold:
+        port, value = item.split("=")
+        holds[port] = int(value)
+    library = liberty_cells(args.liberty)
+    lines = []
+
+    def say(text):
+        print(text)
+        lines.append(text)
+
+    netlists = {}
+    for tag, path in (("release", args.release_synth), ("changed", args.changed_synth), ("routed", args.routed)):
+        module = read_netlist(path, args.top, args.liberty, args.block_liberty, args.work, tag)
+        netlists[tag] = Netlist(module, library, holds, tag)
+        for port in holds:
+            if port not in netlists[tag].ports:
+                fail("%s: held port %s is not a port" % (tag, port))
+    release, changed, routed = netlists["release"], netlists["changed"], netlists["routed"]
+
+    # -------------------------------------------------------------------------
+    # 1. Changed points between the syntheses
+    # -------------------------------------------------------------------------
+    points_release = compare_points(release)
+    points_changed = compare_points(changed)
+    only = sorted(set(points_release) ^ set(points_changed))
+    if only:
+        for key in only[:20]:
+            say("only in one synthesis: " + key)
+        fail("%d compared points are not in both syntheses" % len(only))
+    value_release, next_release = simulate(release)
+    value_changed, next_changed = simulate(changed)
+    signatures_release = point_values(release, value_release, next_release, points_release)
+    signatures_changed = point_values(changed, value_changed, next_changed, points_changed)
+    differing = sorted(key for key in points_changed if signatures_release[key] != signatures_changed[key])
+    say("compared points                          %d" % len(points_changed))
+    say("registers compared                       %d" % sum(1 for k in points_changed if k.startswith("register ")))
+    say("differing points                         %d" % len(differing))
+    for key in differing:
+        say("  differs: " + key)
+    if not differing:
+        fail("the two syntheses compute the same function: nothing to patch")
+    for key in differing:
+        if not key.startswith("register "):
+            fail("a differing point is not a register (%s): this script patches register inputs only" % key)
+
+    # -------------------------------------------------------------------------
+    # 2. Patch on the routed netlist
+    # -------------------------------------------------------------------------
+    points_routed = compare_points(routed)
+    value_routed, next_routed = simulate(routed)
+    for key in points_changed:
+        if key not in points_routed:
+            fail("point not in the routed netlist: " + key)
+    # every bit of the routed netlist that is driven, by signature
+    by_signature = {}
+    for bit in routed.driver:
+        by_signature.setdefault(value_routed(bit), []).append(bit)
+    locations = def_locations(args.routed_def)
+
+    def driver_location(bit):
+        source = routed.driver[bit]
+        if source[0] == "port":
+            return None
+        return locations.get(source[0])
+
+    new_cells = {}
+    new_nets = {}
+    patch_cells = []
+    connections = []
+    differing_cells = []
+
+    def reference(bit):
+        source = routed.driver[bit]
+        if source[0] == "port":
+            return {"port": source[1], "index": source[2]}
+        return {"inst": source[0], "pin": source[1]}
+
+    def build(bit, anchor):
+        """Routed net or patch net that carries the changed synthesis' bit."""
+        if isinstance(bit, str):
+            fail("a changed cone reads the constant %s; this script expects tie cells" % bit)
+        signature = value_changed(bit)
+        candidates = by_signature.get(signature, [])
+        if candidates and signature not in (0, MASK):
+            def distance(candidate):
+                where = driver_location(candidate)
+                if where is None or anchor is None:
+                    return (1, 0.0, str(candidate))
+                return (0, abs(where[0] - anchor[0]) + abs(where[1] - anchor[1]), str(candidate))
+            best = min(candidates, key=distance)
+            return reference(best)
+        if bit in new_nets:
+            return new_nets[bit]
+        source = changed.driver.get(bit)
+        if source is None or source[0] == "port":
+            fail("changed synthesis: bit %s has no cell driver and no routed equal" % changed.names.get(bit))
+        name, pin, index = source
+        entry = changed.cells[name]
+        if changed.kind(name) != "logic":
+            fail("changed synthesis: %s (%s) would have to be copied, but is not combinational" % (name, entry["type"]))
+        number = len(patch_cells)
+        cell_name = "%s_cell_%d" % (args.prefix, number)
+        net_name = "%s_net_%d" % (args.prefix, number)
+        new_nets[bit] = {"net": net_name}
+        differing_cells.append("%s (%s), output %s" % (name, entry["type"], ", ".join(changed.names.get(bit, ["?"])[:2])))
+        record = {"name": cell_name, "master": entry["type"], "synthesis_cell": name, "output": {pin: net_name},
+                  "inputs": {}}
+        patch_cells.append(record)
+        for input_pin, bits in entry["conn"].items():
+            if entry["dir"].get(input_pin, entry["info"]["dir"].get(input_pin)) != "input":
+                continue
+            record["inputs"][input_pin] = build(bits[0], anchor)
+        return new_nets[bit]
+
+    for key in differing:
+        register = key[len("register "):]
+        if register not in routed.cells or routed.kind(register) != "register":
+            fail("changed register %s is not a register of the routed netlist" % register)
+        entry = changed.cells[register]
+        anchor = locations.get(register)
+        var1, var2, function = entry["info"]["state"]
+        data_pins = sorted(set(re.findall(r'[A-Za-z_]\w*', function)) - {"MASK"})
+        routed_function = routed.cells[register]["info"]["state"][2]
+        for pin in data_pins:
+            if pin not in re.findall(r'[A-Za-z_]\w*', routed_function):
+                fail("register %s: pin %s of the changed synthesis is not read by the routed cell" % (register, pin))
+            new = build(entry["conn"][pin][0], anchor)
+            old_bit = routed.cells[register]["conn"][pin][0]
+            if "net" in new or reference(old_bit) != new:
+                connections.append({"inst": register, "pin": pin, "to": new,
+                                    "from": reference(old_bit) if not isinstance(old_bit, str) else old_bit})
+
+    # -------------------------------------------------------------------------
+    # 3. The patched routed netlist against the changed synthesis
+    # -------------------------------------------------------------------------
+    next_bit = max(b for b in routed.driver if not isinstance(b, str)) + 1
+    net_bits = {}
+    extra = {}
+    for record in patch_cells:
+        for pin, net in record["output"].items():
+            net_bits[net] = next_bit
+            next_bit += 1
+
+    def bit_of(ref):
+        if "net" in ref:
+            return net_bits[ref["net"]]
+        if "port" in ref:
+            return routed.ports[ref["port"]]["bits"][ref["index"]]
+        return routed.cells[ref["inst"]]["conn"][ref["pin"]][0]
+
+    for record in patch_cells:
+        info = library[record["master"]]
+        conn = {pin: [bit_of(ref)] for pin, ref in record["inputs"].items()}
+        directions = {pin: "input" for pin in record["inputs"]}
+        for pin, net in record["output"].items():
+            conn[pin] = [net_bits[net]]
+            directions[pin] = "output"
+        extra[record["name"]] = {"type": record["master"], "conn": conn, "dir": directions, "info": info}
+    saved = {}
+    for item in connections:
+        cell = routed.cells[item["inst"]]
+        saved[item["inst"], item["pin"]] = cell["conn"][item["pin"]]
+        cell["conn"] = dict(cell["conn"])
+        cell["conn"][item["pin"]] = [bit_of(item["to"])]
+    value_patched, next_patched = simulate(routed, extra)
+    signatures_patched = point_values(routed, value_patched, next_patched, points_routed)
+    mismatches = sorted(key for key in points_changed if signatures_patched[key] != signatures_changed[key])
+    extra_points = sorted(set(points_routed) - set(points_changed))
+
+    say("cells that differ (changed synthesis)    %d" % len(differing_cells))
+    for text in differing_cells:
+        say("  " + text)
+    say("patch cells                              %d" % len(patch_cells))
+    for record in patch_cells:
+        inputs = ", ".join("%s=%s" % (pin, ref.get("net") or ref.get("port") or "%s/%s" % (ref["inst"], ref["pin"]))
+                           for pin, ref in sorted(record["inputs"].items()))
+        say("  %s %s (%s) -> %s" % (record["name"], record["master"], inputs, list(record["output"].values())[0]))
+    say("register pins reconnected                %d" % len(connections))
+    for item in connections:
+        say("  %s/%s: %s -> %s" % (item["inst"], item["pin"], item["from"], item["to"]))
+    say("points only in the routed netlist        %d (scan, not compared)" % len(extra_points))
+    say("patched routed netlist differs at        %d" % len(mismatches))
+    for key in mismatches[:20]:
+        say("  differs: " + key)
+
+    with open(args.patch, "w") as handle:
+        json.dump({"changed_registers": [k[len("register "):] for k in differing],
+                   "cells": patch_cells, "connections": connections}, handle, indent=1)
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    if mismatches:
+        fail("the patched routed netlist differs from the changed synthesis")
+    print("ECO PATCH PASS")
+
+
+if __name__ == "__main__":
+    main()
