@@ -526,7 +526,12 @@ class Cache:
         if self.in_reset:
             return
         for _, word in sorted(writes):
-            self.progress[(word >> 12) & 0xF] = word & 0xFFF
+            slot = (word >> 12) & 0xF
+            # A write to a slot under release is dropped (interface
+            # specification, section 4)
+            if slot == self.release_slot:
+                continue
+            self.progress[slot] = word & 0xFFF
 
     def gate_progress(self, slot):
         if slot == self.release_slot:

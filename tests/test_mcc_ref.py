@@ -485,18 +485,24 @@ def test_stale_install_is_seen_without_the_release_mark():
     assert answers(cache)[stale.ident].data == old
 
 
-def test_progress_during_release_is_stored_and_held():
+def test_progress_during_release_is_dropped():
     cache = make_cache()
     fetch(cache, 0, Line(6, 0, 0, 0))
     cache.settle()
     cache.apb_write(ref.ADDRESS_RELEASE, 6)
     cache.write_progress([(0, (6 << 12) | 50)])
-    assert cache.progress[6] == 50
+    assert cache.progress[6] == 0
     waiting = fetch(cache, 1, Line(6, 0, 1, 0))
     cache.settle()
     assert waiting.ident not in answers(cache)
     serve_reads(cache)
     assert not cache.release_busy
+    serve_reads(cache)
+    # the slot stays closed until progress is written after the release
+    assert waiting.ident not in answers(cache)
+    cache.write_progress([(0, (6 << 12) | 50)])
+    cache.settle()
+    serve_reads(cache)
     serve_reads(cache)
     assert waiting.ident in answers(cache)
 
