@@ -16,7 +16,10 @@
 #      database, the final stage (flow/finish_top.tcl) writes the views,
 #      and the GDS is merged as for the release;
 #   4. scripts/eco_diff.py holds the final DEF to the ECO's own list of
-#      changes against the release's.
+#      changes against the release's. The detailed router runs its passes
+#      over the whole die and may move the wiring of a net beside the
+#      touched ones: such a net keeps its connections and is listed and
+#      counted (--allow-router-moves), not failed.
 # $(ECO_ROOT) links the partitions, so that the project's checks read it as
 # a build folder (CHECK_INPUT).
 
@@ -105,7 +108,7 @@ $(ECO_DIR)/eco_patch.json: $(ECO_DIR)/eco_patch.hash | frozen-unchanged
 		--routed $(RELEASE_TOP)/final.v --routed-def $(RELEASE_TOP)/final.def \
 		--liberty $(PLAIN_LIBS_SS) \
 		--block-liberty $(BUILD)/mcc_bank/mcc_bank_slow.lib $(BUILD)/mcc_arb/mcc_arb_slow.lib $(RAM_LIBS) \
-		--hold scan_en=0 scan_mode=0 --prefix $(ECO_PREFIX) \
+		--hold scan_en=0 scan_mode=0 --inserted 'scan_out*' --prefix $(ECO_PREFIX) \
 		--work $(@D)/eco_patch --patch $@.part --report $(@D)/eco_patch.rpt > $(@D)/eco_patch.log 2>&1 \
 		|| { tail -20 $(@D)/eco_patch.log; exit 1; }
 	@mv $@.part $@
@@ -142,7 +145,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash $(ECO_DIR)/5_2_eco.odb
 	cp $(RELEASE_TOP)/scan_chains.txt $(@D)/scan_chains.txt
 	ln -sfn $(abspath $(RELEASE_TOP))/3_place.odb $(@D)/3_place.odb
 	python3 scripts/eco_diff.py $(RELEASE_TOP)/final.def $(@D)/final.def $(@D)/eco_changes.json \
-		--report $(@D)/eco_diff.rpt | grep -v -E '^(fillers_removed|nets_rerouted) '
+		--allow-router-moves --report $(@D)/eco_diff.rpt | cut -c1-300
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
 

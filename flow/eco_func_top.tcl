@@ -36,8 +36,12 @@ close $handle
 # Helpers
 # =============================================================================
 
+# The database escapes the brackets of a flattened register's name
 proc find_inst {name} {
     set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
         error "ECO: no instance $name in the start database"
     }
@@ -266,7 +270,8 @@ foreach name $added {
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
-    # anchor: mean of the other cells on its signal nets
+    # anchor: mean of the drivers of its inputs and the loads of its
+    # output, those placed so far
     set sx 0.0
     set sy 0.0
     set count 0
@@ -274,9 +279,13 @@ foreach name $added {
         if {![is_signal $iterm] || [$iterm getNet] eq "NULL"} {
             continue
         }
+        set input [$iterm isInputSignal]
         foreach other [[$iterm getNet] getITerms] {
             set other_inst [$other getInst]
             if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} {
                 continue
             }
             set box [$other_inst getBBox]
@@ -424,11 +433,13 @@ if {[file exists $build_dir/eco_func_drc.rpt]} {
 # 5. Result
 # =============================================================================
 
+# filler_placement may give a new filler the name of a removed one; such a
+# name counts as a filler removed and a filler added
 set resized {}
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
+    if {![dict exists $start_cells $name] || [lsearch -exact $removed_fillers $name] >= 0} {
         continue
     }
     lassign [dict get $start_cells $name] master location orient
@@ -441,8 +452,10 @@ foreach inst [$block getInsts] {
 }
 set new_fillers {}
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added [$inst getName]] < 0} {
-        lappend new_fillers [$inst getName]
+    set name [$inst getName]
+    if {(![dict exists $start_cells $name] || [lsearch -exact $removed_fillers $name] >= 0) \
+        && [lsearch -exact $added $name] < 0} {
+        lappend new_fillers $name
     }
 }
 

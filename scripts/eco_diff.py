@@ -9,7 +9,9 @@
 # routing differs, and fails if anything differs that the list does not
 # name: a start cell moved or resized, a cell added or removed that the
 # ECO did not add or remove, a net rerouted that the ECO did not touch, a
-# changed die, row, pin or supply net.
+# changed die, row, pin or supply net. A net that the ECO did not touch
+# must keep its connections; with --allow-router-moves, one whose wiring
+# alone the detailed router changed is listed and counted, not failed.
 
 import argparse
 import json
@@ -61,6 +63,8 @@ def main():
     parser.add_argument("final")
     parser.add_argument("changes")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--allow-router-moves", action="store_true",
+                        help="list, without failing, the nets whose wiring alone the detailed router changed")
     args = parser.parse_args()
 
     changes = json.load(open(args.changes))
@@ -85,12 +89,18 @@ def main():
 
     cells_start = {k: component(v) for k, v in start["COMPONENTS"].items()}
     cells_final = {k: component(v) for k, v in final["COMPONENTS"].items()}
-    added = sorted(set(cells_final) - set(cells_start))
-    removed = sorted(set(cells_start) - set(cells_final))
-    resized = sorted(k for k in set(cells_start) & set(cells_final) if cells_start[k][0] != cells_final[k][0])
-    moved = sorted(k for k in set(cells_start) & set(cells_final) if cells_start[k][1] != cells_final[k][1])
+    # A filler that the ECO removed may come back under the same name, as a
+    # new filler: it counts as removed and added
+    renamed = set(changes["removed_fillers"]) & set(cells_final)
+    added = sorted((set(cells_final) - set(cells_start)) | renamed)
+    removed = sorted((set(cells_start) - set(cells_final)) | renamed)
+    kept = (set(cells_start) & set(cells_final)) - renamed
+    resized = sorted(k for k in kept if cells_start[k][0] != cells_final[k][0])
+    moved = sorted(k for k in kept if cells_start[k][1] != cells_final[k][1])
     fillers_added = [k for k in added if cells_final[k][0].startswith("FILLER")]
     fillers_removed = [k for k in removed if cells_start[k][0].startswith("FILLER")]
+    if renamed:
+        say("fillers removed and added again under their names: %s" % ", ".join(sorted(renamed)))
     logic_added = [k for k in added if not cells_final[k][0].startswith("FILLER")]
     logic_removed = [k for k in removed if not cells_start[k][0].startswith("FILLER")]
 
@@ -98,6 +108,13 @@ def main():
     new_nets = sorted(set(nets_final) - set(nets_start))
     gone_nets = sorted(set(nets_start) - set(nets_final))
     rerouted = sorted(k for k in set(nets_start) & set(nets_final) if nets_start[k] != nets_final[k])
+    # A net's connections are the part of its entry before its first
+    # option; the rest is its wiring
+    def connections(text):
+        return text.split(" + ", 1)[0]
+    reconnected = sorted(k for k in rerouted if connections(nets_start[k]) != connections(nets_final[k]))
+    allowed_nets = set(changes["rerouted"])
+    router_only = [k for k in rerouted if k not in allowed_nets and k not in reconnected]
 
     say("cells_added              %d  (%s)" % (len(logic_added), ", ".join("%s %s" % (k, cells_final[k][0]) for k in logic_added)))
     say("cells_removed            %d  (%s)" % (len(logic_removed), ", ".join("%s %s" % (k, cells_start[k][0]) for k in logic_removed)))
@@ -108,10 +125,12 @@ def main():
     say("nets_added               %d  (%s)" % (len(new_nets), ", ".join(new_nets)))
     say("nets_removed             %d  (%s)" % (len(gone_nets), ", ".join(gone_nets)))
     say("nets_rerouted            %d  (%s)" % (len(rerouted), ", ".join(rerouted)))
+    say("  touched by the ECO     %d" % len([k for k in rerouted + new_nets if k in allowed_nets]))
+    say("  wiring moved by the router alone, connections unchanged  %d  (%s)" % (
+        len(router_only), ", ".join(router_only)))
 
     allowed_added = set(changes["added"]) | set(changes["added_fillers"])
     allowed_removed = set(changes["removed"]) | set(changes["removed_fillers"])
-    allowed_nets = set(changes["rerouted"])
     for name in added:
         if name not in allowed_added:
             failures.append("cell %s added, not by the ECO" % name)
@@ -122,8 +141,11 @@ def main():
         failures.append("cell %s resized (%s to %s)" % (name, cells_start[name][0], cells_final[name][0]))
     for name in moved:
         failures.append("cell %s moved (%s to %s)" % (name, cells_start[name][1], cells_final[name][1]))
-    for name in rerouted + new_nets:
+    for name in reconnected + new_nets:
         if name not in allowed_nets:
+            failures.append("net %s connected differently, but the ECO did not touch it" % name)
+    if not args.allow_router_moves:
+        for name in router_only:
             failures.append("net %s routed again, but the ECO did not touch it" % name)
     for name in gone_nets:
         if name not in set(changes["removed_nets"]):

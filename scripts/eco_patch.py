@@ -22,7 +22,10 @@
 #     are nets of the routed netlist, the one whose driver lies nearest the
 #     changed register where several have the signature.
 #  3. The patched routed netlist is simulated again, and every register,
-#     output port and block input must then equal the changed synthesis.
+#     output port and block input must then equal the changed synthesis,
+#     but the output ports that scan insertion rewired (--inserted), where
+#     the routed netlist already differs from the release's synthesis; a
+#     difference of the unpatched routed netlist anywhere else fails.
 #
 # Signatures are a screening, not a proof: the sign-off's equivalence
 # check proves the final netlist against the changed synthesis.
@@ -31,6 +34,7 @@
 # Exits 1 if a step fails or the patched netlist differs anywhere.
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import math
@@ -358,6 +362,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--block-liberty", nargs="*", default=[], help="views of partitions and macros (Liberty, or a netlist read as a black box)")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in every netlist")
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports rewired after synthesis (patterns)")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--work", required=True)
     parser.add_argument("--patch", required=True)
@@ -524,6 +529,7 @@ def main():
             conn[pin] = [net_bits[net]]
             directions[pin] = "output"
         extra[record["name"]] = {"type": record["master"], "conn": conn, "dir": directions, "info": info}
+    signatures_unpatched = point_values(routed, value_routed, next_routed, points_routed)
     saved = {}
     for item in connections:
         cell = routed.cells[item["inst"]]
@@ -532,7 +538,16 @@ def main():
         cell["conn"][item["pin"]] = [bit_of(item["to"])]
     value_patched, next_patched = simulate(routed, extra)
     signatures_patched = point_values(routed, value_patched, next_patched, points_routed)
-    mismatches = sorted(key for key in points_changed if signatures_patched[key] != signatures_changed[key])
+    # Output ports that scan insertion rewired (--inserted) may differ
+    # between the routed netlist and the release's synthesis, and are not
+    # compared; a difference anywhere else fails
+    inserted = sorted(key for key in points_changed if signatures_unpatched[key] != signatures_release[key])
+    for key in inserted:
+        port = re.match(r"output (\S+)\[\d+\]$", key)
+        if not port or not any(fnmatch.fnmatchcase(port.group(1), p) for p in args.inserted):
+            fail("the routed netlist differs from the release synthesis at %s, which is no inserted port" % key)
+    compared = [key for key in points_changed if key not in inserted]
+    mismatches = sorted(key for key in compared if signatures_patched[key] != signatures_changed[key])
     extra_points = sorted(set(points_routed) - set(points_changed))
 
     say("cells that differ (changed synthesis)    %d" % len(differing_cells))
@@ -546,7 +561,11 @@ def main():
     say("register pins reconnected                %d" % len(connections))
     for item in connections:
         say("  %s/%s: %s -> %s" % (item["inst"], item["pin"], item["from"], item["to"]))
-    say("points only in the routed netlist        %d (scan, not compared)" % len(extra_points))
+    say("points only in the routed netlist        %d (not compared)" % len(extra_points))
+    say("inserted ports, not compared             %d" % len(inserted))
+    for key in inserted:
+        say("  " + key)
+    say("points compared after patching           %d" % len(compared))
     say("patched routed netlist differs at        %d" % len(mismatches))
     for key in mismatches[:20]:
         say("  differs: " + key)

@@ -73,11 +73,10 @@ def test_patch_derived(tmp_path, liberty):
 def test_patch_fails_on_other_difference(tmp_path, liberty):
     result = run_patch(tmp_path, liberty, "routed_bad.v")
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "differs: register r1" in result.stdout
-    assert "FAIL the patched routed netlist differs from the changed synthesis" in result.stdout
+    assert "FAIL the routed netlist differs from the release synthesis at register r1" in result.stdout
 
 
-def eco_result(tmp_path, moved):
+def eco_result(tmp_path, moved, neighbour=False, allow=False):
     start = open(os.path.join(CASES, "routed.def")).read()
     final = start.replace("    - g0 AND2x4_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;\n", "")
     final = final.replace("    - FILLER_0_0 FILLER_ASAP7_75t_R + PLACED ( 6000 1080 ) N ;\n",
@@ -88,6 +87,8 @@ def eco_result(tmp_path, moved):
     if moved:
         final = final.replace("- r1 SDFHx1_ASAP7_75t_R + PLACED ( 8000 2160 ) FS",
                               "- r1 SDFHx1_ASAP7_75t_R + PLACED ( 8108 2160 ) FS")
+    if neighbour:
+        final = final.replace("+ ROUTED M2 ( 3100 1200 ) ( 8100 * ) ;", "+ ROUTED M2 ( 3100 1416 ) ( 8100 * ) ;")
     (tmp_path / "start.def").write_text(start)
     (tmp_path / "final.def").write_text(final)
     changes = {"added": ["eco_test_cell_0"], "removed": ["g0"], "removed_fillers": ["FILLER_0_0"],
@@ -96,6 +97,8 @@ def eco_result(tmp_path, moved):
     (tmp_path / "changes.json").write_text(json.dumps(changes))
     command = [sys.executable, os.path.join(ROOT, "scripts", "eco_diff.py"), str(tmp_path / "start.def"),
                str(tmp_path / "final.def"), str(tmp_path / "changes.json"), "--report", str(tmp_path / "diff.txt")]
+    if allow:
+        command.append("--allow-router-moves")
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -112,3 +115,12 @@ def test_diff_fails_on_moved_cell(tmp_path):
     assert result.returncode == 1, result.stdout
     assert "FAIL cell r1 moved" in result.stdout
     assert "ECO DIFF FAIL" in result.stdout
+
+
+def test_diff_neighbour_moved_by_router(tmp_path):
+    strict = eco_result(tmp_path, moved=False, neighbour=True)
+    assert strict.returncode == 1, strict.stdout
+    assert "FAIL net d1 routed again, but the ECO did not touch it" in strict.stdout
+    listed = eco_result(tmp_path, moved=False, neighbour=True, allow=True)
+    assert listed.returncode == 0, listed.stdout
+    assert "wiring moved by the router alone, connections unchanged  1  (d1)" in listed.stdout
