@@ -8,10 +8,10 @@ Tarnow-MCC project checks
 The sign-off command judges each level of Tarnow-MCC on its own layout. Four
 checks of the project cover what it does not measure: the scan chains, the
 state of the outputs after reset, the clock insertion delay across both
-levels, and flat timing of the top with its partitions. A fifth stands in
-for a pending row of the sign-off command's own (section 5.4). Each is a make
+levels, and flat timing of the top with its partitions. Each is a make
 target in ``flow/checks.mk`` and writes its results under
-``build/checks``.
+``build/checks``. The functional ECO of release 1.2 adds the checks of
+section 8.
 
 The checks are listed below.
 
@@ -373,3 +373,79 @@ Another build folder is judged with ``CHECK_INPUT``, for example
 ``make check-clock-levels CHECK_INPUT=/path/to/build``. The scan and
 bad-case targets of a level take its database from that folder, and the
 clock and flat timing checks take every level's views from it.
+
+8 Functional ECO and release checks
+===================================
+
+Release 1.2 is a functional ECO on the routed top of release 1.1 (Tarnow-MCC
+specification, section 13). Its make targets are in ``flow/eco_func.mk``
+and the ``Makefile``; each fails on a missing input, a tool error or an
+unparsed line.
+
++----------------------------+----------------------------------------------+------------------------------------------+
+| Target or script           | Measures                                     | Passes when                              |
++============================+==============================================+==========================================+
+| ``frozen-unchanged``       | the files of the frozen design (the RTL, the | every file equals release 1.1's commit   |
+|                            | bench, the layout scripts, constraints and   | in the repository's history              |
+|                            | design descriptions) against release 1.1     |                                          |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``eco-test-first``         | the patched bench's ``control_reset`` on     | the test fails there, on the value that  |
+|                            | release 1.1's RTL                            | ``CONTROL`` reads after reset            |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``scripts/eco_patch.py``   | the release's and the changed synthesis,     | the two syntheses differ at registers    |
+| (stage ``eco-patch``)      | register by register, and the routed         | only, the routed netlist equals the      |
+|                            | netlist patched by the derived cells, in     | release's synthesis but at the scan      |
+|                            | 1,024 random words from the same free        | outputs, and the patched routed netlist  |
+|                            | variables in every netlist                   | equals the changed synthesis at every    |
+|                            |                                              | register, output and block input         |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``scripts/eco_diff.py``    | the final DEF of the ECO against the         | every added, removed or changed cell and |
+| (stage ``final-eco``)      | release's: cells, nets, pins, supply nets,   | every net whose connections changed is   |
+|                            | die and rows                                 | one that the ECO lists, and no start     |
+|                            |                                              | cell moved or changed size               |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``cell-counts``            | each level's standard cells by kind at       | every database is read; it judges no     |
+|                            | placement and in the final database, and the | limit                                    |
+|                            | SLVT share                                   |                                          |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``drc-draws``              | three further draws (``--seed``) of the      | each draw's verdict is printed; the      |
+|                            | sign-off command's sampled layout rules      | script fails if a draw has no report,    |
+|                            | check at each level, and the windows of the  | no window, or a window count other than  |
+|                            | die that the draws and the sign-off run have | the check's                              |
+|                            | read (``scripts/drc_windows.py``)            |                                          |
++----------------------------+----------------------------------------------+------------------------------------------+
+
+The random words of ``eco_patch.py`` are a screening, not a proof: the
+sign-off command's ``equiv`` check proves the final netlist against the
+changed synthesis, and its ``frozen`` check compares the final database with
+the release's. ``eco_diff.py`` lists a net whose wiring alone the detailed
+router moved, with its connections unchanged, and counts it
+(``--allow-router-moves``): the detailed router runs its passes over the
+whole die, and may move a wire beside the touched nets.
+
+Each of these is seen to fail on a bad input:
+
++----------------------------+----------------------------------------------+------------------------------------------+
+| Where                      | Bad input                                    | Expected failure                         |
++============================+==============================================+==========================================+
+| ``eco-test-first`` (CI)    | release 1.1's RTL                            | ``BENCH FAIL CONTROL reads 0x00000100``  |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``tests/test_eco_scripts`` | a routed netlist of ``tests/cases/eco`` in   | the routed netlist differs from the      |
+| (CI)                       | which a second register reads its input      | release synthesis at ``r1``              |
+|                            | inverted                                     |                                          |
+|                            +----------------------------------------------+------------------------------------------+
+|                            | a final DEF with a start cell moved by one   | ``cell r1 moved``                        |
+|                            | site                                         |                                          |
+|                            +----------------------------------------------+------------------------------------------+
+|                            | a final DEF with an untouched net's wire     | ``net d1 routed again`` without          |
+|                            | moved                                        | ``--allow-router-moves``; listed with it |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``drc-draws-bad``          | the arbiter's sign-off draw read against a   | ``the check counts 52 windows, this      |
+| (``make signoff``)         | die one column wider                         | script 56``                              |
++----------------------------+----------------------------------------------+------------------------------------------+
+
+``frozen-unchanged`` was seen to fail on a clean clone with
+``eco/mcc_config.patch`` applied to ``rtl/`` in place (``FAIL these files
+of the frozen design differ from release commit ...``, naming
+``rtl/top/mcc_config.sv``); that case is not kept as a target. The cell
+counts judge no limit and have no bad input.

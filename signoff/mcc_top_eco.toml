@@ -23,15 +23,12 @@ odb   = "$build/eco/mcc_top/final.odb"
 gds   = "$build/eco/mcc_top/final.gds"
 
 # What the functional ECO keeps of its start, release 1.1's final database
-# as make rebuilds it. The ECO removes the one cell of the old cone of
-# cfg_margin[1]_reg that then drives nothing, and the filler cells on the
-# sites where its two new cells stand (the stage's report,
-# build/eco/mcc_top/eco_func.rpt, lists them); a removed filler's name may
-# come back on a new filler beside them.
+# as make rebuilds it. The ECO removes the one gate of the old cone of
+# cfg_margin[1]_reg that then drives nothing (the stage's report,
+# build/eco/mcc_top/eco_func.rpt). The filler cells that it removes and
+# adds are not counted by the check.
 [frozen]
 start  = "$build/mcc_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_21821_",
-          "FILLER_160_2408", "FILLER_160_2410", "FILLER_160_2412", "FILLER_160_2414",
-          "FILLER_165_2928", "FILLER_165_2930", "FILLER_165_2932"]
-reason = "the functional ECO removes the gate that drove the old D input of cfg_margin[1]_reg, which then drives nothing, and the filler cells on the sites of its two new gates"
+except = ["_21821_"]
+reason = "the functional ECO removes the gate that drove the old D input of cfg_margin[1]_reg, which then drives nothing"
