@@ -221,15 +221,24 @@ while {[llength $work]} {
 # 3. Placement in free sites
 # =============================================================================
 
-# Filler cells by row, as spans of abutting fillers
-proc filler_spans {} {
+# Filler cells, read once: name -> {xMin xMax yMin}. Spans of abutting
+# fillers are formed, by row, only near the cell being placed.
+set ::fillers [dict create]
+foreach inst [$block getInsts] {
+    if {[string match {FILLER*} [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict set ::fillers [$inst getName] [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+}
+
+proc filler_spans {ax ay reach} {
     set by_row {}
-    foreach inst [$::block getInsts] {
-        if {![string match {FILLER*} [[$inst getMaster] getName]]} {
+    dict for {name box} $::fillers {
+        lassign $box x0 x1 y
+        if {abs($x0 - $ax) > $reach || abs($y - $ay) > $reach} {
             continue
         }
-        set box [$inst getBBox]
-        dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        dict lappend by_row $y [list $x0 $x1 $name]
     }
     set spans {}
     dict for {y items} $by_row {
@@ -302,7 +311,12 @@ foreach name $added {
     # nearest span of fillers in a row of the cell's height
     set best {}
     set best_cost 1e30
-    foreach span [filler_spans] {
+    # fillers within 20 um first, the whole die if none fits there
+    set spans [filler_spans $ax $ay [expr {20 * $dbu}]]
+    if {![llength $spans]} {
+        set spans [filler_spans $ax $ay 1e12]
+    }
+    foreach span $spans {
         lassign $span y x0 x1 row_y names
         set row [row_at $y]
         if {[[$row getBBox] dy] != $height || $x1 - $x0 < $width} {
@@ -328,14 +342,12 @@ foreach name $added {
         error "ECO: no free sites for $name"
     }
     lassign $best x y row
-    foreach filler [$block getInsts] {
-        if {![string match {FILLER*} [[$filler getMaster] getName]]} {
-            continue
-        }
-        set box [$filler getBBox]
-        if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
-            lappend removed_fillers [$filler getName]
-            odb::dbInst_destroy $filler
+    dict for {filler box} $::fillers {
+        lassign $box x0 x1 y0
+        if {$y0 == $y && $x1 > $x && $x0 < $x + $width} {
+            lappend removed_fillers $filler
+            odb::dbInst_destroy [$block findInst $filler]
+            dict unset ::fillers $filler
         }
     }
     $inst setOrient [$row getOrient]

@@ -16,11 +16,14 @@
 #  1. Registers whose next state, output ports and block inputs whose value
 #     differs between the two syntheses are the changed points.
 #  2. Each changed point's fan-in cone in the changed synthesis is walked
-#     from the point towards its inputs and stops at every net whose
-#     signature a net of the routed netlist has. The cells passed on the
-#     way are the cells that differ, and they form the patch; its inputs
-#     are nets of the routed netlist, the one whose driver lies nearest the
-#     changed register where several have the signature.
+#     from the point towards its inputs and stops at every net that equals
+#     a net of the release's synthesis by structure: the same gate function
+#     on the same inputs, counted up from the registers, ports and blocks.
+#     The cells passed on the way are the cells that differ, and they form
+#     the patch; its inputs are the matched gates' nets in the routed
+#     netlist, or a buffer behind them nearer the changed register. (Equal
+#     signatures alone are not enough: a decoder that differs in one of
+#     1,024 addresses looks equal on random words.)
 #  3. The patched routed netlist is simulated again, and every register,
 #     output port and block input must then equal the changed synthesis,
 #     but the output ports that scan insertion rewired (--inserted), where
@@ -448,20 +451,139 @@ def main():
             return {"port": source[1], "index": source[2]}
         return {"inst": source[0], "pin": source[1]}
 
+    # Structural matching: a gate of the changed synthesis equals a gate of
+    # the release's synthesis if both have the same function (the cell name
+    # without size and threshold flavour) and the same inputs, pin by pin
+    # or, for a symmetric gate, as a set; inputs start from the registers,
+    # ports and blocks, named alike in every netlist. Buffers pass their
+    # input. A matched release gate is found in the routed netlist by its
+    # name, and any buffer of the routed netlist behind it carries the same
+    # function; the one nearest the changed register is taken.
+    def function_name(cell_type):
+        name = cell_type.split("_ASAP7")[0]
+        return re.sub(r"x(p)?\d+(p\d+)?(f|DC)?$", "", name)
+
+    symmetric = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
+
+    def single_output(netlist, name):
+        entry = netlist.cells[name]
+        outputs = [pin for pin in entry["conn"] if entry["dir"].get(pin, (entry["info"] or {"dir": {}})["dir"].get(pin)) == "output"]
+        return outputs[0] if len(outputs) == 1 else None
+
+    def input_pins(netlist, name):
+        entry = netlist.cells[name]
+        return sorted(pin for pin in entry["conn"]
+                      if entry["dir"].get(pin, entry["info"]["dir"].get(pin)) == "input")
+
+    def canonical(netlist, bit):
+        """The bit behind any buffers."""
+        while not isinstance(bit, str):
+            source = netlist.driver.get(bit)
+            if source is None or source[0] == "port" or netlist.kind(source[0]) != "logic":
+                return bit
+            if function_name(netlist.cells[source[0]]["type"]) not in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                return bit
+            bit = netlist.cells[source[0]]["conn"]["A"][0]
+        return bit
+
+    release_gates = {}
+    for name in release.cells:
+        if release.kind(name) != "logic":
+            continue
+        output = single_output(release, name)
+        if output is None:
+            continue
+        kind = function_name(release.cells[name]["type"])
+        inputs = [(pin, canonical(release, release.cells[name]["conn"][pin][0])) for pin in input_pins(release, name)]
+        release_gates.setdefault((kind, tuple(inputs)), name)
+        if symmetric.match(kind):
+            release_gates.setdefault((kind, tuple(sorted(str(bit) for _, bit in inputs))), name)
+
+    to_release_memo = {}
+
+    def to_release(bit):
+        """The release synthesis' bit equal to a changed synthesis' bit by structure, or None."""
+        bit = canonical(changed, bit)
+        if isinstance(bit, str):
+            return bit
+        if bit in to_release_memo:
+            return to_release_memo[bit]
+        to_release_memo[bit] = None
+        source = changed.driver.get(bit)
+        result = None
+        if source is None:
+            result = None
+        elif source[0] == "port":
+            port = release.ports.get(source[1])
+            result = port["bits"][source[2]] if port else None
+        elif changed.kind(source[0]) != "logic":
+            name, pin, index = source
+            if name in release.cells and pin in release.cells[name]["conn"]:
+                result = release.cells[name]["conn"][pin][index]
+        else:
+            name = source[0]
+            kind = function_name(changed.cells[name]["type"])
+            inputs = []
+            for pin in input_pins(changed, name):
+                mapped = to_release(changed.cells[name]["conn"][pin][0])
+                if mapped is None:
+                    break
+                inputs.append((pin, canonical(release, mapped)))
+            else:
+                match = release_gates.get((kind, tuple(inputs)))
+                if match is None and symmetric.match(kind):
+                    match = release_gates.get((kind, tuple(sorted(str(b) for _, b in inputs))))
+                if match is not None:
+                    result = release.cells[match]["conn"][single_output(release, match)][0]
+        to_release_memo[bit] = result
+        return result
+
+    def routed_bit(release_bit):
+        """The routed netlist's bit driven as the release synthesis' bit is."""
+        if isinstance(release_bit, str):
+            return None
+        source = release.driver.get(release_bit)
+        if source is None:
+            return None
+        if source[0] == "port":
+            port = routed.ports.get(source[1])
+            return port["bits"][source[2]] if port else None
+        name, pin, index = source
+        if name not in routed.cells or pin not in routed.cells[name]["conn"]:
+            return None
+        if release.kind(name) == "logic" and \
+                function_name(routed.cells[name]["type"]) != function_name(release.cells[name]["type"]):
+            return None
+        return routed.cells[name]["conn"][pin][index]
+
+    def buffered(bit):
+        """The routed bit and every bit behind buffers that it drives."""
+        found = [bit]
+        index = 0
+        while index < len(found):
+            for name, pin, _ in routed.loads.get(found[index], []):
+                if routed.kind(name) == "logic" and \
+                        function_name(routed.cells[name]["type"]) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                    found.extend(routed.cells[name]["conn"][single_output(routed, name)])
+            index += 1
+        return found
+
     def build(bit, anchor):
         """Routed net or patch net that carries the changed synthesis' bit."""
         if isinstance(bit, str):
             fail("a changed cone reads the constant %s; this script expects tie cells" % bit)
-        signature = value_changed(bit)
-        candidates = by_signature.get(signature, [])
-        if candidates and signature not in (0, MASK):
+        target = routed_bit(to_release(bit))
+        if target is not None:
             def distance(candidate):
                 where = driver_location(candidate)
                 if where is None or anchor is None:
                     return (1, 0.0, str(candidate))
                 return (0, abs(where[0] - anchor[0]) + abs(where[1] - anchor[1]), str(candidate))
-            best = min(candidates, key=distance)
+            best = min(buffered(target), key=distance)
+            if value_routed(best) != value_changed(bit):
+                fail("structural match of %s differs in simulation" % changed.names.get(bit))
             return reference(best)
+        bit = canonical(changed, bit)
         if bit in new_nets:
             return new_nets[bit]
         source = changed.driver.get(bit)

@@ -23,12 +23,12 @@ odb   = "$build/eco/mcc_top/final.odb"
 gds   = "$build/eco/mcc_top/final.gds"
 
 # What the functional ECO keeps of its start, release 1.1's final database
-# as make rebuilds it. The ECO removes the one gate of the old cone of
-# cfg_margin[1]_reg that then drives nothing (the stage's report,
+# as make rebuilds it. The ECO removes the two gates of the old cone of
+# cfg_margin[1]_reg that then drive nothing (the stage's report,
 # build/eco/mcc_top/eco_func.rpt). The filler cells that it removes and
 # adds are not counted by the check.
 [frozen]
 start  = "$build/mcc_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_21821_"]
-reason = "the functional ECO removes the gate that drove the old D input of cfg_margin[1]_reg, which then drives nothing"
+except = ["_21820_", "_21821_"]
+reason = "the functional ECO removes the two gates of the old cone of cfg_margin[1]_reg, which then drive nothing"
