@@ -411,13 +411,29 @@ unparsed line.
 | ``drc-draws``              | three further draws (``--seed``) of the      | each draw's verdict is printed; the      |
 |                            | sign-off command's sampled layout rules      | script fails if a draw has no report,    |
 |                            | check at each level, and the windows of the  | no window, or a window count other than  |
-|                            | die that the draws and the sign-off run have | the check's                              |
-|                            | read (``scripts/drc_windows.py``)            |                                          |
+|                            | die that the draws and the sign-off run have | the check's, if two cells of the die     |
+|                            | read (``scripts/drc_windows.py``)            | grid hold equal areas of a window's      |
+|                            |                                              | shapes, or if two windows of one run     |
+|                            |                                              | fall in one cell                         |
 +----------------------------+----------------------------------------------+------------------------------------------+
 
-The random words of ``eco_patch.py`` are a screening, not a proof: the
-sign-off command's ``equiv`` check proves the final netlist against the
-changed synthesis, and its ``frozen`` check compares the final database with
+``drc_windows.py`` names a window by the cell of the die grid that holds
+the largest area of its shapes. A window file holds every shape that
+overlaps the window and its halo, uncut, and over an SRAM, an empty cell
+in the GDS, the rows of standard cells lie only in the halo. Its first
+form named a window by the centres of its layers' bounding boxes: on the
+top's release run of R21 it failed, as it should, with two window files
+in one cell (two windows over SRAMs taken for their northern
+neighbours), and in the bank it had named two windows of the draws one
+column off without failing, which the bank's union of 82 windows of run
+R20 holds (83 by the area).
+
+``eco_patch.py`` takes a gate of the changed synthesis as one of the
+routed netlist only when both have the same function on the same inputs,
+counted by structure up from the registers, ports and blocks; equal
+signatures alone took an address decoder for another net in run R19. Its
+random words are a screening, not a proof: the sign-off command's
+``equiv`` check proves the final netlist against the changed synthesis, and its ``frozen`` check compares the final database with
 the release's. ``eco_diff.py`` lists a net whose wiring alone the detailed
 router moved, with its connections unchanged, and counts it
 (``--allow-router-moves``): the detailed router runs its passes over the

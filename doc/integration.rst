@@ -11,7 +11,7 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-This is release 1.1, signed off at every level (section 9).
+This is release 1.2, signed off at every level (section 9).
 
 2 Deliverables
 ==============
@@ -100,8 +100,9 @@ supply pins are 96 nm high, each pad is 72 nm high and lies inside its pin,
 so that it is legal on its own as well as merged with the SRAM's layout
 (run R18).
 
-The hand-off views were built by the release run R18 from its final
-databases.
+The hand-off views were built by the release run R20 from its final
+databases: the top's are those of release 1.2's functional ECO, the
+partitions' are release 1.1's, built again.
 
 3 Die and pins
 ==============
@@ -302,20 +303,37 @@ the macro.
 5. A pipe accepts every ``rsp_valid``, because the response port has no
    backpressure.
 6. The memory returns exactly one beat with ``rlast`` high for each read.
+7. From release 1.2, ``CONTROL`` resets to ``MARGIN`` 2 line rows (reset
+   value ``0x0000_0102``), so a fetch issued before firmware writes
+   ``CONTROL`` waits for two line rows below its own. Firmware that wants
+   another margin writes it before the first fetch; a core reset returns
+   ``CONTROL`` to its reset value.
 
 9 Status
 ========
 
-Release 1.1 is commit ``ca36066``. Its ``make signoff`` ran once from a
-clean checkout and an empty build folder (run R18) and gave SIGNOFF PASS
-for ``mcc_bank``, ``mcc_arb`` and ``mcc_top``; each level passed ``signoff
-run --release`` as well. It differs from release 1.0 (commit ``79af537``,
-run R17) only in the partitions' final stage, which now trims the via pads
-over the tag SRAMs (section 2). Every stage report of R18 gives R17's
-setup and hold figures, and R17 reproduced R15 to the last digit at every
-stage, so the figures of sections 3 and 7 that name R13, R14 or R15 hold
-for release 1.1. The flat checks of the clock and of every bus across both
-levels pass on R18: every line of its flat timing equals the table of the
-bus plan (runs R15, R17), and its clock insertion and skew of ``clk`` at
-SS and FF equal R17's. The hand-off views of
-section 2 were built by R18 from its final databases.
+Release 1.2 is commit ``8317580``. Its ``make signoff`` ran once from a
+clean checkout and an empty build folder, with the release bars at every
+level (run R20), and a second clean build ended with ``signoff run
+--release`` at every level (run R21); each gave SIGNOFF PASS for
+``mcc_bank``, ``mcc_arb`` and ``mcc_top``. Release 1.2 differs from release 1.1 (commit ``ca36066``, run
+R18) in the reset value of ``CONTROL`` only (section 8, rule 7), made as a
+functional ECO on release 1.1's routed top: five cells added, two removed,
+no other cell moved, the ports, pins, outline and clock tree unchanged
+(the sign-off's ``frozen`` check). The partitions are release 1.1's, built
+again; their stage reports and sign-off figures equal R18's. The figures
+of sections 3 to 7 hold for release 1.2: the ECO kept
+the ports, pins, pin order, outline and clock tree, so the pin places of
+section 3, the scan chains of section 6 and the port budgets of section 7
+are unchanged. The flat clock check reads the insertion and skew of
+section 7 again (only the latest ``pclk`` sink at FF moved, from 56.2 to
+56.1 ps, not a figure of this document), and the flat timing check on the sign-off outputs of run R21 refers the
+``clk`` budgets to registers at 469.3 ps after the pin at SS and 278.4 ps
+at FF (section 7: 469.2 and 278.3 ps, on the flow's extraction of R14)
+and the ``pclk`` budgets to 91.7 and 54.1 ps, as in section 7. The top's static
+IR drop in section 4 is that of run R10 (1.03%); the release runs R18,
+R20 and R21 read 1.13% (an estimate, as in section 4); the partitions'
+figures are unchanged. The flat timing of the buses inside the macro moved by a
+few ps at most, and that of the configuration bus by up to 19 ps of
+setup slack (Tarnow-MCC bus plan, section 9.1). The hand-off views of
+section 2 were built by R20 from its final databases.

@@ -23,16 +23,28 @@ clocking.
 2 Levels and parameters
 =======================
 
-The design has three levels. The cell counts are the planning estimates and
-the trial synthesis figures are recorded in the run records.
+The design has three levels. The requirements count cells as placed, so
+the planned size of each level is its count at placement in the release
+run R20: standard cells of every kind, flip-flops, buffers and inverters of
+every origin, clock gates and tie cells, but no tap, filler or decap cell.
+The planning estimates of the requirements stand beside it.
 
-=========================  ============  =================================  ==========  ===============================================
-Level                      Module        Instances                          Own cells   Macros
-=========================  ============  =================================  ==========  ===============================================
-Top                        ``mcc_top``   1                                  13,000      the partitions
-Bank partition             ``mcc_bank``  ``u_bank0`` to ``u_bank3``         20,000      4 ``fakeram_256x64``, 4 ``fakeram7_64x28``
-Arbiter partition          ``mcc_arb``   ``u_arb``                          20,000      none
-=========================  ============  =================================  ==========  ===============================================
+=========================  ============  =================================  ==========  ==========  ===============================================
+Level                      Module        Instances                          Planned     Estimate    Macros
+                                                                            (placed)
+=========================  ============  =================================  ==========  ==========  ===============================================
+Top                        ``mcc_top``   1                                  20,972      13,000      the partitions
+Bank partition             ``mcc_bank``  ``u_bank0`` to ``u_bank3``         22,325      20,000      4 ``fakeram_256x64``, 4 ``fakeram7_64x28``
+Arbiter partition          ``mcc_arb``   ``u_arb``                          20,782      20,000      none
+=========================  ============  =================================  ==========  ==========  ===============================================
+
+Over all levels, with the bank four times, that is 131,054 cells at
+placement, against the requirements' estimate of about 113,000. Synthesis
+gives fewer (114,238 in R20): placement adds the buffers and inverters of
+its repair of slew, capacitance, fanout and timing. The final databases
+hold more again (139,808): the clock trees and
+the hold buffers of the timing ECOs. Every count is in the run record of
+R20 (``make cell-counts``).
 
 The sizes that shape the design are listed below.
 

@@ -82,4 +82,16 @@ R18   mcc_bank  release: GDS, sign-off         +0.0005   0         +0.0069    0 
 R18   mcc_arb   release: GDS, sign-off         +0.0078   0         +0.0099    0         0     2,784       r18_tag_pads.rst
 R18   mcc_top   release: GDS, sign-off         +0.0022   0         +0.0149    0         0     3,287       r18_tag_pads.rst
 R18   levels    release: flat timing           +0.0022   \-        +0.0069    \-        \-    \-          r18_tag_pads.rst
+R19   mcc_top   rebuild of release 1.1, final  +0.0032   0         +0.0149    0         \-    \-          r19_functional_eco.rst
+R19   mcc_top   ECO trial, unrouted            \-        \-        \-         \-        \-    \-          r19_functional_eco.rst
+R20   mcc_bank  release 1.2: sign-off          +0.0005   0         +0.0069    0         0     3,313       r20_release_1_2.rst
+R20   mcc_arb   release 1.2: sign-off          +0.0078   0         +0.0099    0         0     2,784       r20_release_1_2.rst
+R20   mcc_top   functional ECO, final          +0.0032   0         +0.0149    0         0     \-          r20_release_1_2.rst
+R20   mcc_top   release 1.2: sign-off          +0.0028   0         +0.0149    0         0     \-          r20_release_1_2.rst
+R20   levels    release 1.2: flat timing       +0.0028   \-        +0.0069    \-        \-    \-          r20_release_1_2.rst
+R21   mcc_bank  release 1.2: release run       +0.0005   0         +0.0069    0         0     3,313       r21_release_runs.rst
+R21   mcc_arb   release 1.2: release run       +0.0078   0         +0.0099    0         0     2,784       r21_release_runs.rst
+R21   mcc_top   functional ECO, final          +0.0032   0         +0.0149    0         0     \-          r21_release_runs.rst
+R21   mcc_top   release 1.2: release run       +0.0028   0         +0.0149    0         0     3,287       r21_release_runs.rst
+R21   levels    release 1.2: flat timing       +0.0028   \-        +0.0069    \-        \-    \-          r21_release_runs.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

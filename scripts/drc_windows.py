@@ -11,11 +11,17 @@
 # each run the windows it read and its verdict, and how many windows of the
 # die have been read at least once over all the runs given.
 #
-# A window is named by the cell of the die grid that holds the centre of
-# most of its layers' bounding boxes (layers that the cut does not clip,
-# such as the die boundary or rails, are outvoted). Fails if a run has no
-# report, no drc check or no window, or if the number of windows of the die
-# differs from the one that the check's note gives.
+# A window file holds every shape that overlaps its window and its halo,
+# uncut, so long wires and straps reach far beyond it, and over an SRAM
+# (an empty cell in the GDS) the cell rows lie only in the halo. A window
+# is therefore named by the cell of the die grid that holds the largest
+# area of its shapes, among the cells beside those that the centres of
+# its layers' bounding boxes point to; layers as large as the die (the
+# boundary) are left out. Fails if a run has no report, no drc check or no
+# window, if two cells tie, if two window files of one run name the same
+# cell, or if the number of windows of the die differs from the one that
+# the check's note gives. (Naming by the bounding boxes' centres alone took
+# two windows over SRAMs of the top for their northern neighbours.)
 #
 # Run with $PYTHON_EXE (the klayout module).
 
@@ -40,7 +46,9 @@ def window_cell(path, columns, rows, width, height):
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
+    column_width, row_height = width / columns, height / rows
     votes = collections.Counter()
+    regions = []
     for index in layout.layer_indexes():
         box = top.bbox_per_layer(index)
         if box.empty():
@@ -48,14 +56,30 @@ def window_cell(path, columns, rows, width, height):
         box = box.to_dtype(layout.dbu)
         if box.width() >= 0.9 * width and box.height() >= 0.9 * height:
             continue
+        regions.append(kdb.Region(top.begin_shapes_rec(index)).merged())
         cx = (box.left + box.right) / 2.0
         cy = (box.bottom + box.top) / 2.0
-        column = min(columns - 1, max(0, int(cx / (width / columns))))
-        row = min(rows - 1, max(0, int(cy / (height / rows))))
+        column = min(columns - 1, max(0, int(cx / column_width)))
+        row = min(rows - 1, max(0, int(cy / row_height)))
         votes[column, row] += 1
     if not votes:
-        fail("%s holds no clipped shape" % path)
-    return votes.most_common(1)[0][0]
+        fail("%s holds no shape" % path)
+    candidates = set()
+    for (column, row), _ in votes.most_common(3):
+        for dc in (-1, 0, 1):
+            for dr in (-1, 0, 1):
+                if 0 <= column + dc < columns and 0 <= row + dr < rows:
+                    candidates.add((column + dc, row + dr))
+    areas = {}
+    for column, row in candidates:
+        cell_box = kdb.DBox(column * column_width, row * row_height,
+                            (column + 1) * column_width, (row + 1) * row_height).to_itype(layout.dbu)
+        areas[column, row] = sum((region & kdb.Region(cell_box)).area() for region in regions)
+    ranked = sorted(areas.items(), key=lambda item: (-item[1], item[0]))
+    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        fail("%s: cells c%dr%d and c%dr%d hold equal areas of its shapes" % (
+            path, ranked[0][0][0], ranked[0][0][1], ranked[1][0][0], ranked[1][0][1]))
+    return ranked[0][0]
 
 
 def main():
