@@ -24,7 +24,7 @@
       "+test=axi_error",
       "+test=core_reset,core_reset_traffic,core_reset_first",
       "+test=apb_reset",
-      "+test=registers",
+      "+test=registers,control_reset",
       "+test=victim",
       "+test=starve",
       "+test=random +seed=2",

@@ -11,7 +11,7 @@ state of the outputs after reset, the clock insertion delay across both
 levels, and flat timing of the top with its partitions. Each is a make
 target in ``flow/checks.mk`` and writes its results under
 ``build/checks``. The functional ECO of release 1.2 adds the checks of
-section 8.
+section 8, and section 9 covers the spare cells.
 
 The checks are listed below.
 
@@ -405,8 +405,9 @@ unparsed line.
 |                            |                                              | cell moved or changed size               |
 +----------------------------+----------------------------------------------+------------------------------------------+
 | ``cell-counts``            | each level's standard cells by kind at       | every database is read; it judges no     |
-|                            | placement and in the final database, and the | limit                                    |
-|                            | SLVT share                                   |                                          |
+|                            | placement and in the final database, the     | limit                                    |
+|                            | SLVT share, and the spare cells and their    |                                          |
+|                            | tie cells apart (section 9)                  |                                          |
 +----------------------------+----------------------------------------------+------------------------------------------+
 | ``drc-draws``              | three further draws (``--seed``) of the      | each draw's verdict is printed; the      |
 |                            | sign-off command's sampled layout rules      | script fails if a draw has no report,    |
@@ -465,3 +466,119 @@ Each of these is seen to fail on a bad input:
 of the frozen design differ from release commit ...``, naming
 ``rtl/top/mcc_config.sv``); that case is not kept as a target. The cell
 counts judge no limit and have no bad input.
+
+9 Spare cells
+=============
+
+Every level carries groups of spare cells for metal-only ECOs, which
+``flow/spares.tcl`` inserts after global placement. Spare cells are named
+``spare_gG_K`` and the tie cells of their group ``spare_gG_tieT``. Every
+input of a spare, the clock of a spare flip-flop included, is tied low by
+a tie cell of its group, and no output is connected. The flow writes a
+spare list at placement (``3_place_spares.txt``) and from the final
+database (``spares.txt``), one line per cell with its master, its role
+(``spare`` or ``tie``), its group and its placed origin in um.
+
+9.1 Spare check
+---------------
+
+``scripts/check_spares.py`` reads a spare list, the level's DEF and the
+standard-cell LEF files of ``SC_LEFS``, from which it takes the pin
+directions and cell classes. It fails on each of the faults below.
+
++----------------------------------------------+----------------------------------------------------+
+| Fault                                        | Failure line                                       |
++==============================================+====================================================+
+| a listed cell is not in the DEF, has another | ``is listed but not in the DEF``, ``is MASTER in   |
+| master, or sits elsewhere than listed        | the DEF``, ``is at X Y, listed at X Y``            |
++----------------------------------------------+----------------------------------------------------+
+| a DEF component named ``spare_`` is not      | ``is not in the spare list``                       |
+| listed                                       |                                                    |
++----------------------------------------------+----------------------------------------------------+
+| an input of a spare is on no net, on a net   | ``floats``, ``which no tie cell of the list        |
+| that no listed tie cell drives, or on a tie  | drives``, ``of another group``                     |
+| net of another group                         |                                                    |
++----------------------------------------------+----------------------------------------------------+
+| an output of a spare is on a net             | ``output PIN of spare NAME is on net NET``         |
++----------------------------------------------+----------------------------------------------------+
+| a listed tie cell drives anything but spare  | ``not a spare input``, ``drives port``,            |
+| inputs, or drives no spare                   | ``drives no spare``                                |
++----------------------------------------------+----------------------------------------------------+
+| a logic cell lies farther than the level's   | ``lies D um from its nearest spare group``         |
+| reach from the centre of its nearest group   |                                                    |
++----------------------------------------------+----------------------------------------------------+
+
+The logic cells are the standard cells of the LEF files that the list does
+not name, less fillers, decaps and taps (LEF class ``CORE SPACER`` or
+``CORE WELLTAP``). SRAMs and partition instances are not counted. A
+group's centre is the mean origin of its spares, and a logic cell's
+distance is taken from its origin. The reach is 30 um at every level for
+now (``SPARE_REACH_mcc_bank``, ``SPARE_REACH_mcc_arb`` and
+``SPARE_REACH_mcc_top`` in ``flow/checks.mk``).
+
+The check prints the groups, the spares by master, the tie cells, the
+spares as a percentage of the logic cells, and the largest and the 99th
+percentile distance with the farthest cell. A missing file, a list line
+out of format, a DEF without ``UNITS DISTANCE MICRONS``, ``COMPONENTS``,
+``NETS`` or ``END DESIGN``, a section whose count differs from the
+statements read, an unparsed line, or a standard-cell master that no LEF
+file defines fails the check. The DEF is read as a stream, and only the
+nets that touch a ``spare_`` cell are kept, so the top's final DEF of
+about 140 MB is read in 2 s.
+
+The targets are listed below.
+
+=======================  =============================================================================
+Target                   Reads
+=======================  =============================================================================
+``check-spares``         ``final.def`` and ``spares.txt`` of every level in ``CHECK_INPUT``
+``check-spares-bank``    a DEF written from the bank's ``3_place.odb``, with ``3_place_spares.txt``
+``check-spares-bad``     the bad inputs of section 9.3
+=======================  =============================================================================
+
+9.2 Spare flip-flops and the scan checks
+----------------------------------------
+
+Spare flip-flops (``SDFHx1``) are on no scan chain. The floorplan check
+(``scripts/check_floorplan.py``) fails on a scan flip-flop that no chain
+reaches, and exempts only the flip-flops that the level's
+``3_place_spares.txt`` names as spares and whose every input is on a net
+that tie cells of the list alone drive. Without the list no flip-flop is
+exempt. ``scripts/scan_shift.py`` traces the chains from the scan ports,
+so it never meets a spare flip-flop.
+
+9.3 Bad inputs
+--------------
+
+The small case in ``tests/cases/spares`` has two groups, four logic cells
+and a tap, filler and decap, and passes at a reach of 20 um. Each of its
+faulty copies, and each bad input of the floorplan exemption, must fail
+with the failure line below. The floorplan cases are built from the
+bank's placed database and spare list in ``CHECK_INPUT``.
+
++------------------------------------------+----------------------------------------------------------+
+| Bad input                                | Expected failure                                         |
++==========================================+==========================================================+
+| ``floating_input.def``, input B of       | ``input B of spare spare_g0_1 floats``                   |
+| ``spare_g0_1`` off its tie net           |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| ``driving_output.def``, ``spare_g1_0``   | ``output Y of spare spare_g1_0 is on net n1``            |
+| drives net ``n1``                        |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| ``unlisted_spare.def``, a component      | ``component spare_g0_3 (BUFx2_ASAP7_75t_R) is not in the |
+| ``spare_g0_3`` that the list lacks       | spare list``                                             |
++------------------------------------------+----------------------------------------------------------+
+| ``far_cell.def``, an inverter 29.7 um    | ``logic cell u_far lies 29.725 um from its nearest spare |
+| from both groups                         | group (group 0), limit 20 um``                           |
++------------------------------------------+----------------------------------------------------------+
+| the bank's spare list without its first  | ``1 scan flops on no chain, e.g. NAME``                  |
+| spare flip-flop                          |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| ``spares_scan_bad/untie_flop.tcl`` moves | ``spare flop NAME: input SI is not held by a tie cell of |
+| that flip-flop's SI onto a logic net     | the spare list``                                         |
++------------------------------------------+----------------------------------------------------------+
+
+``tests/test_spares.py`` runs the small case in CI, with further faults
+made from it: a missing, resized or moved spare, an input held by logic or
+by a tie cell of another group, a tie cell that drives logic, a spare that
+drives a port, and DEF and list files that cannot be read.

@@ -585,6 +585,55 @@ banks on the top's track grid (11.934 um), and 54 um, 122.58 um and 40 um
 tall for the south strip, the bank row and the north strip. That gives a
 die of 425.09 x 216.81 um, 1.96 times as wide as tall.
 
+10.3 Spare cells
+----------------
+
+Every level carries spare cells, so that a later fix can be made by a
+metal-only ECO. They are placed after global placement and before the
+clock tree, in groups of 12 cells. Each group has the kinds that the
+level's own synthesized logic uses most, two scan flip-flops and an
+``AO22x1``, which serves as a 2:1 multiplexer because the library has no
+multiplexer cell. Every cell is the RVT flavour at its smallest drive.
+
+=========  ===========================================================================  ========  ==========
+Level      Cells of one group                                                           Groups    Spares
+=========  ===========================================================================  ========  ==========
+Bank       ``AO21x1`` x2, ``NOR2x1`` x2, ``SDFHx1`` x2, ``INVx1``, ``BUFx2``,           28        336
+           ``NAND2x1``, ``OAI22x1``, ``OAI21x1``, ``AO22x1``
+Arbiter    ``AO21x1`` x2, ``NOR2x1`` x2, ``SDFHx1`` x2, ``OA21x2``, ``INVx1``,          26        312
+           ``BUFx2``, ``NAND2x1``, ``AOI21x1``, ``AO22x1``
+Top        ``SDFHx1`` x2, ``INVx1`` x2, ``AO21x1`` x2, ``BUFx2``, ``NOR2x1``,           33        396
+           ``OA21x2``, ``NAND2x1``, ``AO32x1``, ``AO22x1``
+=========  ===========================================================================  ========  ==========
+
+In the synthesized bank, ``AO21``, the flip-flops, ``NOR2``, buffers,
+inverters, ``NAND2``, ``OAI22`` and ``OAI21`` are the most frequent
+functions, in that order. The arbiter uses ``OA21`` and ``AOI21`` in their
+place, and the top ``AO32``. The number of groups is 1.5% of the level's
+logic cells at placement divided by 12 in a partition, and 2% at the top,
+whose logic lies thinly along the channels and strips. The groups are
+centred by k-means over the logic cells' places, started farthest-first so
+that sparse corners get a group, and each centre is moved onto the nearest
+logic cell, so that a group always lies in rows that the logic uses. Every
+logic cell must have a group centre within 20 um in a partition and within
+50 um at the top.
+
+Each spare's inputs, the flip-flops' clock, scan enable and scan input
+included, are tied low by a ``TIELOx1`` of its group, one for every three
+spares, so that reconnecting one spare frees a short tie net that reaches
+two others at most. No output is connected. The spares, their tie cells
+and tie nets are ``dont_touch``, so that no repair, the router and the
+fill leave them as placed, and their names begin with ``spare_``. The spare
+flip-flops are not ``dont_touch``, because the tree builder stops on a
+``dont_touch`` flip-flop. They are on no clock tree and in no scan chain.
+A tied clock keeps them out of the tree builder's balancing and out of
+every clock check, and a spare in a chain would need its scan input and
+enable wired, so it could not be reconnected by its tie net alone. A
+flip-flop that an ECO takes into use is clocked from the nearest leaf net
+of the register tree and stays outside the chains. The spares add about
+1.5% to the cells and less than that to the cell area, inside the
+utilization at floorplan that the requirements give.
+
 11 Clock, power and scan
 ========================
 

@@ -49,7 +49,7 @@ $(BUILD)/$(LEVEL_$(1))/5_2_eco.odb: $(BUILD)/$(LEVEL_$(1))/5_2_eco.hash $(BUILD)
 	@touch $$@
 
 $(BUILD)/$(LEVEL_$(1))/final.hash: $(BUILD)/$(LEVEL_$(1))/5_2_eco.odb FORCE
-	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/5_2_eco.odb $(BACKEND_COMMON) flow/finish.tcl \
+	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/5_2_eco.odb $(BACKEND_COMMON) flow/finish.tcl flow/spares.tcl \
 		$(SDC_PLACE_$(1)))
 
 $(BUILD)/$(LEVEL_$(1))/final.odb: $(BUILD)/$(LEVEL_$(1))/final.hash $(BUILD)/$(LEVEL_$(1))/5_2_eco.odb

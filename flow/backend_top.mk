@@ -57,7 +57,7 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_2_eco.hash $(TOP_DIR)/5_route.odb
 	@touch $@
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_eco.odb FORCE
-	$(call write_hash,$(TOP_DIR)/5_2_eco.odb $(BACKEND_TOP_COMMON) flow/finish_top.tcl \
+	$(call write_hash,$(TOP_DIR)/5_2_eco.odb $(BACKEND_TOP_COMMON) flow/finish_top.tcl flow/spares.tcl \
 		$(SDC_PLACE_top) $(PARTITION_VIEWS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/5_2_eco.odb

@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk    Scan, reset, clock tree and flat timing checks
+# checks.mk    Scan, reset, clock tree, flat timing and spare checks
 # =============================================================================
 
 # Layout databases are read from CHECK_INPUT, which may be another build
@@ -19,7 +19,8 @@ CHECK_FILTER := grep -v -E '^\[(INFO|WARNING)|^Warning|^$$'
 .PHONY: check-scan check-scan-bank check-scan-arb check-scan-top check-scan-bad \
 	check-reset-xprop check-reset-xprop-bad \
 	check-clock-levels check-clock-levels-bad \
-	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad
+	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad \
+	check-spares check-spares-bank check-spares-bad check-spares-scan-bad
 
 # =============================================================================
 # Scan shift
@@ -266,6 +267,92 @@ check-flat-timing-bad:
 	@echo "flat_timing.tcl rejects the missing SPEF, the cut period, the hold margin, the constraints without a port reference and the slow lane pin"
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Farthest a logic cell may lie from the centre of its nearest spare group,
+# in um
+SPARE_REACH_mcc_bank := 20
+SPARE_REACH_mcc_arb  := 20
+SPARE_REACH_mcc_top  := 50
+
+SPARE_DIR   := $(CHECK_DIR)/spares
+SPARE_CASES := tests/cases/spares
+
+# One level's spare list against its DEF. Arguments: level, spare list,
+# DEF, reach.
+spare_check = python3 scripts/check_spares.py $(1) --list $(2) --def $(3) --lef $(SC_LEFS) --max-distance $(4)
+
+# The final DEF of every level, each checked before the verdict
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	$(foreach level,mcc_bank mcc_arb mcc_top,\
+		$(call spare_check,$(level),$(CHECK_INPUT)/$(level)/spares.txt,$(CHECK_INPUT)/$(level)/final.def,$(SPARE_REACH_$(level))) \
+			| tee $(SPARE_DIR)/$(level)_final.txt || failed=1; echo;) \
+	exit $$failed
+
+# The bank at placement, from a DEF of its placed database
+check-spares-bank:
+	@mkdir -p $(SPARE_DIR)
+	@test -f $(CHECK_INPUT)/mcc_bank/3_place.odb \
+		|| { echo "FAIL no database $(CHECK_INPUT)/mcc_bank/3_place.odb"; exit 1; }
+	DATABASE=$(CHECK_INPUT)/mcc_bank/3_place.odb DEF=$(SPARE_DIR)/mcc_bank_3_place.def \
+		$(CHECK_OPENROAD) scripts/write_def.tcl > $(SPARE_DIR)/mcc_bank_3_place_def.log 2>&1 \
+		|| { tail -5 $(SPARE_DIR)/mcc_bank_3_place_def.log; exit 1; }
+	$(call spare_check,mcc_bank,$(CHECK_INPUT)/mcc_bank/3_place_spares.txt,$(SPARE_DIR)/mcc_bank_3_place.def,$(SPARE_REACH_mcc_bank)) \
+		| tee $(SPARE_DIR)/mcc_bank_3_place.txt
+
+# The small case passes at a reach of 20 um, and each of its four faulty
+# copies must fail with its own message alone
+SPARE_BAD_CASES := \
+	"floating_input:input B of spare spare_g0_1 floats" \
+	"driving_output:output Y of spare spare_g1_0 is on net n1" \
+	"unlisted_spare:component spare_g0_3 (BUFx2_ASAP7_75t_R) is not in the spare list" \
+	"far_cell:logic cell u_far lies 29.725 um from its nearest spare group (group 0), limit 20 um"
+
+check-spares-bad: check-spares-scan-bad
+	@mkdir -p $(SPARE_DIR)/bad
+	@$(call spare_check,spare_case,$(SPARE_CASES)/spares.txt,$(SPARE_CASES)/good.def,20) > $(SPARE_DIR)/bad/good.log 2>&1 \
+		|| { cat $(SPARE_DIR)/bad/good.log; echo "FAIL check_spares.py failed the good case"; exit 1; }
+	@for item in $(SPARE_BAD_CASES); do \
+		case=$${item%%:*}; expected="FAIL $${item#*:}"; log=$(SPARE_DIR)/bad/$$case.log; \
+		if $(call spare_check,spare_case,$(SPARE_CASES)/spares.txt,$(SPARE_CASES)/$$case.def,20) > $$log 2>&1; then \
+			cat $$log; echo "FAIL check_spares.py passed $$case"; exit 1; fi; \
+		[ "$$(grep '^FAIL' $$log)" = "$$expected" ] \
+			|| { cat $$log; echo "FAIL check_spares.py missed: $$expected"; exit 1; }; \
+		echo "$$case: $$expected"; \
+	done
+	@echo "check_spares.py rejects the open input, the driving spare, the unlisted spare and the far cell"
+
+# The floorplan check leaves spare flops off the chains only when the spare
+# list names them and its tie cells hold every input. The placed bank must
+# fail with the first spare flop left out of a copy of the list, and with
+# that flop's SI moved onto a logic net.
+SPARE_SCAN_DIR := $(SPARE_DIR)/scan_bad
+
+check-spares-scan-bad:
+	@mkdir -p $(SPARE_SCAN_DIR)
+	@test -f $(CHECK_INPUT)/mcc_bank/3_place_spares.txt \
+		|| { echo "FAIL no spare list $(CHECK_INPUT)/mcc_bank/3_place_spares.txt"; exit 1; }
+	@flop=$$(awk '$$2 ~ /^SDFH/ && $$3 == "spare" {print $$1; exit}' $(CHECK_INPUT)/mcc_bank/3_place_spares.txt); \
+	[ -n "$$flop" ] || { echo "FAIL no spare flop in $(CHECK_INPUT)/mcc_bank/3_place_spares.txt"; exit 1; }; \
+	grep -v "^$$flop " $(CHECK_INPUT)/mcc_bank/3_place_spares.txt > $(SPARE_SCAN_DIR)/unlisted_flop.txt; \
+	DATABASE=$(CHECK_INPUT)/mcc_bank/3_place.odb SPARE_FLOP=$$flop OUT=$(SPARE_SCAN_DIR)/untied_flop.odb \
+		$(CHECK_OPENROAD) tests/cases/spares_scan_bad/untie_flop.tcl > $(SPARE_SCAN_DIR)/untie_flop.log 2>&1 \
+		|| { tail -5 $(SPARE_SCAN_DIR)/untie_flop.log; exit 1; }; \
+	for item in "unlisted_flop:--odb $(CHECK_INPUT)/mcc_bank/3_place.odb --spares $(SPARE_SCAN_DIR)/unlisted_flop.txt:1 scan flops on no chain, e.g. $$flop" \
+		"untied_flop:--odb $(SPARE_SCAN_DIR)/untied_flop.odb --spares $(CHECK_INPUT)/mcc_bank/3_place_spares.txt:spare flop $$flop: input SI is not held by a tie cell of the spare list"; do \
+		IFS=: read -r case arguments expected <<< "$$item"; log=$(SPARE_SCAN_DIR)/$$case.log; \
+		if BUILD_ROOT=$(CHECK_INPUT) $(OPENROAD) -python scripts/check_floorplan.py mcc_bank --build $(CHECK_INPUT) \
+			$$arguments > $$log 2>&1; then cat $$log; echo "FAIL check_floorplan.py passed $$case"; exit 1; fi; \
+		grep -q -x -F "FAIL $$expected" $$log \
+			|| { grep -E '^(FAIL|     )' $$log; echo "FAIL check_floorplan.py missed: $$expected"; exit 1; }; \
+		echo "$$case: FAIL $$expected"; \
+	done
+	@echo "check_floorplan.py rejects the unlisted and the untied spare flop"
+
+# =============================================================================
 # Every bad case
 # =============================================================================
 
@@ -277,17 +364,16 @@ check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-fla
 
 # Each level's cells after synthesis, at placement and in the final
 # database, by kind, and over all levels with the bank counted four times.
-# The top's placement is release 1.1's, which the functional ECO keeps, and
-# its final database and synthesis are the ECO's.
+# Spare cells and their tie cells (prefix spare_) are counted apart.
 CELL_COUNTS := $(CHECK_DIR)/cell_counts.txt
 
 .PHONY: cell-counts
 cell-counts:
 	@mkdir -p $(CHECK_DIR) && rm -f $(CELL_COUNTS).part
-	@echo "level stage instances standard logic flops latches clock_gates buffers_inverters ties taps fillers decaps macros slvt slvt_pct" > $(CELL_COUNTS).part
+	@echo "level stage instances standard logic flops latches clock_gates buffers_inverters ties taps fillers decaps macros spares spare_ties slvt slvt_pct" > $(CELL_COUNTS).part
 	@for item in mcc_bank:place:$(BUILD)/mcc_bank/3_place.odb mcc_bank:final:$(BUILD)/mcc_bank/final.odb \
 		mcc_arb:place:$(BUILD)/mcc_arb/3_place.odb mcc_arb:final:$(BUILD)/mcc_arb/final.odb \
-		mcc_top:place:$(BUILD)/mcc_top/3_place.odb mcc_top:final:$(ECO_DIR)/final.odb; do \
+		mcc_top:place:$(BUILD)/mcc_top/3_place.odb mcc_top:final:$(BUILD)/mcc_top/final.odb; do \
 		IFS=: read -r level stage database <<< "$$item"; \
 		LEVEL=$$level STAGE=$$stage DATABASE=$$database OUT=$(CELL_COUNTS).part \
 			$(CHECK_OPENROAD) scripts/cell_counts.tcl > $(CHECK_DIR)/cell_counts_$${level}_$$stage.log 2>&1 \
@@ -295,5 +381,5 @@ cell-counts:
 	done
 	@python3 scripts/cell_table.py $(CELL_COUNTS).part \
 		--synth mcc_bank=$(BUILD)/mcc_bank/synth_summary.txt mcc_arb=$(BUILD)/mcc_arb/synth_summary.txt \
-		mcc_top=$(ECO_DIR)/synth_summary.txt
+		mcc_top=$(BUILD)/mcc_top/synth_summary.txt
 	@mv $(CELL_COUNTS).part $(CELL_COUNTS)

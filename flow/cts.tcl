@@ -63,9 +63,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # SRAMs on the register tree
 # =============================================================================
 
-# Leaf buffers are the drivers of the flip-flop clock nets
+# Leaf buffers are the drivers of the flip-flop clock nets. A spare
+# flip-flop's clock is a tie net, so spares are left out.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         continue

@@ -1,11 +1,14 @@
 # =============================================================================
-# eco_func.mk    Release 1.2: a functional ECO on the routed top of release 1.1
+# eco_func.mk    A functional ECO on the routed top of a released design
 # =============================================================================
 #
-# The frozen design of release 1.1 (rtl/, tb/, the layout scripts and
-# constraints) stays as it is, so that make rebuilds its databases in
-# $(BUILD)/mcc_bank, mcc_arb and mcc_top by the usual stages. Release 1.2
-# is built beside it, in $(ECO_ROOT):
+# Release 1.2 was made so, on release 1.1's routed top; release 2.0 took
+# that change into rtl/ and tb/ and holds no patch. For the next ECO, the
+# released design (rtl/, tb/, the layout scripts and constraints) stays as
+# it is, so that make rebuilds its databases in $(BUILD)/mcc_bank, mcc_arb
+# and mcc_top by the usual stages, and the changes go into eco/ as
+# patches. The start release is a parameter: make ... ECO_RELEASE=COMMIT.
+# The changed top is built beside the release, in $(ECO_ROOT):
 #   1. eco-source: a copy of rtl/ and tb/ with the patches of eco/ applied
 #      (the RTL change and the bench's test of it);
 #   2. the copy's top is synthesised by the same script into
@@ -26,12 +29,14 @@
 ECO_ROOT   := $(BUILD)/eco
 ECO_SOURCE := $(ECO_ROOT)/source
 ECO_DIR    := $(ECO_ROOT)/mcc_top
-ECO_PREFIX := eco12
+ECO_PREFIX ?= eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-# The release whose routed top the ECO starts from, and the frozen files
-# that must be that release's own for make to rebuild it
-RELEASE_COMMIT := ca360660151a40c7676ce86abe393fa910b17c8b
+# The release whose routed top the ECO starts from (its commit, given on
+# make's command line), and the frozen files that must be that release's
+# own for make to rebuild it
+ECO_RELEASE ?=
+RELEASE_COMMIT = $(ECO_RELEASE)
 FROZEN_FILES = $(filter-out %.mk,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) flow constraints 2>/dev/null)) \
 	flow/platform.mk designs/mcc_top.json designs/mcc_bank.json designs/mcc_arb.json \
 	$(FILES_mcc_top) $(wildcard tb/*.sv tb/models/*.v)
@@ -39,12 +44,27 @@ FROZEN_FILES = $(filter-out %.mk,$(shell git ls-tree -r --name-only $(RELEASE_CO
 .PHONY: frozen-unchanged eco-source eco-synth eco-patch eco-func final-eco eco-test-first
 
 frozen-unchanged:
+	@test -n "$(RELEASE_COMMIT)" || { echo "FAIL no start release: make $@ ECO_RELEASE=COMMIT"; exit 1; }
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
 		|| { echo "FAIL release commit $(RELEASE_COMMIT) is not in this checkout's history"; exit 1; }
 	@git diff --quiet $(RELEASE_COMMIT) -- $(FROZEN_FILES) \
 		|| { git diff --stat $(RELEASE_COMMIT) -- $(FROZEN_FILES); \
 		     echo "FAIL these files of the frozen design differ from release commit $(RELEASE_COMMIT)"; exit 1; }
 	@echo "frozen design equal to release commit $(RELEASE_COMMIT): $(words $(FROZEN_FILES)) files"
+
+# The check must fail against release 1.1 (commit ca36066), whose CONTROL
+# reset value and bench differ from this checkout's, and without a start
+.PHONY: frozen-unchanged-bad
+frozen-unchanged-bad:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory frozen-unchanged ECO_RELEASE=ca360660151a40c7676ce86abe393fa910b17c8b \
+		> $(BUILD)/frozen-bad.log 2>&1; then cat $(BUILD)/frozen-bad.log; \
+		echo "FAIL frozen-unchanged passed against release 1.1"; exit 1; fi
+	@grep -q 'rtl/top/mcc_config.sv' $(BUILD)/frozen-bad.log && grep -q 'tb/mcc_tb.sv' $(BUILD)/frozen-bad.log \
+		|| { cat $(BUILD)/frozen-bad.log; echo "FAIL frozen-unchanged missed the changed RTL or bench"; exit 1; }
+	@if $(MAKE) --no-print-directory frozen-unchanged ECO_RELEASE= > $(BUILD)/frozen-bad.log 2>&1; then \
+		echo "FAIL frozen-unchanged passed without a start release"; exit 1; fi
+	@echo "frozen-unchanged fails against release 1.1 and without a start release"
 
 # =============================================================================
 # Patched copy of the RTL and the bench
@@ -164,19 +184,25 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PARTITION_GDS)
 final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
 # =============================================================================
-# The bench's new test on the release's RTL
+# A new test on the RTL before its change
 # =============================================================================
 
-# The patched bench on the unpatched RTL of release 1.1: control_reset must
-# fail there, on the value that CONTROL reads after reset
+# The bench's test control_reset (release 1.2's change, now in rtl/ and
+# tb/) on the RTL of release 1.1 (commit ca36066), taken from history:
+# it must fail there, on the value that CONTROL reads after reset
+TEST_FIRST_COMMIT := ca360660151a40c7676ce86abe393fa910b17c8b
 ECO_FIRST_DIR := $(ECO_ROOT)/test_first
 
-eco-test-first: $(ECO_SOURCE)/applied
-	@mkdir -p $(ECO_FIRST_DIR)
+eco-test-first:
+	@rm -rf $(ECO_FIRST_DIR) && mkdir -p $(ECO_FIRST_DIR)/old
+	@git archive $(TEST_FIRST_COMMIT) rtl | tar -x -C $(ECO_FIRST_DIR)/old \
+		|| { echo "FAIL commit $(TEST_FIRST_COMMIT) is not in this checkout's history"; exit 1; }
+	@! cmp -s rtl/top/mcc_config.sv $(ECO_FIRST_DIR)/old/rtl/top/mcc_config.sv \
+		|| { echo "FAIL the RTL of release 1.1 equals this checkout's"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
 		--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 		--top-module $(BENCH_TOP_mcc_top) --Mdir $(ECO_FIRST_DIR) -o bench \
-		$(FILES_mcc_top) $(wildcard tb/models/*.v) $(wildcard $(ECO_SOURCE)/tb/*.sv) \
+		$(addprefix $(ECO_FIRST_DIR)/old/,$(FILES_mcc_top)) $(wildcard tb/models/*.v) $(wildcard tb/*.sv) \
 		> $(ECO_FIRST_DIR)/build.log 2>&1 || { tail -30 $(ECO_FIRST_DIR)/build.log; exit 1; }
 	@if $(ECO_FIRST_DIR)/bench +test=control_reset +period_ns=$(PERIOD_NS_mcc_top) +verilator+quiet \
 		< /dev/null > $(ECO_FIRST_DIR)/control_reset.log 2>&1 \

@@ -103,6 +103,8 @@ puts "M4 pads trimmed: $pads, of [llength $trimmed] via definitions"
 
 # The router's patches live only in the database and the DEF, so both are
 # written before extraction
+source [file dirname [info script]]/spares.tcl
+write_spare_list $build_dir/spares.txt
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 

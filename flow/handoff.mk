@@ -57,11 +57,13 @@ endef
 # final stage with its database.
 $(eval $(call handoff_copy,$(HANDOFF_LEVEL).gds,$(HANDOFF_SOURCE)/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_LEVEL).v,$(HANDOFF_SOURCE)/final.v))
+$(eval $(call handoff_copy,$(HANDOFF_LEVEL).spares.txt,$(HANDOFF_SOURCE)/spares.txt,$(HANDOFF_SOURCE)/final.odb))
 $(eval $(call handoff_copy,$(HANDOFF_LEVEL).spef,$(HANDOFF_SOURCE)/final.spef,$(HANDOFF_SOURCE)/final.odb))
 
 # Partitions
 define handoff_partition
 $(eval $(call handoff_copy,partitions/$(1).v,$(BUILD)/$(1)/final.v))
+$(eval $(call handoff_copy,partitions/$(1).spares.txt,$(BUILD)/$(1)/spares.txt,$(BUILD)/$(1)/final.odb))
 $(eval $(call handoff_copy,partitions/$(1).spef,$(BUILD)/$(1)/final.spef,$(BUILD)/$(1)/final.odb))
 $(eval $(call handoff_copy,partitions/$(1).lef,$(BUILD)/$(1)/$(1).lef))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,partitions/$(1)_$(corner).lib,$(BUILD)/$(1)/$(1)_$(corner).lib)))
@@ -135,11 +137,12 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
 
 HANDOFF_FILES := $(HANDOFF_LEVEL).gds $(HANDOFF_LEVEL).lef \
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LEVEL)_$(corner).lib) \
-                 $(HANDOFF_LEVEL).v $(HANDOFF_LEVEL).spef \
+                 $(HANDOFF_LEVEL).v $(HANDOFF_LEVEL).spef $(HANDOFF_LEVEL).spares.txt \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LEVEL).$(mode).sdc) \
                  $(foreach partition,$(HANDOFF_PARTITIONS),partitions/$(partition).v \
                      partitions/$(partition).spef partitions/$(partition).lef \
                      $(foreach corner,$(VIEW_CORNERS),partitions/$(partition)_$(corner).lib) \
+                     partitions/$(partition).spares.txt \
                      $(foreach file,ports func shift,partitions/$(partition).$(file).sdc))
 
 HANDOFF_CORNER_slow    := slow (SS 0.63 V 100 C)
@@ -156,10 +159,12 @@ HANDOFF_LINES := $(call handoff_line,File,View,Corner,Written by) \
   $(call handoff_timing_lines,$(HANDOFF_LEVEL)) \
   $(call handoff_line,$(HANDOFF_LEVEL).v,netlist after routing,-,final stage) \
   $(call handoff_line,$(HANDOFF_LEVEL).spef,extracted parasitics,slow and fast,final stage) \
+  $(call handoff_line,$(HANDOFF_LEVEL).spares.txt,spare cells and their places,-,final stage) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$(HANDOFF_LEVEL).$(mode).sdc,constraints of mode $(mode),slow and fast,flow/handoff_sdc.tcl)) \
   $(foreach partition,$(HANDOFF_PARTITIONS), \
     $(call handoff_line,partitions/$(partition).v,netlist after routing,-,final stage) \
     $(call handoff_line,partitions/$(partition).spef,extracted parasitics,slow and fast,final stage) \
+    $(call handoff_line,partitions/$(partition).spares.txt,spare cells and their places,-,final stage) \
     $(call handoff_line,partitions/$(partition).lef,abstract,-,flow/abstract.tcl) \
     $(call handoff_timing_lines,partitions/$(partition)) \
     $(call handoff_line,partitions/$(partition).ports.sdc,port budgets of the partition,slow,constraints) \

@@ -76,7 +76,7 @@ $(BUILD)/$(LEVEL_$(1))/2_pdn.odb: $(BUILD)/$(LEVEL_$(1))/2_pdn.hash $(BUILD)/$(L
 
 $(BUILD)/$(LEVEL_$(1))/3_place.hash: $(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(if $(filter top,$(1)),$(PARTITION_LIBS)) FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(LAYOUT_COMMON) flow/$(PLACE_$(1)).tcl \
-		flow/scan_stitch.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl))
+		flow/scan_stitch.tcl flow/spares.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl))
 
 $(BUILD)/$(LEVEL_$(1))/3_place.odb: $(BUILD)/$(LEVEL_$(1))/3_place.hash $(BUILD)/$(LEVEL_$(1))/2_pdn.odb
 	$$(call openroad_stage,$(PLACE_$(1)),$(LEVEL_$(1)),$(SDC_PLACE_$(1)))

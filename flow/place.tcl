@@ -42,6 +42,13 @@ repair_design
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
 
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+source [file dirname [info script]]/spares.tcl
+insert_spares
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -72,4 +79,5 @@ close $report
 report_checks -path_delay max -group_path_count 5 > $build_dir/3_place_paths.rpt
 report_design_area
 
+write_spare_list $build_dir/3_place_spares.txt
 write_db $build_dir/3_place.odb

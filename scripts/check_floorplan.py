@@ -15,6 +15,8 @@ import sys
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from check_spares import read_spare_list
 
 # =============================================================================
 # Targets of the specification
@@ -391,6 +393,31 @@ def scan_successors(net):
     return inputs, ports
 
 
+def tied_by_list(net, spares):
+    """A net that tie cells of the spare list drive, and nothing else."""
+    if net is None or net.getBTerms():
+        return False
+    drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return bool(drivers) and all(name in spares and spares[name].role == "tie" for name in drivers)
+
+
+def spare_flops(block, spares):
+    """Scan flops that the spare list names and whose every input its tie
+    cells hold."""
+    flops = set()
+    for name, entry in sorted(spares.items()):
+        inst = block.findInst(name)
+        if entry.role != "spare" or inst is None or not inst.getMaster().getName().startswith("SDFH"):
+            continue
+        loose = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                 if iterm.isInputSignal() and not tied_by_list(iterm.getNet(), spares)]
+        if loose:
+            fail("spare flop %s: input %s is not held by a tie cell of the spare list" % (name, loose[0]))
+        else:
+            flops.add(name)
+    return flops
+
+
 def check_scan(args, block, settings):
     exclude = settings.get("scan_exclude", [])
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
@@ -437,9 +464,15 @@ def check_scan(args, block, settings):
     for clock, counts in lengths.items():
         if max(counts) - min(counts) > 1:
             fail("chains on %s are unbalanced: %s" % (clock, counts))
-    stray = len(scan_flops) - len(visited)
-    if stray:
-        fail("%d scan flops on no chain" % stray)
+    # Spare flops stay off the chains, but only those that the spare list
+    # names and ties
+    stray = [inst.getName() for inst in scan_flops if inst.getName() not in visited]
+    spares = spare_flops(block, args.spare_cells)
+    unchained = [name for name in stray if name not in spares]
+    if unchained:
+        fail("%d scan flops on no chain, e.g. %s" % (len(unchained), unchained[0]))
+    if spares:
+        note("%d spare flops of the spare list on no chain" % len([name for name in stray if name in spares]))
 
 
 def check_layers(args):
@@ -459,12 +492,28 @@ def main():
     parser.add_argument("--build", default=os.environ.get("BUILD_ROOT", os.path.join(ROOT, "build")))
     parser.add_argument("--odb", help="placed database (default: BUILD/LEVEL/3_place.odb)")
     parser.add_argument("--def", dest="def_file", help="read this DEF in place of the database")
+    parser.add_argument("--spares", help="spare list (default: BUILD/LEVEL/3_place_spares.txt with the database)")
     args = parser.parse_args()
     if not args.odb:
         args.odb = os.path.join(args.build, args.level, "3_place.odb")
     if not args.def_file and not os.path.exists(args.odb):
         fail("no placed database %s" % args.odb)
         return 1
+
+    # Without a spare list no flop is exempt from the chains
+    args.spare_cells = {}
+    spare_list = args.spares
+    if spare_list is None and not args.def_file:
+        spare_list = os.path.join(args.build, args.level, "3_place_spares.txt")
+        if not os.path.exists(spare_list):
+            note("no spare list %s" % spare_list)
+            spare_list = None
+    if spare_list:
+        try:
+            args.spare_cells = read_spare_list(spare_list)
+        except (OSError, ValueError) as problem:
+            fail("spare list: %s" % problem)
+            return 1
 
     settings = flow_settings(args.level)
     block = load(args).getChip().getBlock()

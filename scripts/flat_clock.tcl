@@ -55,13 +55,35 @@ proc group_of {name} {
     return top
 }
 
+# A spare flip-flop's clock is tied low and is no sink
+proc tied_spare {pin} {
+    set cell [get_cells -of_objects $pin]
+    if {![string match spare_g* [get_property $cell name]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    return [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]
+}
+
 set sinks {}
 set spread 0.0
+set spare_flops 0
 set listing [open $out_dir/sinks_$corner.txt w]
 puts $listing [format "# %-3s %-8s %-9s %8s %8s %8s %s" clock group kind mid_ps early_ps late_ps pin]
 foreach pin [all_registers -clock_pins] {
     set name   [get_full_name $pin]
     set clocks [get_property $pin clocks]
+    if {$clocks eq "" && [tied_spare $pin]} {
+        incr spare_flops
+        continue
+    }
     if {[llength $clocks] != 1} {
         fail "$name is clocked by '[lmap clock $clocks {get_full_name $clock}]'"
         continue
@@ -94,6 +116,7 @@ if {$macros == 0 || $measured != $macros} {
 
 puts [format "flat clock at %s (%s), parasitics of every level, source latency 0" $corner $tag]
 puts ""
+puts "spare flip-flops with a tied clock, not counted as sinks: $spare_flops"
 puts [format "%-5s %-12s %6s %8s %8s %8s %8s %8s %8s" clock sinks count root_ps slew_ps min_ps mean_ps max_ps skew_ps]
 
 # A partition's clock pin is hierarchical and has no arrival of its own, so

@@ -1,10 +1,9 @@
 # =============================================================================
-# mcc_top.toml    Top-level sign-off configuration of release 1.1
+# mcc_top.toml    Top-level sign-off configuration
 # =============================================================================
 #
-# The frozen design: its RTL, bench and layout, which make rebuilds as the
-# start of the functional ECO of release 1.2. Release 1.2's top is signed
-# off by mcc_top_eco.toml. Both read the settings in mcc_top.common.toml.
+# The released top. A functional ECO's top is signed off by
+# mcc_top_eco.toml; both read the settings in mcc_top.common.toml.
 
 include = ["signoff/mcc_top.limits.toml", "signoff/mcc_top.common.toml"]
 design  = "designs/mcc_top.json"

@@ -1,24 +1,21 @@
-# eco: the changes of release 1.2 as patches
+# eco: patches of a functional ECO
 
-Release 1.2 changes one reset value in the top's own logic after release
-1.1 was signed off, and makes the change as a functional ECO on the routed
-top of release 1.1. The frozen design stays as it is: `rtl/`, `tb/`, the
-layout scripts and the constraints are release 1.1's (commit `ca36066`),
-and make rebuilds its databases from them. `make frozen-unchanged` fails if
-any of those files differs from that commit.
+This folder holds the source changes of a functional ECO as patches while
+the released design stays as it is. It holds none now. Release 1.2 changed
+the reset value of `CONTROL` as a functional ECO on the routed top of
+release 1.1 (commit `8317580` holds its patches and scripts); release 2.0
+took that change into `rtl/` and `tb/` and laid out every level again with
+spare cells.
 
-| Patch | Applies to | Change |
-|---|---|---|
-| `mcc_config.patch` | `rtl/top/mcc_config.sv` | `CONTROL` resets to `0x0000_0102` (`MARGIN` 2, `CHROMA_VSUB` 1) |
-| `mcc_tb.patch` | `tb/mcc_tb.sv` | the test `control_reset` and the bench's register model with the new reset value |
+The next ECO starts from a release named on make's command line:
 
-`make eco-source` copies `rtl/` and `tb/` to `build/eco/source` and applies
-every patch here; release 1.2's design description
-(`designs/mcc_top_eco.json`) and sign-off configuration
-(`signoff/mcc_top_eco.toml`) read that copy. `make eco-test-first` runs
-`control_reset` on release 1.1's RTL, where it must fail. The ECO itself,
-from the changed synthesis to the final views, is in `flow/eco_func.mk`.
+    make eco-func ECO_RELEASE=COMMIT
 
-The documents, the reference model (`model/mcc_ref.py`) and its tests
-describe release 1.2 and are changed in place (Tarnow-MCC specification,
-section 13).
+`make frozen-unchanged ECO_RELEASE=COMMIT` fails if the RTL, the bench, the
+layout scripts or the constraints differ from that commit. `make eco-source`
+copies `rtl/` and `tb/` to `build/eco/source` and applies every patch here.
+The design description `designs/mcc_top_eco.json` and the sign-off
+configuration `signoff/mcc_top_eco.toml` read that copy. The ECO itself,
+from the changed synthesis to the final views, is in `flow/eco_func.mk`;
+a metal-only ECO reconnects the spare cells that `build/*/spares.txt` lists
+(integration notes, section 10).
