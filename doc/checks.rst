@@ -377,20 +377,27 @@ clock and flat timing checks take every level's views from it.
 8 Functional ECO and release checks
 ===================================
 
-Release 1.2 is a functional ECO on the routed top of release 1.1 (Tarnow-MCC
-specification, section 13). Its make targets are in ``flow/eco_func.mk``
-and the ``Makefile``; each fails on a missing input, a tool error or an
+Release 1.2 was a functional ECO on the routed top of release 1.1
+(Tarnow-MCC specification, section 13.1), and release 2.0 took its change
+into the RTL. The ECO targets stay for the next ECO, which names its start
+release as ``ECO_RELEASE=COMMIT``. They are in ``flow/eco_func.mk`` and
+the ``Makefile``; each fails on a missing input, a tool error or an
 unparsed line.
 
 +----------------------------+----------------------------------------------+------------------------------------------+
 | Target or script           | Measures                                     | Passes when                              |
 +============================+==============================================+==========================================+
-| ``frozen-unchanged``       | the files of the frozen design (the RTL, the | every file equals release 1.1's commit   |
-|                            | bench, the layout scripts, constraints and   | in the repository's history              |
-|                            | design descriptions) against release 1.1     |                                          |
+| ``frozen-unchanged``       | the files of the released design (the RTL,   | every file equals the commit given as    |
+|                            | the bench, the layout scripts, constraints   | ``ECO_RELEASE`` in the repository's      |
+|                            | and design descriptions) against the start   | history; it fails without one            |
+|                            | release                                      |                                          |
 +----------------------------+----------------------------------------------+------------------------------------------+
-| ``eco-test-first``         | the patched bench's ``control_reset`` on     | the test fails there, on the value that  |
-|                            | release 1.1's RTL                            | ``CONTROL`` reads after reset            |
+| ``frozen-unchanged-bad``   | ``frozen-unchanged`` against release 1.1     | both fail, the first naming the RTL and  |
+|                            | (commit ``ca36066``) and without a start     | bench files of ``CONTROL``'s change      |
+|                            | release                                      |                                          |
++----------------------------+----------------------------------------------+------------------------------------------+
+| ``eco-test-first``         | the bench's ``control_reset`` on release     | the test fails there, on the value that  |
+|                            | 1.1's RTL, taken from the history            | ``CONTROL`` reads after reset            |
 +----------------------------+----------------------------------------------+------------------------------------------+
 | ``scripts/eco_patch.py``   | the release's and the changed synthesis,     | the two syntheses differ at registers    |
 | (stage ``eco-patch``)      | register by register, and the routed         | only, the routed netlist equals the      |
@@ -512,9 +519,10 @@ The logic cells are the standard cells of the LEF files that the list does
 not name, less fillers, decaps and taps (LEF class ``CORE SPACER`` or
 ``CORE WELLTAP``). SRAMs and partition instances are not counted. A
 group's centre is the mean origin of its spares, and a logic cell's
-distance is taken from its origin. The reach is 30 um at every level for
-now (``SPARE_REACH_mcc_bank``, ``SPARE_REACH_mcc_arb`` and
-``SPARE_REACH_mcc_top`` in ``flow/checks.mk``).
+distance is taken from its origin. The reach is the specification's, 20 um
+in a partition and 60 um at the top (``SPARE_REACH_mcc_bank``,
+``SPARE_REACH_mcc_arb`` and ``SPARE_REACH_mcc_top`` in
+``flow/checks.mk``).
 
 The check prints the groups, the spares by master, the tie cells, the
 spares as a percentage of the logic cells, and the largest and the 99th
@@ -545,7 +553,11 @@ reaches, and exempts only the flip-flops that the level's
 ``3_place_spares.txt`` names as spares and whose every input is on a net
 that tie cells of the list alone drive. Without the list no flip-flop is
 exempt. ``scripts/scan_shift.py`` traces the chains from the scan ports,
-so it never meets a spare flip-flop.
+so it never meets a spare flip-flop. The flat clock check
+(``scripts/flat_clock.tcl``) counts no spare flip-flop whose ``CLK`` is
+on a net driven by one ``TIELO`` cell as a sink, and prints how many it
+left out. A spare flip-flop with any other unclocked ``CLK`` still fails
+it. No bad input of the project exercises that exemption.
 
 9.3 Bad inputs
 --------------

@@ -11,7 +11,7 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-This is release 1.2, signed off at every level (section 9).
+This is release 2.0, signed off at every level (section 9).
 
 2 Deliverables
 ==============
@@ -48,6 +48,8 @@ File                     Content                                             Cor
 ``mcc_top.spef``         extracted parasitics of the top's own nets          slow and fast  final stage of the top
 ``mcc_top.func.sdc``     stand-alone constraints of mode ``func``            slow and fast  ``flow/handoff_sdc.tcl``
 ``mcc_top.shift.sdc``    stand-alone constraints of mode ``shift``           slow and fast  ``flow/handoff_sdc.tcl``
+``mcc_top.spares.txt``   the top's spare and tie cells with their places     none           final stage of the top
+                         (section 10)
 =======================  ==================================================  =============  ============================
 
 The folder ``partitions/`` holds the files below. Flat timing across both
@@ -61,6 +63,8 @@ File                                  Content                                   
 ``mcc_bank.spef``, ``mcc_arb.spef``   extracted parasitics                        slow and fast  final stage of the partition
 ``mcc_bank.lef``, ``mcc_arb.lef``     abstracts that the top was built with       none           ``flow/abstract.tcl``
 ``mcc_bank_slow.lib`` and so on       timing models of mode ``func``              each corner    ``flow/abstract.tcl``
+``mcc_bank.spares.txt``,              spare and tie cells with their places       none           final stage of the partition
+``mcc_arb.spares.txt``                (section 10)
 ====================================  ==========================================  =============  ============================
 
 Each timing model is written in an OpenROAD session of its own, with the
@@ -100,9 +104,8 @@ supply pins are 96 nm high, each pad is 72 nm high and lies inside its pin,
 so that it is legal on its own as well as merged with the SRAM's layout
 (run R18).
 
-The hand-off views were built by the release run R20 from its final
-databases: the top's are those of release 1.2's functional ECO, the
-partitions' are release 1.1's, built again.
+The hand-off views were built by the release run R22 from its final
+databases.
 
 3 Die and pins
 ==============
@@ -337,3 +340,44 @@ figures are unchanged. The flat timing of the buses inside the macro moved by a
 few ps at most, and that of the configuration bus by up to 19 ps of
 setup slack (Tarnow-MCC bus plan, section 9.1). The hand-off views of
 section 2 were built by R20 from its final databases.
+
+10 Spare cells
+==============
+
+Every level carries spare cells for metal-only ECOs: 28 groups in each
+bank, 26 in the arbiter and 33 in the top's own logic, 12 cells a group
+(Tarnow-MCC specification, section 10.3). A group holds the level's most
+used gates at their smallest drive, two ``SDFHx1`` flip-flops and an
+``AO22x1`` that serves as a 2:1 multiplexer. The groups lie in the rows of
+the logic, so that no logic cell is more than 20 um from a group centre in
+a partition and 60 um in the top (``make check-spares``).
+
+Each level's ``spares.txt`` in the hand-off (``mcc_top.spares.txt`` and
+``partitions/mcc_bank.spares.txt`` and ``mcc_arb.spares.txt``) lists every
+spare and tie cell with its cell, role, group and placed origin in um.
+Spare and tie cells are named ``spare_g<group>_<index>`` and
+``spare_g<group>_tie<index>``, and the tie nets ``spare_g<group>_lo<index>``.
+In the top's netlist the partitions' spares stand under their instance
+(``u_bank2/spare_g5_4``).
+
+Every input of a spare, the flip-flops' ``CLK``, ``SE`` and ``SI``
+included, is tied low by a ``TIELOx1`` of its group that serves three
+spares, and no output is connected. The spare gates and the tie cells are
+``dont_touch``. The spare flip-flops are on no clock tree and in no scan
+chain.
+
+A metal-only ECO uses a spare as follows.
+
+1. It picks a spare of the needed function in the group nearest to the
+   logic that changes, from ``spares.txt``.
+2. It disconnects the spare's inputs from their tie net and connects them
+   and the output to the nets of the change. A spare flip-flop's ``CLK``
+   goes to the nearest leaf net of the register tree, and ``SE`` and ``SI``
+   stay on the tie net, so the flip-flop is a plain D flip-flop outside the
+   scan chains. An unused input of a gate stays tied.
+3. It routes the touched nets again with every base layer held, and the
+   tie net stays on its tie cell with the spares that it still reaches.
+
+A spare taken into use is no longer spare. The ECO's run lists it and
+takes it out of ``spares.txt``. The sign-off's ``frozen`` check of a
+metal-only ECO keeps the base layers and every cell in place.

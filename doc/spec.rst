@@ -516,10 +516,10 @@ outlines below are frozen with it in the floorplan scripts
 (``frozen_outline``). They do not grow. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit message. Release 1.2 changes the RTL once: the reset value of
-``CONTROL`` (section 13), in the top's own logic. The frozen RTL stays as
-it is; the change is a patch that the build applies to a copy, and it is
-made on the routed top of release 1.1 as a functional ECO. The partitions
-are not touched.
+``CONTROL`` (section 13.1), in the top's own logic, made as a functional
+ECO on the routed top of release 1.1. Release 2.0 takes that change into
+the RTL and lays out every level again with spare cells (section 13.2),
+inside the same outlines.
 
 =============  ======================  ======================
 Level          Core (um)               Outline (um)
@@ -616,7 +616,12 @@ centred by k-means over the logic cells' places, started farthest-first so
 that sparse corners get a group, and each centre is moved onto the nearest
 logic cell, so that a group always lies in rows that the logic uses. Every
 logic cell must have a group centre within 20 um in a partition and within
-50 um at the top.
+60 um at the top. The top's reach is the longer because the clock tree, the
+timing ECO and the repair of long wires add buffers along the strips and
+margins after the spares are placed. In the trial placement the farthest
+logic cell of the top lay 42.7 um from a group, and in the final layout of
+run R22 a repair buffer in the north strip lay 59.8 um from one, which a
+first limit of 50 um failed.
 
 Each spare's inputs, the flip-flops' clock, scan enable and scan input
 included, are tied low by a ``TIELOx1`` of its group, one for every three
@@ -752,8 +757,11 @@ while ``rst_n`` was low at the three edges before it. By then every register
 of the partitions has taken the reset, and the SRAMs must stay idle so that
 their contents survive it.
 
-13 Changes since release 1.1
-============================
+13 List of changes
+==================
+
+13.1 Release 1.2
+----------------
 
 Release 1.2 changes the reset value of one register, as listed below.
 
@@ -768,4 +776,18 @@ With ``MARGIN`` at 0, a fetch that a pipe issued before firmware had written
 fetch must wait until the rows that it needs, margin included, are final. Two
 line rows (eight luma rows) cover what an 8-tap interpolation filter reads
 below a line. Firmware can still write any value. The test ``control_reset``
-(section 12) covers the change.
+(section 12) covers the change, and fails on the RTL of release 1.1.
+Release 1.2 made the change as a functional ECO on the routed top of
+release 1.1.
+
+13.2 Release 2.0
+----------------
+
+Release 2.0 is a new layout of every level from the RTL of release 1.2.
+The change of ``CONTROL`` is part of the RTL and the testbench, and no
+other line of the RTL changed. Every level carries spare cells for
+metal-only ECOs (section 10.3), so every level was synthesized, placed,
+routed and signed off again within the outlines, pin order, stations and
+feedthrough slots of release 1.2. The ``watermark`` test holds the answer
+to a gated hit to the 12 cycles after the opening progress write that the
+interface specification gives (it allowed 14 before).

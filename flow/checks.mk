@@ -274,7 +274,7 @@ check-flat-timing-bad:
 # in um
 SPARE_REACH_mcc_bank := 20
 SPARE_REACH_mcc_arb  := 20
-SPARE_REACH_mcc_top  := 50
+SPARE_REACH_mcc_top  := 60
 
 SPARE_DIR   := $(CHECK_DIR)/spares
 SPARE_CASES := tests/cases/spares

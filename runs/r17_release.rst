@@ -10,7 +10,7 @@ a new folder under ``/var/cache``) and the locked limits beside it ran::
 
     make -j3 signoff
 
-It started at 19:47:39 UTC and ended at 00:39:47 UTC (17,528 s, 4 h 52 min)
+It started at 19:47:39 UTC on 2026-12-21 and ended at 00:39:47 UTC on 2026-12-22 (17,528 s, 4 h 52 min)
 with an error in its last step (section 4). Under ``-j3``
 the partitions were built side by side, their sign-off runs went on while
 the top was built, and the checks on the flow's views and the hand-off

@@ -95,7 +95,7 @@ a new folder under ``/var/cache``) ran::
 
     make -j3 signoff
 
-It started at 08:30:19 UTC and ended at 10:36:45 UTC (7,586 s, 2 h 06
+It started at 08:30:19 UTC on 2026-12-22 and ended at 10:36:45 UTC (7,586 s, 2 h 06
 min) with exit status 0, on a new machine of the same kind (R17 took 4 h
 52 min for the same work on the machine of its session). As in R17, under ``-j3`` the
 partitions were built side by side, their sign-off runs went on while the

@@ -16,7 +16,7 @@ are R20 and R21; no figure of this record is a sign-off figure.
 ====================
 
 A clean clone of release 1.1 (commit ``ca36066``) with an empty build
-folder ran ``make -j3 final-top`` from 14:59 to 16:40 UTC. Its top's final
+folder ran ``make -j3 final-top`` from 14:59 to 16:40 UTC on 2026-12-22. Its top's final
 stage reports setup slack +0.0032 ns and hold slack +0.0149 ns, R18's
 figures for the same stage. The later flow synthesises the release's top
 from the frozen RTL in its checkout; that netlist was compared with this

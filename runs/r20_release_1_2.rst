@@ -11,7 +11,7 @@ the run began, ran::
 
     make -j3 signoff SIGNOFF_FLAGS=--release
 
-It started at 17:28:47 UTC and ended at 20:10:17 UTC (2 h 41 min 30 s) with exit
+It started at 17:28:47 UTC on 2026-12-22 and ended at 20:10:17 UTC (2 h 41 min 30 s) with exit
 status 0. ``SIGNOFF_FLAGS=--release`` makes every sign-off run of the
 make a ``signoff run --release``, each in its own folder
 (``build/signoff/mcc_bank``, ``mcc_arb``, ``mcc_top``): the release bars

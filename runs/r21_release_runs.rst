@@ -19,7 +19,7 @@ ran::
 
     make -j3 signoff
 
-from 20:29:46 UTC. A side script started the drc draws of each level once
+from 20:29:46 UTC on 2026-12-22. A side script started the drc draws of each level once
 its layout was final: the partitions' at 21:09, after their sign-off runs
 in the make, and the top's at 22:33, after the ECO's final stage, beside
 the make's sign-off run of the top.
@@ -120,7 +120,7 @@ On the ECO's folder, as in R20, each with R20's figures:
 After the draws of section 7 had ended, ``make signoff-release`` ran
 ``signoff run --release`` at each level, one after the other, each with
 its own folder (``build/signoff-release/mcc_bank``, ``mcc_arb``,
-``mcc_top``), from 23:30:48 to 00:06:46 UTC (bank to 23:36:12, arbiter to 23:40:50, top
+``mcc_top``), from 23:30:48 UTC on 2026-12-22 to 00:06:46 UTC on 2026-12-23 (bank to 23:36:12, arbiter to 23:40:50, top
 from then on). Each report marks its run as a release run with nothing
 unrun, and each run's ``lock`` check compared the locked limits and
 passed::
