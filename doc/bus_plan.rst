@@ -312,6 +312,11 @@ flat clock insertion and skew, FF              308.9 ps, 61.5 ps         ``check
 flat timing, whole design, SS                  +0.0022 ns, +0.0370 ns    ``check-flat-timing``, runs R15, R17, R18
 flat timing, whole design, SS, release 1.2     +0.0028 ns, +0.0370 ns    ``check-flat-timing``, runs R20, R21
 flat timing, whole design, FF                  +0.2458 ns, +0.0069 ns    ``check-flat-timing``, runs R15, R17, R18, R20, R21
+top setup and hold slack, release 2.0          +0.0138 ns, +0.0017 ns    full sign-off, release run R22
+flat clock insertion and skew, SS, 2.0         504.4 ps, 60.8 ps         ``check-clock-levels``, run R22
+flat clock insertion and skew, FF, 2.0         306.7 ps, 51.9 ps         ``check-clock-levels``, run R22
+flat timing, whole design, SS, release 2.0     +0.0138 ns, +0.0292 ns    ``check-flat-timing``, run R22
+flat timing, whole design, FF, release 2.0     +0.2652 ns, +0.0017 ns    ``check-flat-timing``, run R22
 =============================================  ========================  ==============================================
 
 The top's placement holds the stations in the regions of the Tarnow-MCC
@@ -342,22 +347,17 @@ the top's own timing, which sign-off judges at every rebuild.
 ---------------
 
 Every bus was timed across both levels by ``make check-flat-timing`` on
-the sign-off command's netlists and extraction of release 1.2 (run R21:
-the release runs of every level, the top's after its functional ECO),
-each corner in a session of its own, in mode ``func``. Release 1.1's
-table (runs R15, R17 and R18) differs in 25 of its 33 lines, each listed
-in the run record of R21. In 24 of them a slack or a slew moved by at most
-0.6 ps, where the ECO's router wired a few nets again (the whole design's
-setup slack at SS from +0.0022 to +0.0028 ns). The bus that the ECO
-changed, configuration and release, moved further: setup slack from
-0.1004 to 0.1196 ns at SS and from 0.5770 to 0.5867 ns at FF, pin slews
-from 0.1378 / 0.0859 to 0.1352 / 0.0791 ns and top slews from 0.2265 /
-0.1024 to 0.1891 / 0.0887 ns. Its worst setup path in R21 runs from
-``cfg_margin[0]_reg`` to the arbiter's gate register of pipe 1; release
-1.1's worst path of the bus was not recorded, and the cause of the move
-was not traced beyond this: the ECO changed the loads of
-``cfg_margin[1]`` and of three placement buffers and removed two gates
-on the margin's logic. Run R20 gave the same figures as R21. The table gives setup and hold slack in ns at the slow (SS) and
+the sign-off command's netlists and extraction of release 2.0 (run R22,
+the new layout of every level with spare cells), each corner in a session
+of its own, in mode ``func``. Every line moved against release 1.2, since
+every level was placed and routed again. The whole design's setup slack at
+SS rose from +0.0028 to +0.0138 ns and its hold slack at FF fell from
++0.0069 to +0.0017 ns, on the top's scan stitch from
+``gen_port[1].u_port_station.station_data[33]_reg`` to
+``pipe0_rsp_data[0]_reg/SI``. The partition reset bus has the least setup
+slack of the buses, +0.0189 ns at SS (+0.0602 ns in release 1.2), and the
+scan bus's top slew is the nearest its limit, 0.3121 ns at FF against
+0.320 ns (0.1624 ns in release 1.2). The release run R23 gave the same figures for every line, in both modes. The table gives setup and hold slack in ns at the slow (SS) and
 fast (FF) corners, the worst slew at the first gates behind the bus's
 partition input pins (limit 0.250 ns) and at the top's cells on the bus's
 nets (limit 0.320 ns), and the count of slew, capacitance and fanout
@@ -370,47 +370,47 @@ typical-only SRAM models, so they are estimates.
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
 Bus                             Setup SS  Setup FF  Hold SS   Hold FF   Pin slew SS/FF   Top slew SS/FF   Viol.
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
-requests                        0.4168    0.6923    0.1301    0.0598    0.0882 / 0.0459  0.1926 / 0.1632  0/0
-credits                         0.3948    0.7406    0.2384    0.1184    \-               0.1565 / 0.1267  0/0
-progress north run              0.4465    0.6968    0.0998    0.0604    \-               0.2641 / 0.2150  0/0
-progress to the arbiter         0.3085    0.7008    0.1381    0.0641    0.0961 / 0.0426  0.0813 / 0.0375  0/0
-configuration and release       0.1196    0.5867    0.2317    0.0972    0.1352 / 0.0791  0.1891 / 0.0887  0/0
-initialization and release end  0.6328    0.8644    0.1480    0.0648    \-               0.0534 / 0.0405  0/0
-address configuration           0.2184    0.6278    0.0568    0.0159    \-               0.0978 / 0.0676  0/0
-error report                    0.1924    0.5521    0.0758    0.0274    \-               0.0574 / 0.0339  0/0
-grants and release state        0.4763    0.7695    0.1242    0.0458    0.1539 / 0.1302  0.1704 / 0.1389  0/0
-replays and ready               0.1733    0.5398    0.1076    0.0578    0.1048 / 0.0880  0.0284 / 0.0182  0/0
-tag clear and release status    0.3086    0.6646    0.1727    0.0882    0.0851 / 0.0616  0.0343 / 0.0207  0/0
-lane W0 u_bank0                 0.2881    0.6138    0.0556    0.0098    0.0255 / 0.0167  0.0205 / 0.0122  0/0
-lane W0 u_bank1                 0.2881    0.6138    0.1939    0.0888    0.0245 / 0.0159  \-               0/0
-lane W0 u_bank2                 0.2881    0.6138    0.2736    0.1395    0.0252 / 0.0161  \-               0/0
-lane W0 u_bank3                 0.2881    0.6138    0.3814    0.2137    0.0026 / 0.0031  \-               0/0
-lane W1 u_bank0                 0.2952    0.6160    0.0518    0.0078    0.0262 / 0.0157  0.0206 / 0.0119  0/0
-lane W1 u_bank1                 0.2952    0.6160    0.1898    0.0828    0.0260 / 0.0153  \-               0/0
-lane W1 u_bank2                 0.2952    0.6160    0.2702    0.1346    0.0250 / 0.0152  \-               0/0
-lane W1 u_bank3                 0.2952    0.6160    0.3800    0.2098    0.0015 / 0.0017  \-               0/0
-lane E2 u_bank0                 0.3194    0.6205    0.3428    0.1978    0.0043 / 0.0050  \-               0/0
-lane E2 u_bank1                 0.3194    0.6205    0.2831    0.1584    0.0291 / 0.0189  \-               0/0
-lane E2 u_bank2                 0.3194    0.6205    0.1721    0.0945    0.0285 / 0.0186  \-               0/0
-lane E2 u_bank3                 0.3194    0.6205    0.0907    0.0494    0.0278 / 0.0185  0.0184 / 0.0101  0/0
-lane E3 u_bank0                 0.3045    0.6249    0.3569    0.1983    0.0044 / 0.0048  \-               0/0
-lane E3 u_bank1                 0.3045    0.6249    0.2884    0.1563    0.0329 / 0.0199  \-               0/0
-lane E3 u_bank2                 0.3045    0.6249    0.1722    0.0914    0.0313 / 0.0196  \-               0/0
-lane E3 u_bank3                 0.3045    0.6249    0.0885    0.0477    0.0317 / 0.0196  0.0182 / 0.0099  0/0
-misses                          0.1149    0.5656    0.1221    0.0526    \-               0.2744 / 0.2587  0/0
-miss ready                      0.2480    0.5846    0.2263    0.1199    0.1191 / 0.0981  0.3068 / 0.2776  0/0
-fill                            0.1343    0.4987    0.1552    0.0650    0.0339 / 0.0194  0.2878 / 0.2439  0/0
-partition reset                 0.0602    0.4764    0.2976    0.1650    0.1144 / 0.0952  0.1341 / 0.1227  0/0
-scan                            0.1427    0.3567    0.0874    0.0398    0.1206 / 0.0978  0.1681 / 0.1624  0/0
-all paths                       0.0028    0.2458    0.0370    0.0069    \-               \-               0/0
+requests                        0.3974    0.6853    0.1483    0.0743    0.0721 / 0.0395  0.1830 / 0.1447  0/0
+credits                         0.3894    0.7085    0.2642    0.1253    \-               0.1718 / 0.1530  0/0
+progress north run              0.4456    0.6958    0.1045    0.0611    \-               0.2098 / 0.1504  0/0
+progress to the arbiter         0.3022    0.6973    0.1365    0.0663    0.0832 / 0.0369  0.1363 / 0.0638  0/0
+configuration and release       0.1420    0.5944    0.1808    0.0809    0.1044 / 0.0871  0.2019 / 0.1301  0/0
+initialization and release end  0.6510    0.8751    0.1533    0.0675    \-               0.0731 / 0.0580  0/0
+address configuration           0.2471    0.6420    0.0582    0.0166    \-               0.0655 / 0.0331  0/0
+error report                    0.2316    0.6298    0.1644    0.0747    \-               0.0505 / 0.0278  0/0
+grants and release state        0.4958    0.7697    0.1205    0.0426    0.1471 / 0.1302  0.1494 / 0.1159  0/0
+replays and ready               0.1700    0.5430    0.1149    0.0623    0.0816 / 0.0559  0.0605 / 0.0451  0/0
+tag clear and release status    0.3269    0.6781    0.1771    0.0906    0.0758 / 0.0553  0.0264 / 0.0163  0/0
+lane W0 u_bank0                 0.2832    0.6070    0.0527    0.0099    0.0269 / 0.0168  0.0204 / 0.0121  0/0
+lane W0 u_bank1                 0.2832    0.6070    0.1808    0.0843    0.0256 / 0.0162  \-               0/0
+lane W0 u_bank2                 0.2832    0.6070    0.2739    0.1431    0.0268 / 0.0165  \-               0/0
+lane W0 u_bank3                 0.2832    0.6070    0.3873    0.2133    0.0025 / 0.0030  \-               0/0
+lane W1 u_bank0                 0.2900    0.6265    0.0507    0.0087    0.0252 / 0.0152  0.0209 / 0.0113  0/0
+lane W1 u_bank1                 0.2900    0.6265    0.1833    0.0811    0.0246 / 0.0144  \-               0/0
+lane W1 u_bank2                 0.2900    0.6265    0.2732    0.1363    0.0241 / 0.0142  \-               0/0
+lane W1 u_bank3                 0.2900    0.6265    0.3775    0.2056    0.0015 / 0.0018  \-               0/0
+lane E2 u_bank0                 0.2993    0.6272    0.3554    0.2057    0.0045 / 0.0052  \-               0/0
+lane E2 u_bank1                 0.2993    0.6272    0.2881    0.1558    0.0291 / 0.0191  \-               0/0
+lane E2 u_bank2                 0.2993    0.6272    0.1748    0.0910    0.0290 / 0.0191  \-               0/0
+lane E2 u_bank3                 0.2993    0.6272    0.0804    0.0429    0.0283 / 0.0184  0.0192 / 0.0107  0/0
+lane E3 u_bank0                 0.2883    0.6251    0.3589    0.2063    0.0040 / 0.0045  \-               0/0
+lane E3 u_bank1                 0.2883    0.6251    0.2883    0.1565    0.0297 / 0.0180  \-               0/0
+lane E3 u_bank2                 0.2883    0.6251    0.1766    0.0930    0.0287 / 0.0179  \-               0/0
+lane E3 u_bank3                 0.2883    0.6251    0.0847    0.0455    0.0286 / 0.0181  0.0180 / 0.0105  0/0
+misses                          0.1417    0.5635    0.1141    0.0395    \-               0.2984 / 0.2713  0/0
+miss ready                      0.1905    0.5876    0.2582    0.1314    0.1491 / 0.1159  0.2346 / 0.1778  0/0
+fill                            0.0731    0.4354    0.1459    0.0582    0.0333 / 0.0195  0.2852 / 0.2443  0/0
+partition reset                 0.0189    0.4494    0.3362    0.1839    0.1125 / 0.0778  0.1285 / 0.1001  0/0
+scan                            0.1528    0.3601    0.0653    0.0154    0.1052 / 0.0882  0.3010 / 0.3121  0/0
+all paths                       0.0138    0.2652    0.0292    0.0017    \-               \-               0/0
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
 
 Every bus meets setup, hold and both slew limits at both corners, and so
 does the whole design, with no slew, capacitance or fanout violation. The
-fill bus, which reached 0.755 ns at the bank pins of R09, shows 0.034 ns
+fill bus, which reached 0.755 ns at the bank pins of R09, shows 0.033 ns
 behind its repeaters. Mode ``shift`` gives the same hold and slew, with
-setup at its 10 ns period (whole design +0.7439 ns at SS, +0.8966 ns at
-FF; +0.8965 ns in release 1.1), and passes.
+setup at its 10 ns period (whole design +0.6941 ns at SS, +0.8774 ns at
+FF; +0.7439 and +0.8966 ns in release 1.2), and passes.
 
 In run R13 the whole design missed 1.9 ps of setup at SS on
 ``axi_arready``, because the flat session then referred the port budgets to

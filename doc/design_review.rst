@@ -206,14 +206,38 @@ counts as closed only when every run that covers it has passed.
 |                                                  | flat                           | R15 and of the release run   |
 |                                                  |                                | R17: 505.4 ps and 69.7 ps at |
 |                                                  |                                | SS, 308.9 ps and 61.5 ps at  |
-|                                                  |                                | FF                           |
+|                                                  |                                | FF; on release 2.0 (R22):    |
+|                                                  |                                | 504.4 ps and 60.8 ps at SS,  |
+|                                                  |                                | 306.7 ps and 51.9 ps at FF   |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | flat timing script                               | ``make check-flat-timing``,    | passes on the sign-off       |
 |                                                  | ``check-flat-timing-flow``     | command's outputs of R15 and |
-|                                                  |                                | R17: every bus and the whole |
-|                                                  |                                | design meet setup, hold and  |
-|                                                  |                                | slew at SS and FF            |
+|                                                  |                                | R17, and of R22 (release     |
+|                                                  |                                | 2.0): every bus and the      |
+|                                                  |                                | whole design meet setup,     |
+|                                                  |                                | hold and slew at SS and FF   |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | four-state reset simulation                      | ``make check-reset-xprop``,    | run in CI, passes            |
 |                                                  | Icarus                         |                              |
 +--------------------------------------------------+--------------------------------+------------------------------+
+| spare cell check                                 | ``make check-spares``,         | bank through placement in    |
+|                                                  | ``scripts/check_spares.py``    | CI; every level's final DEF  |
+|                                                  |                                | in R22 (the top failed at    |
+|                                                  |                                | 50 um, passes at the 60 um   |
+|                                                  |                                | of the specification) and in |
+|                                                  |                                | R23                          |
++--------------------------------------------------+--------------------------------+------------------------------+
+| ``control_reset`` on release 1.1's RTL           | ``make eco-test-first``        | run in CI, fails there as it |
+|                                                  |                                | must                         |
++--------------------------------------------------+--------------------------------+------------------------------+
+
+5 Changes of release 2.0
+========================
+
+Release 2.0 adds no finding. Its RTL is release 1.2's, with the change of
+``CONTROL``'s reset value in the sources, and every level is laid out
+again with spare cells (specification, section 13.2). The rows above that
+name a layout run refer to the release run R22 where they give R22, and
+the spare cell check is new. The ``watermark`` test now holds a gated hit
+to the 12 cycles of the interface specification (section 4.1), and the
+design answers in 10.

@@ -315,31 +315,31 @@ the macro.
 9 Status
 ========
 
-Release 1.2 is commit ``8317580``. Its ``make signoff`` ran once from a
-clean checkout and an empty build folder, with the release bars at every
-level (run R20), and a second clean build ended with ``signoff run
---release`` at every level (run R21); each gave SIGNOFF PASS for
-``mcc_bank``, ``mcc_arb`` and ``mcc_top``. Release 1.2 differs from release 1.1 (commit ``ca36066``, run
-R18) in the reset value of ``CONTROL`` only (section 8, rule 7), made as a
-functional ECO on release 1.1's routed top: five cells added, two removed,
-no other cell moved, the ports, pins, outline and clock tree unchanged
-(the sign-off's ``frozen`` check). The partitions are release 1.1's, built
-again; their stage reports and sign-off figures equal R18's. The figures
-of sections 3 to 7 hold for release 1.2: the ECO kept
-the ports, pins, pin order, outline and clock tree, so the pin places of
-section 3, the scan chains of section 6 and the port budgets of section 7
-are unchanged. The flat clock check reads the insertion and skew of
-section 7 again (only the latest ``pclk`` sink at FF moved, from 56.2 to
-56.1 ps, not a figure of this document), and the flat timing check on the sign-off outputs of run R21 refers the
-``clk`` budgets to registers at 469.3 ps after the pin at SS and 278.4 ps
-at FF (section 7: 469.2 and 278.3 ps, on the flow's extraction of R14)
-and the ``pclk`` budgets to 91.7 and 54.1 ps, as in section 7. The top's static
-IR drop in section 4 is that of run R10 (1.03%); the release runs R18,
-R20 and R21 read 1.13% (an estimate, as in section 4); the partitions'
-figures are unchanged. The flat timing of the buses inside the macro moved by a
-few ps at most, and that of the configuration bus by up to 19 ps of
-setup slack (Tarnow-MCC bus plan, section 9.1). The hand-off views of
-section 2 were built by R20 from its final databases.
+Release 2.0 is commit ``3707caf``. Its ``make signoff`` ran from a clean
+checkout and an empty build folder with the release bars at every level
+(run R23) and gave SIGNOFF PASS for ``mcc_bank``, ``mcc_arb`` and
+``mcc_top``, as did run R22 on commit ``b473467``, which has the same
+sources and layout scripts. Release 2.0 differs from release 1.2 (commit
+``8317580``) in three ways. The change of ``CONTROL``'s reset value
+(section 8, rule 7) is in the RTL rather than a patch, every level carries
+spare cells (section 10), and every level was laid out again inside the
+same outline, pin order, stations and feedthrough slots. Sections 3, 5
+and 6 hold for release 2.0, since the outlines, pins, clock structure and
+constraints did not change. The budgets of section 7 are unchanged, but
+their reference register moved with the new layout: the flat timing check
+of R22 refers the ``clk`` budgets to registers at 474.1 ps after the pin
+at SS (``prog_transport_data_q[44]_reg``) and 282.5 ps at FF
+(``u_axi_master.high_sum_q[3]_reg``), against 469.2 and 278.3 ps in
+section 7, and the ``pclk`` budgets to 90.9 and 53.2 ps, against 91.7 and
+54.1 ps. The flat clock check reads 504.4 ps of
+insertion and 60.8 ps of skew at SS and 306.7 ps and 51.9 ps at FF (R22),
+within the limits of section 5. The top's static IR drop reads 1.04% (an
+estimate, as in section 4). Every bus meets its budget across both levels
+in both modes, with the flat timing of each bus given in the Tarnow-MCC bus
+plan, section 9.1. The hand-off views of section 2 were built by R22 from
+its final databases. The scan chain lengths of section 6 follow the
+flip-flops, which the spares did not change, as the spare flip-flops are in
+no chain.
 
 10 Spare cells
 ==============

@@ -25,26 +25,28 @@ clocking.
 
 The design has three levels. The requirements count cells as placed, so
 the planned size of each level is its count at placement in the release
-run R20: standard cells of every kind, flip-flops, buffers and inverters of
-every origin, clock gates and tie cells, but no tap, filler or decap cell.
+run R22: standard cells of every kind, flip-flops, buffers and inverters of
+every origin, clock gates and tie cells, but no tap, filler, decap or spare
+cell (section 10.3).
 The planning estimates of the requirements stand beside it.
 
 =========================  ============  =================================  ==========  ==========  ===============================================
 Level                      Module        Instances                          Planned     Estimate    Macros
                                                                             (placed)
 =========================  ============  =================================  ==========  ==========  ===============================================
-Top                        ``mcc_top``   1                                  20,972      13,000      the partitions
-Bank partition             ``mcc_bank``  ``u_bank0`` to ``u_bank3``         22,325      20,000      4 ``fakeram_256x64``, 4 ``fakeram7_64x28``
+Top                        ``mcc_top``   1                                  20,931      13,000      the partitions
+Bank partition             ``mcc_bank``  ``u_bank0`` to ``u_bank3``         22,322      20,000      4 ``fakeram_256x64``, 4 ``fakeram7_64x28``
 Arbiter partition          ``mcc_arb``   ``u_arb``                          20,782      20,000      none
 =========================  ============  =================================  ==========  ==========  ===============================================
 
-Over all levels, with the bank four times, that is 131,054 cells at
+Over all levels, with the bank four times, that is 131,001 cells at
 placement, against the requirements' estimate of about 113,000. Synthesis
-gives fewer (114,238 in R20): placement adds the buffers and inverters of
+gives fewer (114,238 in R22): placement adds the buffers and inverters of
 its repair of slew, capacitance, fanout and timing. The final databases
-hold more again (139,808): the clock trees and
-the hold buffers of the timing ECOs. Every count is in the run record of
-R20 (``make cell-counts``).
+hold more again (138,798): the clock trees and
+the hold buffers of the timing ECOs. The 2,052 spare cells and their 684
+tie cells come on top. Every count is in the run record of R22 (``make
+cell-counts``).
 
 The sizes that shape the design are listed below.
 
@@ -617,11 +619,11 @@ that sparse corners get a group, and each centre is moved onto the nearest
 logic cell, so that a group always lies in rows that the logic uses. Every
 logic cell must have a group centre within 20 um in a partition and within
 60 um at the top. The top's reach is the longer because the clock tree, the
-timing ECO and the repair of long wires add buffers along the strips and
-margins after the spares are placed. In the trial placement the farthest
-logic cell of the top lay 42.7 um from a group, and in the final layout of
-run R22 a repair buffer in the north strip lay 59.8 um from one, which a
-first limit of 50 um failed.
+timing ECO and the repair of long wires add buffers along the channels
+and strips after the spares are placed. In the trial placement the
+farthest logic cell of the top lay 42.7 um from a group, and in the final
+layout of run R22 a timing repair buffer in the centre channel lay 59.8 um
+from one, which a first limit of 50 um failed.
 
 Each spare's inputs, the flip-flops' clock, scan enable and scan input
 included, are tied low by a ``TIELOx1`` of its group, one for every three

@@ -94,4 +94,12 @@ R21   mcc_arb   release 1.2: release run       +0.0078   0         +0.0099    0 
 R21   mcc_top   functional ECO, final          +0.0032   0         +0.0149    0         0     \-          r21_release_runs.rst
 R21   mcc_top   release 1.2: release run       +0.0028   0         +0.0149    0         0     3,287       r21_release_runs.rst
 R21   levels    release 1.2: flat timing       +0.0028   \-        +0.0069    \-        \-    \-          r21_release_runs.rst
+R22   mcc_bank  release 2.0: sign-off          +0.0006   0         +0.0074    0         0     3,365       r22_release_2_0.rst
+R22   mcc_arb   release 2.0: sign-off          +0.0097   0         +0.0091    0         0     2,830       r22_release_2_0.rst
+R22   mcc_top   release 2.0: sign-off          +0.0138   0         +0.0017    0         0     3,262       r22_release_2_0.rst
+R22   levels    release 2.0: flat timing       +0.0138   \-        +0.0017    \-        \-    \-          r22_release_2_0.rst
+R23   mcc_bank  release 2.0: release run       +0.0006   0         +0.0074    0         0     3,365       r22_release_2_0.rst
+R23   mcc_arb   release 2.0: release run       +0.0097   0         +0.0091    0         0     2,830       r22_release_2_0.rst
+R23   mcc_top   release 2.0: release run       +0.0138   0         +0.0017    0         0     3,262       r22_release_2_0.rst
+R23   levels    release 2.0: flat timing       +0.0138   \-        +0.0017    \-        \-    \-          r22_release_2_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================
