@@ -165,7 +165,7 @@ signoff-checks-flow: final-top
 	$(MAKE) flat-placed-views
 	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final
 	$(MAKE) check-spares check-spares-bad
-	$(MAKE) check-floorplan drc-draws-bad
+	$(MAKE) check-floorplan check-utilization check-utilization-bad drc-draws-bad
 	$(MAKE) cell-counts
 
 signoff-handoff: final-top
@@ -188,7 +188,7 @@ signoff-release:
 DRC_SEEDS    := 1 2 3
 DRC_DRAWS    := $(BUILD)/signoff-drc
 DIE_mcc_bank := 90.018 122.580
-DIE_mcc_arb  := 121.608 38.880
+DIE_mcc_arb  := 118.260 38.880
 DIE_mcc_top  := 425.088 216.810
 CONFIG_mcc_bank := signoff/mcc_bank.toml
 CONFIG_mcc_arb  := signoff/mcc_arb.toml
@@ -212,10 +212,10 @@ $(foreach level,$(LEVELS),drc-draws-$(level)):
 
 # The window count must fail against a die one column wider
 drc-draws-bad:
-	@if $(PYTHON_EXE) scripts/drc_windows.py --die 131.608 38.880 sign-off=$(SIGNOFF_DIR)/mcc_arb \
+	@if $(PYTHON_EXE) scripts/drc_windows.py --die 128.260 38.880 sign-off=$(SIGNOFF_DIR)/mcc_arb \
 		> $(DRC_DRAWS)-bad.log 2>&1; then cat $(DRC_DRAWS)-bad.log; \
 		echo "FAIL drc_windows.py passed a wrong die"; exit 1; fi
-	@grep -q "the check counts 52 windows, this script 56" $(DRC_DRAWS)-bad.log \
+	@grep -q "the check counts 48 windows, this script 52" $(DRC_DRAWS)-bad.log \
 		|| { cat $(DRC_DRAWS)-bad.log; echo "FAIL drc_windows.py missed the wrong die"; exit 1; }
 	@grep '^FAIL' $(DRC_DRAWS)-bad.log
 	@echo "drc_windows.py rejects the wrong die"
@@ -251,6 +251,7 @@ ci-function:
 # reset simulation, each with its bad case, and the constraints of every level
 ci-flow: place-bank synth-arb synth-top
 	$(MAKE) check-floorplan-bank check-floorplan-bad check-spares-bank check-spares-bad
+	$(MAKE) check-utilization check-utilization-bad
 	$(MAKE) check-scan-bank check-scan-bad check-reset-xprop check-reset-xprop-bad
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/3_place.odb --out $(CI_DIR)/early-bank
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v --out $(CI_DIR)/early-arb

@@ -178,6 +178,16 @@ flip-flop of ``u_bank2``, so that only that bank copy is late. The slow
 corner of the flat check must then fail on insertion and skew, with its
 latest sink in ``u_bank2``. The target is part of ``check-bad``.
 
+``check-clock-spares-bad`` exercises the one exemption of the check:
+a spare flip-flop (``spare_g*``) whose clock a tie cell holds is counted
+apart and not as a sink. In a copy of the top's final netlist, the
+first spare flip-flop of group 0 is renamed out of the spares
+(``unlisted_g0_0``), and the second has its clock moved onto the net of
+``partition_reset_n_q``, which no tie cell drives. The slow corner must
+then fail with ``unlisted_g0_0/CLK is clocked by ''`` and ``spare_g0_1/CLK
+is clocked by ''``; the moved pin also has no parasitics, which the
+annotation check reports. The target is part of ``check-bad``.
+
 An earlier check of each level alone counted the delay of a partition's
 port driver into every sink of that partition, about 17 ps at the slow
 corner in a bank, and its figures across both levels were known to be
@@ -511,18 +521,31 @@ directions and cell classes. It fails on each of the faults below.
 | a listed tie cell drives anything but spare  | ``not a spare input``, ``drives port``,            |
 | inputs, or drives no spare                   | ``drives no spare``                                |
 +----------------------------------------------+----------------------------------------------------+
-| a logic cell lies farther than the level's   | ``lies D um from its nearest spare group``         |
-| reach from the centre of its nearest group   |                                                    |
+| a logic cell lies farther than the level's   | ``lies D um (x plus y) from its nearest spare      |
+| reach from the centre of its nearest group   | group``                                            |
 +----------------------------------------------+----------------------------------------------------+
 
 The logic cells are the standard cells of the LEF files that the list does
 not name, less fillers, decaps and taps (LEF class ``CORE SPACER`` or
 ``CORE WELLTAP``). SRAMs and partition instances are not counted. A
 group's centre is the mean origin of its spares, and a logic cell's
-distance is taken from its origin. The reach is the specification's, 20 um
-in a partition and 60 um at the top (``SPARE_REACH_mcc_bank``,
+distance is taken from its origin in x plus y, the length of a wire routed
+to the group. The reach is the specification's (section 10.3), 22 um in a
+partition and 52 um at the top (``SPARE_REACH_mcc_bank``,
 ``SPARE_REACH_mcc_arb`` and ``SPARE_REACH_mcc_top`` in
-``flow/checks.mk``).
+``flow/checks.mk``). Until release 3.0 the distance was the straight one,
+and the reach 20 um in a partition and 60 um at the top.
+
+``make spare-reach`` runs ``scripts/spare_reach.tcl`` on each level's
+final views in ``CHECK_INPUT`` and writes the figures that the reach is
+derived from: the delay that an added wire of 0 to 240 um costs behind
+each X1 spare of the level's group at SS, with the slew at the sink, and
+the setup slack of every register and output endpoint of the final layout
+at SS. It prints the lower quartile of that slack, the longest wire that
+it pays for within the 320 ps slew limit, and half of it as the reach.
+It fails when a wire length finds no path or a level no timed endpoint.
+It is a figure, not a check: the limits in ``flow/checks.mk`` were set
+from its figures on release 2.0's final layout.
 
 The check prints the groups, the spares by master, the tie cells, the
 spares as a percentage of the logic cells, and the largest and the 99th
@@ -580,8 +603,8 @@ bank's placed database and spare list in ``CHECK_INPUT``.
 | ``unlisted_spare.def``, a component      | ``component spare_g0_3 (BUFx2_ASAP7_75t_R) is not in the |
 | ``spare_g0_3`` that the list lacks       | spare list``                                             |
 +------------------------------------------+----------------------------------------------------------+
-| ``far_cell.def``, an inverter 29.7 um    | ``logic cell u_far lies 29.725 um from its nearest spare |
-| from both groups                         | group (group 0), limit 20 um``                           |
+| ``far_cell.def``, an inverter 41.5 um    | ``logic cell u_far lies 41.526 um (x plus y) from its    |
+| (x plus y) from both groups              | nearest spare group (group 0), limit 20 um``             |
 +------------------------------------------+----------------------------------------------------------+
 | the bank's spare list without its first  | ``1 scan flops on no chain, e.g. NAME``                  |
 | spare flip-flop                          |                                                          |
@@ -594,3 +617,26 @@ bank's placed database and spare list in ``CHECK_INPUT``.
 made from it: a missing, resized or moved spare, an input held by logic or
 by a tie cell of another group, a tie cell that drives logic, a spare that
 drives a port, and DEF and list files that cannot be read.
+
+10 Utilization at floorplan
+===========================
+
+``scripts/check_floorplan.py`` judges each partition's utilization at
+floorplan as the specification defines it: the synthesized standard-cell
+and macro area of the floorplan record (``1_floorplan.json``, written by
+``flow/floorplan.tcl``) over its core area, within half a point of the
+specification's 53% (bank) and 58% (arbiter). The record's core area must
+be the database's, and a level with a frozen outline must also have that
+core. Until release 3.0 the frozen core stood in for the utilization and
+was the only figure judged, so the arbiter's 56.4% passed. A record that
+cannot be read, or lacks a field, fails the check.
+
+``check-floorplan`` runs it with the other floorplan targets on the placed
+levels. ``check-utilization`` runs only the outline part
+(``--outline-only``) on each partition's floorplan database, so CI judges
+it after synthesis without a placement. ``check-utilization-bad`` builds
+the arbiter's floorplan again on release 2.0's core of 119.448 x 36.720 um
+(``FLOORPLAN_CORE``, which no build of the design sets) and must fail with
+``floorplan utilization 0.5636, target 0.58 +- 0.005``; it also reports
+that the core is not the frozen outline. Both run in CI and in ``make
+signoff``.

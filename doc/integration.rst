@@ -344,13 +344,19 @@ no chain.
 10 Spare cells
 ==============
 
-Every level carries spare cells for metal-only ECOs: 28 groups in each
-bank, 26 in the arbiter and 33 in the top's own logic, 12 cells a group
+Every level carries spare cells for metal-only ECOs: 37 groups in each
+bank, 26 in the arbiter and 50 in the top's own logic, 12 cells a group
 (Tarnow-MCC specification, section 10.3). A group holds the level's most
 used gates at their smallest drive, two ``SDFHx1`` flip-flops and an
-``AO22x1`` that serves as a 2:1 multiplexer. The groups lie in the rows of
-the logic, so that no logic cell is more than 20 um from a group centre in
-a partition and 60 um in the top (``make check-spares``).
+``AO22x1`` that serves as a 2:1 multiplexer. In a partition the groups lie
+in the rows of the logic; at the top they cover the free area of the
+strips, channels and edge margins. No logic cell is more than 22 um from a
+group centre in a partition and 52 um in the top, counted in x plus y
+(``make check-spares``). That reach is what a metal-only ECO's added wire,
+out to the group and back, may cost at SS on a path with the slack of the
+level's lower quartile of endpoints, within the 320 ps slew limit
+(``make spare-reach``): an ECO on a path with less slack than that should
+expect to need sizing as well.
 
 Each level's ``spares.txt`` in the hand-off (``mcc_top.spares.txt`` and
 ``partitions/mcc_bank.spares.txt`` and ``mcc_arb.spares.txt``) lists every

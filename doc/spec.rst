@@ -521,13 +521,15 @@ commit message. Release 1.2 changes the RTL once: the reset value of
 ``CONTROL`` (section 13.1), in the top's own logic, made as a functional
 ECO on the routed top of release 1.1. Release 2.0 takes that change into
 the RTL and lays out every level again with spare cells (section 13.2),
-inside the same outlines.
+inside the same outlines. An outline may shrink: release 3.0 narrows the
+arbiter's core to the requirements' 58% (section 10.2) and lays out every
+level again on the same RTL (section 13.3).
 
 =============  ======================  ======================
 Level          Core (um)               Outline (um)
 =============  ======================  ======================
 ``mcc_bank``   87.858 x 120.420        90.018 x 122.580
-``mcc_arb``    119.448 x 36.720        121.608 x 38.880
+``mcc_arb``    116.100 x 36.720        118.260 x 38.880
 ``mcc_top``    \-                      425.088 x 216.810
 =============  ======================  ======================
 
@@ -560,8 +562,10 @@ edge, west     edge stations of pipes 0 and 1              x 1.080 to 13.320,   
                                                            y 54.144 to 176.724
 edge, east     edge stations of pipes 2 and 3              x 411.354 to 424.008,         538
                                                            y 54.144 to 176.724
-north          progress stations, miss stations of the     x 1.080 to 424.008,           460
-               AXI master, fill registers                  y 177.804 to 215.730
+north          progress stations, miss stations of the     x 1.080 to 424.008,           542
+               AXI master, fill registers, the AXI         y 177.804 to 215.730
+               master's address lookup stage (from
+               release 3.0)
 centre foot    progress transport registers                x 194.370 to 230.304,         68
                                                            y 44.376 to 53.064
 =============  ==========================================  ============================  =========
@@ -580,8 +584,22 @@ least 70 um, a tag SRAM (6.0 um) and two halos of 1.08 um, rounded to the
 row grid, which gives 120.42 um. Its width follows from 53% utilization of
 2,447 um2 of cells and 3,160 um2 of SRAMs over that height, 87.86 um, and
 a 1.08 um margin on each side brings the outline to 90.02 x 122.58 um. The
-arbiter's core holds its 2,544 um2 of cells at 58% in about the plan's 130
-to 40 proportion, 119.45 x 36.72 um. The top is four banks and three
+arbiter's core was sized for the trial synthesis's 2,544 um2 of cells at
+58% in about the plan's 130 to 40 proportion, 119.45 x 36.72 um, which the
+synthesis of the frozen RTL (2,472.2 um2) fills to 56.4%. Release 3.0
+narrows it to 116.10 x 36.72 um, 57.99%, and keeps its 136 rows. The
+width steps by one placement site of 0.054 um, 0.03 points of
+utilization, where a row of 0.27 um steps by 0.44 points (132 rows would
+give 58.07%). The edges' pin density binds neither way: the north edge,
+which faces the bank row, holds 321 pins in 1,105 of the M5 slots that the
+partition's straps leave (1,135 before), and the west and east edges, which
+face the port stations of the south strip, keep 84 pins each in 622 M4 and
+M6 slots, which four rows fewer would cut to 602. The partition's grid lays
+its M5 and M6 straps at a 5.4 um pitch from the core's corner, so the
+narrower core has one pair of vertical M5 straps fewer (22 for 23) and the
+same seven pairs of M6, with no other change, and the channel between the arbiter and the bank row stays 10.8 um
+tall. The outline goes from 121.608 x 38.880 um (4,728.1 um2) to 118.260 x
+38.880 um (4,597.9 um2). The top is four banks and three
 channels wide between 14.4 um edge margins, with channels of the largest width under 12 um that keeps the
 banks on the top's track grid (11.934 um), and 54 um, 122.58 um and 40 um
 tall for the south strip, the bank row and the north strip. That gives a
@@ -600,30 +618,62 @@ multiplexer cell. Every cell is the RVT flavour at its smallest drive.
 =========  ===========================================================================  ========  ==========
 Level      Cells of one group                                                           Groups    Spares
 =========  ===========================================================================  ========  ==========
-Bank       ``AO21x1`` x2, ``NOR2x1`` x2, ``SDFHx1`` x2, ``INVx1``, ``BUFx2``,           28        336
+Bank       ``AO21x1`` x2, ``NOR2x1`` x2, ``SDFHx1`` x2, ``INVx1``, ``BUFx2``,           37        444
            ``NAND2x1``, ``OAI22x1``, ``OAI21x1``, ``AO22x1``
 Arbiter    ``AO21x1`` x2, ``NOR2x1`` x2, ``SDFHx1`` x2, ``OA21x2``, ``INVx1``,          26        312
            ``BUFx2``, ``NAND2x1``, ``AOI21x1``, ``AO22x1``
-Top        ``SDFHx1`` x2, ``INVx1`` x2, ``AO21x1`` x2, ``BUFx2``, ``NOR2x1``,           33        396
+Top        ``SDFHx1`` x2, ``INVx1`` x2, ``AO21x1`` x2, ``BUFx2``, ``NOR2x1``,           50        600
            ``OA21x2``, ``NAND2x1``, ``AO32x1``, ``AO22x1``
 =========  ===========================================================================  ========  ==========
 
 In the synthesized bank, ``AO21``, the flip-flops, ``NOR2``, buffers,
 inverters, ``NAND2``, ``OAI22`` and ``OAI21`` are the most frequent
 functions, in that order. The arbiter uses ``OA21`` and ``AOI21`` in their
-place, and the top ``AO32``. The number of groups is 1.5% of the level's
-logic cells at placement divided by 12 in a partition, and 2% at the top,
-whose logic lies thinly along the channels and strips. The groups are
+place, and the top ``AO32``.
+
+The groups' reach and places follow from what a metal-only ECO needs.
+
+*Reach.* An ECO that takes a spare into a path adds a wire from the path
+out to the spare's group and back. ``make spare-reach``
+(``scripts/spare_reach.tcl``) prices that wire at SS: a X1 spare of the
+group drives twice the reach of signal wire, on the flow's wire estimate,
+into one inverter input. It sets the price against the setup slack of the
+path that the ECO changes: a metal-only ECO is taken on a path with at
+least the slack of the level's lower quartile of endpoints, and a path
+with less is mended by sizing or in a new layout. On release 2.0's final
+layout (run R23's build) the lower quartiles were 65.1 ps in the bank,
+67.8 ps in the arbiter and 378.0 ps at the top. The weakest spare
+(``INVx1``) adds about 1.5 ps for each um of wire, so the partitions'
+slack pays for 44.0 um (bank) and 45.8 um (arbiter) of wire. At the top
+the 320 ps slew limit at the sink binds first, at 105 um (``NAND2x1``).
+Half of each, rounded down, is the reach: 22 um in the bank and the
+arbiter and 52 um at the top. It is counted in x plus y, as the wire is
+routed, from a logic cell's origin to the centre of its nearest group, and
+the spare check holds every level's final DEF to it.
+
+*Places.* The number of groups is the level's share of its logic cells at
+placement, divided by 12: 2% in the bank, 1.5% in the arbiter and 3% at
+the top. In a partition the logic fills the core, and the groups are
 centred by k-means over the logic cells' places, started farthest-first so
-that sparse corners get a group, and each centre is moved onto the nearest
-logic cell, so that a group always lies in rows that the logic uses. Every
-logic cell must have a group centre within 20 um in a partition and within
-60 um at the top. The top's reach is the longer because the clock tree, the
-timing ECO and the repair of long wires add buffers along the channels
-and strips after the spares are placed. In the trial placement the
-farthest logic cell of the top lay 42.7 um from a group, and in the final
-layout of run R22 a timing repair buffer in the centre channel lay 59.8 um
-from one, which a first limit of 50 um failed.
+that sparse corners get a group. Each centre is then moved onto the
+nearest logic cell, so that a group always lies in rows that the logic
+uses. In release 2.0's final layouts 1.5% left the bank's farthest logic
+cell 20.6 um from a group and the arbiter's 14.4 um (x plus y), so the
+bank takes 2% for a margin under its 22 um (17.1 um on the same
+placement). The top's logic lies along the strips, channels and edge
+margins, and the clock tree, the timing ECO and the repair of long wires
+add buffers there after the spares are placed, where the placement had no
+logic. In release 2.0 a repair buffer in the centre channel ended 72.7 um
+from a group (x plus y). The top's groups therefore cover its free area,
+not its logic (``flow/spares_top.tcl``). A grid of points 4 um apart
+covers the core outside the partitions and their halos. The centres are
+drawn farthest-first over it, and in twelve rounds each centre moves onto
+the point of its share that lies nearest the share's farthest point. The
+best round is kept. Every later cell stands in the free area, so the
+farthest free point bounds the reach of the final layout, to within the
+grid's pitch and the spread of a group's cells round its centre. With 3%
+that point lies 36 um from a centre on release 2.0's placement, and 44 um
+with 2%.
 
 Each spare's inputs, the flip-flops' clock, scan enable and scan input
 included, are tied low by a ``TIELOx1`` of its group, one for every three
@@ -638,8 +688,9 @@ every clock check, and a spare in a chain would need its scan input and
 enable wired, so it could not be reconnected by its tie net alone. A
 flip-flop that an ECO takes into use is clocked from the nearest leaf net
 of the register tree and stays outside the chains. The spares add about
-1.5% to the cells and less than that to the cell area, inside the
-utilization at floorplan that the requirements give.
+2% to the cells and less than that to the cell area. They are placed after
+the floorplan, so the utilization at floorplan that the requirements give
+does not count them.
 
 11 Clock, power and scan
 ========================
@@ -793,3 +844,36 @@ routed and signed off again within the outlines, pin order, stations and
 feedthrough slots of release 1.2. The ``watermark`` test holds the answer
 to a gated hit to the 12 cycles after the opening progress write that the
 interface specification gives (it allowed 14 before).
+
+13.3 Release 3.0
+----------------
+
+Release 3.0 is a new layout of every level from the RTL and the bench of
+release 2.0, unchanged. The arbiter's core is narrowed from 119.448 to
+116.100 um, which brings its utilization at floorplan from 56.4% to the
+requirements' 58% (section 10.2); its 136 rows and its pin order stay,
+and its pins are spread again over the new edges. At the top the
+arbiter stays at the centre of the south strip, now at x 153.216 um (its
+west edge 1.728 um further east, its east edge 1.620 um further west),
+and the south strip's own logic takes the freed room. The clock regions
+west of, above, below and east of the arbiter, the trunks that run round
+its sides and the station regions follow its new edges; the top's outline,
+pin positions, channels (11.934 um), stations and feedthrough slots are
+release 2.0's, and the south pins are still spread by the arbiter's edges
+of release 2.0 (``frozen_south_pin_span``), so that no top pin moves.
+
+Three flow changes come with it. The spare groups' reach is set from
+what a metal-only ECO needs and counted in x plus y, the bank takes 2% of
+its logic cells as spares and the top 3%, and the top's groups cover its
+free area (section 10.3). The top's timing ECO repairs hold to a margin
+of 5 ps that a round must reach at every corner after routing, where it
+accepted any hold slack of 0 or more before. The AXI master's address
+lookup stage joins the north station region (section 10.1), where the plan
+puts it; on a trial placement the configuration registers that it reads
+followed it north, its paths kept more than 225 ps of setup slack with and
+without the region, and global routing had no overflow (4% more wire).
+The partition reset register stays without a region. Synthesis merges it
+with the AXI master's ``rready`` register, which has the same input, so it
+drives ``axi_rready`` on the north edge besides every partition's reset;
+held beside the arbiter on a trial placement, it left that output 21.1 ps
+of setup slack, where it has 114.7 ps or more without a region.

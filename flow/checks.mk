@@ -18,7 +18,7 @@ CHECK_FILTER := grep -v -E '^\[(INFO|WARNING)|^Warning|^$$'
 
 .PHONY: check-scan check-scan-bank check-scan-arb check-scan-top check-scan-bad \
 	check-reset-xprop check-reset-xprop-bad \
-	check-clock-levels check-clock-levels-bad \
+	check-clock-levels check-clock-levels-bad check-clock-spares-bad \
 	check-flat-timing check-flat-timing-flow check-flat-timing-placed check-flat-timing-bad check-bad \
 	check-spares check-spares-bank check-spares-bad check-spares-scan-bad
 
@@ -161,6 +161,33 @@ check-clock-levels-bad:
 	@grep -E '^(FAIL|late leaf|clk +(u_bank2|all) )' $(CLOCK_LEVELS_DIR)/bad/flat_clock_slow.log
 	@echo "flat_clock.tcl rejects the late clock leaf"
 
+# The check leaves out only spare flip-flops (spare_g*) whose clock a tie
+# cell holds. In a copy of the top's final netlist, the first spare flop of
+# group 0 is renamed out of the spares, and the second has its clock moved
+# onto the partition reset net, which no tie cell drives: both must fail
+# as flops without a clock. The parasitics stay the flow's.
+CLOCK_SPARES_BAD := $(CLOCK_DIR)/spares_bad
+
+check-clock-spares-bad:
+	@rm -rf $(CLOCK_SPARES_BAD) && mkdir -p $(CLOCK_SPARES_BAD)/mcc_top
+	@grep -q '^ SDFHx1_ASAP7_75t_R spare_g0_0 (.CLK(spare_g0_lo0),$$' $(CHECK_INPUT)/mcc_top/final.v \
+		&& grep -q '^ SDFHx1_ASAP7_75t_R spare_g0_1 (.CLK(spare_g0_lo0),$$' $(CHECK_INPUT)/mcc_top/final.v \
+		|| { echo "FAIL the top's final netlist has no spare flops spare_g0_0 and spare_g0_1 as expected"; exit 1; }
+	@sed -e 's/^ SDFHx1_ASAP7_75t_R spare_g0_0 (/ SDFHx1_ASAP7_75t_R unlisted_g0_0 (/' \
+		-e 's/^ SDFHx1_ASAP7_75t_R spare_g0_1 (.CLK(spare_g0_lo0),/ SDFHx1_ASAP7_75t_R spare_g0_1 (.CLK(partition_reset_n_q),/' \
+		$(CHECK_INPUT)/mcc_top/final.v > $(CLOCK_SPARES_BAD)/mcc_top/final.v
+	@ln -s $(abspath $(CHECK_INPUT)/mcc_top/final.spef) $(CLOCK_SPARES_BAD)/mcc_top/final.spef
+	@if { CORNER=slow TOP_VIEW=$(CLOCK_SPARES_BAD)/mcc_top BANK_VIEW=$(CHECK_INPUT)/mcc_bank \
+		ARB_VIEW=$(CHECK_INPUT)/mcc_arb VIEW_STYLE=flow FLAT_SDC=constraints/mcc_top.func.sdc OUT_DIR=$(CLOCK_SPARES_BAD) \
+		timeout 1800 sta -no_init -no_splash -exit scripts/flat_clock.tcl > $(CLOCK_SPARES_BAD)/flat_clock_slow.log 2>&1; }; then \
+		echo "FAIL flat_clock.tcl passed an unlisted tied flop and a spare flop on a logic net"; exit 1; fi
+	@for expected in "^FAIL unlisted_g0_0/CLK is clocked by ''" "^FAIL spare_g0_1/CLK is clocked by ''"; do \
+		grep -E -q "$$expected" $(CLOCK_SPARES_BAD)/flat_clock_slow.log \
+			|| { tail -20 $(CLOCK_SPARES_BAD)/flat_clock_slow.log; echo "FAIL flat_clock.tcl missed: $$expected"; exit 1; }; \
+	done
+	@grep -E '^(FAIL|spare flip-flops)' $(CLOCK_SPARES_BAD)/flat_clock_slow.log
+	@echo "flat_clock.tcl rejects the unlisted tied flop and the spare flop on a logic net"
+
 # =============================================================================
 # Flat timing
 # =============================================================================
@@ -271,10 +298,15 @@ check-flat-timing-bad:
 # =============================================================================
 
 # Farthest a logic cell may lie from the centre of its nearest spare group,
-# in um
-SPARE_REACH_mcc_bank := 20
-SPARE_REACH_mcc_arb  := 20
-SPARE_REACH_mcc_top  := 60
+# in um: half the longest wire that a metal-only ECO may add, out to the
+# group and back, whose delay at SS the lower quartile of the level's
+# endpoint slacks covers and whose slew at the sink stays within 320 ps,
+# for the weakest X1 spare (make spare-reach, scripts/spare_reach.tcl, on
+# release 2.0's final layout: bank 22.0, arbiter 22.9 and top 52.5 um,
+# the top's bound by slew), rounded down
+SPARE_REACH_mcc_bank := 22
+SPARE_REACH_mcc_arb  := 22
+SPARE_REACH_mcc_top  := 52
 
 SPARE_DIR   := $(CHECK_DIR)/spares
 SPARE_CASES := tests/cases/spares
@@ -309,7 +341,7 @@ SPARE_BAD_CASES := \
 	"floating_input:input B of spare spare_g0_1 floats" \
 	"driving_output:output Y of spare spare_g1_0 is on net n1" \
 	"unlisted_spare:component spare_g0_3 (BUFx2_ASAP7_75t_R) is not in the spare list" \
-	"far_cell:logic cell u_far lies 29.725 um from its nearest spare group (group 0), limit 20 um"
+	"far_cell:logic cell u_far lies 41.526 um (x plus y) from its nearest spare group (group 0), limit 20 um"
 
 check-spares-bad: check-spares-scan-bad
 	@mkdir -p $(SPARE_DIR)/bad
@@ -356,7 +388,7 @@ check-spares-scan-bad:
 # Every bad case
 # =============================================================================
 
-check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-flat-timing-bad
+check-bad: check-scan-bad check-reset-xprop-bad check-clock-levels-bad check-clock-spares-bad check-flat-timing-bad
 
 # =============================================================================
 # Cell counts
@@ -383,3 +415,23 @@ cell-counts:
 		--synth mcc_bank=$(BUILD)/mcc_bank/synth_summary.txt mcc_arb=$(BUILD)/mcc_arb/synth_summary.txt \
 		mcc_top=$(BUILD)/mcc_top/synth_summary.txt
 	@mv $(CELL_COUNTS).part $(CELL_COUNTS)
+
+# =============================================================================
+# Spare reach
+# =============================================================================
+
+# What a metal-only ECO's added wire costs at SS, against the setup slack
+# of each level's endpoints in its final layout (scripts/spare_reach.tcl)
+SPARE_REACH_DIR := $(CHECK_DIR)/spare_reach
+SDC_REACH_mcc_bank := constraints/mcc_bank.ports.sdc constraints/mcc_bank.func.sdc
+SDC_REACH_mcc_arb  := constraints/mcc_arb.ports.sdc constraints/mcc_arb.func.sdc
+SDC_REACH_mcc_top  := constraints/mcc_top.func.sdc
+
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(SPARE_REACH_DIR)
+	@$(foreach level,mcc_bank mcc_arb mcc_top,LEVEL=$(level) VIEW=$(CHECK_INPUT)/$(level) \
+		SDC_FILES="$(SDC_REACH_$(level))" OUT=$(SPARE_REACH_DIR)/$(level).txt \
+		PARTITION_LIBS="$(foreach p,mcc_bank mcc_arb,$(CHECK_INPUT)/$(p)/$(p)_slow.lib)" \
+		timeout 1800 sta -no_init -no_splash -exit scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/$(level).log 2>&1 \
+		|| { tail -20 $(SPARE_REACH_DIR)/$(level).log; exit 1; }; cat $(SPARE_REACH_DIR)/$(level).txt; echo;$(newline))

@@ -62,7 +62,15 @@ proc count_lines {file} {
 # ECO_RESUME_ROUND = N resumes an interrupted stage at round N from the
 # routed database and extraction of round N-1 in the build folder; the run
 # record states when a result was made so.
+#
+# Hold is repaired wherever a session's timing reads less than the top's
+# hold margin of 5 ps (hold_floor), up to 16 ps (hold_margin), and a round
+# is met only when every corner's extracted hold reaches the margin, so
+# that the margin carries to sign-off as the partitions' 8 ps does. With a
+# floor of 0, release 2.0's fast session found +0.0035 ns, repaired
+# nothing, and sign-off read +0.0017 ns.
 set hold_margin 16
+set hold_floor  5
 set passes_first {both {slow fast} fast fast typical typical slow slow}
 set passes_later {slow slow fast fast typical typical}
 set first_round 1
@@ -98,7 +106,7 @@ for {set round $first_round} {$round <= 3 && !$met} {incr round} {
         run_session 5_2_eco_r${round}_$pass [dict create \
             ECO_ACTION repair ECO_LABEL r${round}_$pass ECO_CORNERS $corners \
             ECO_DB_IN $work ECO_DB_OUT $work ECO_SPEF $spef ECO_CHANGED $changed_file \
-            ECO_HOLD_MARGIN $hold_margin ECO_HOLD_FLOOR 0 ECO_SETUP_FLOOR 0]
+            ECO_HOLD_MARGIN $hold_margin ECO_HOLD_FLOOR $hold_floor ECO_SETUP_FLOOR 0]
     }
     set changed [count_lines $changed_file]
     incr changed_total $changed
@@ -123,7 +131,7 @@ for {set round $first_round} {$round <= 3 && !$met} {incr round} {
         set handle [open $result_file]
         lassign [read $handle] setup hold electrical
         close $handle
-        if {$setup < 0 || $hold < 0 || $electrical} {
+        if {$setup < 0 || $hold < $hold_floor || $electrical} {
             set met 0
         }
     }

@@ -96,6 +96,7 @@ proc place_edge_pins {side pins slots} {
     if {$count > $room} {
         error "$count pins for $room slots on the $side edge"
     }
+    puts [format "pins on the %s edge: %d in %d slots" $side $count $room]
     set die    [$::block getDieArea]
     set width  [um [$die xMax]]
     set height [um [$die yMax]]

@@ -10,8 +10,10 @@ set utilization     0.58
 set margin          1.080
 set halo            1.080
 set aspect          3.250
-# The core outline frozen at RTL freeze, as {width height} in um
-set frozen_outline  {119.448 36.720}
+# The core outline, as {width height} in um. Frozen at RTL freeze as
+# {119.448 36.720}, which the synthesis of the frozen RTL fills to 56.4%;
+# release 3.0 narrows it to the specification's 58%, keeping its 136 rows.
+set frozen_outline  {116.100 36.720}
 set scan_exclude    {}
 
 # =============================================================================
@@ -28,6 +30,11 @@ set core_height [expr {floor(sqrt($core_area / $aspect) / 0.270) * 0.270}]
 set core_width  [snap [expr {$core_area / $core_height}] 0.054]
 if {[llength $frozen_outline]} {
     lassign $frozen_outline core_width core_height
+}
+# The floorplan check's bad case builds another core here (FLOORPLAN_CORE,
+# "width height" in um); no build of the design sets it
+if {[info exists ::env(FLOORPLAN_CORE)]} {
+    lassign $::env(FLOORPLAN_CORE) core_width core_height
 }
 puts [format "arbiter core %.3f x %.3f um" $core_width $core_height]
 

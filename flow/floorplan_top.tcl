@@ -15,6 +15,10 @@ set north_strip     40.000
 set arbiter_lift    4.320
 # The die outline frozen at RTL freeze, as {width height} in um
 set frozen_outline  {425.088 216.810}
+# The arbiter's west and east edges that the south pins were spread by in
+# release 2.0, in um. Release 3.0's narrower arbiter leaves the top's pins
+# where they were, so that the top's pin positions stay release 2.0's.
+set frozen_south_pin_span {151.488 273.096}
 set scan_exclude    {u_core_reset.* u_apb_reset.*}
 
 # =============================================================================
@@ -131,6 +135,8 @@ place_edge_pins north [concat $progress_west $axi_pins $progress_east] $north_sl
 set centre      [expr {$die_width / 2}]
 set south_slots [lsort -real -index 0 [pin_slots M5 x $margin [expr {$die_width - $margin}] {} $margin]]
 set clock_slot  [lindex $south_slots [lsearch -real -sorted -bisect -index 0 $south_slots $centre]]
+lassign [expr {[llength $frozen_south_pin_span] ? $frozen_south_pin_span : [list $arb_x [expr {$arb_x + $arb_width}]]}] \
+    span_west span_east
 set centre_slots {}
 set apb_slots    {}
 set scan_slots   {}
@@ -138,9 +144,9 @@ foreach slot $south_slots {
     set x [lindex $slot 0]
     if {abs($x - $centre) < 12 && abs($x - $centre) > 1} {
         lappend centre_slots $slot
-    } elseif {$x < $arb_x - 2} {
+    } elseif {$x < $span_west - 2} {
         lappend apb_slots $slot
-    } elseif {$x > $arb_x + $arb_width + 2} {
+    } elseif {$x > $span_east + 2} {
         lappend scan_slots $slot
     }
 }

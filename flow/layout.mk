@@ -76,7 +76,7 @@ $(BUILD)/$(LEVEL_$(1))/2_pdn.odb: $(BUILD)/$(LEVEL_$(1))/2_pdn.hash $(BUILD)/$(L
 
 $(BUILD)/$(LEVEL_$(1))/3_place.hash: $(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(if $(filter top,$(1)),$(PARTITION_LIBS)) FORCE
 	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/2_pdn.odb $(LAYOUT_COMMON) flow/$(PLACE_$(1)).tcl \
-		flow/scan_stitch.tcl flow/spares.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl))
+		flow/scan_stitch.tcl flow/spares.tcl $(SDC_PLACE_$(1)) $(if $(filter top,$(1)),$(PARTITION_LIBS) flow/stations.tcl flow/spares_top.tcl))
 
 $(BUILD)/$(LEVEL_$(1))/3_place.odb: $(BUILD)/$(LEVEL_$(1))/3_place.hash $(BUILD)/$(LEVEL_$(1))/2_pdn.odb
 	$$(call openroad_stage,$(PLACE_$(1)),$(LEVEL_$(1)),$(SDC_PLACE_$(1)))
@@ -126,6 +126,32 @@ $(foreach short,bank arb,$(eval $(call abstract_level,$(short))))
 
 # The bad case must fail: a macro in R90, a lane pin on the north edge and
 # a lane pair at two heights
+# Utilization at floorplan of both partitions, on the floorplan stage's
+# database alone, so that CI judges it without a placement. The bad case
+# builds the arbiter's floorplan on release 2.0's core of 119.448 x
+# 36.720 um, which the frozen RTL fills to 56.4%, and must fail on it.
+UTILIZATION_BAD_DIR := $(BUILD)/checks/utilization_bad
+
+.PHONY: check-utilization check-utilization-bad
+check-utilization: $(BUILD)/mcc_bank/1_floorplan.odb $(BUILD)/mcc_arb/1_floorplan.odb
+	$(foreach level,mcc_bank mcc_arb,$(OPENROAD) -python scripts/check_floorplan.py $(level) --build $(BUILD) \
+		--odb $(BUILD)/$(level)/1_floorplan.odb --outline-only$(newline))
+
+check-utilization-bad: $(BUILD)/mcc_arb/synth.v
+	@rm -rf $(UTILIZATION_BAD_DIR) && mkdir -p $(UTILIZATION_BAD_DIR)
+	@cp $(BUILD)/mcc_arb/synth.v $(UTILIZATION_BAD_DIR)/synth.v
+	@LEVEL=mcc_arb BUILD_DIR=$(UTILIZATION_BAD_DIR) BUILD_ROOT=$(BUILD) FLOORPLAN_CORE="119.448 36.720" \
+		$(OPENROAD) -no_init -no_splash -exit flow/floorplan.tcl > $(UTILIZATION_BAD_DIR)/floorplan.log 2>&1 \
+		|| { tail -5 $(UTILIZATION_BAD_DIR)/floorplan.log; echo "FAIL the bad case's floorplan did not run"; exit 1; }
+	@if $(OPENROAD) -python scripts/check_floorplan.py mcc_arb --build $(BUILD) --outline-only \
+		--odb $(UTILIZATION_BAD_DIR)/1_floorplan.odb --record $(UTILIZATION_BAD_DIR)/1_floorplan.json \
+		> $(UTILIZATION_BAD_DIR)/check.log 2>&1; then \
+		cat $(UTILIZATION_BAD_DIR)/check.log; echo "FAIL check_floorplan.py passed release 2.0's arbiter core"; exit 1; fi
+	@grep -q "^FAIL floorplan utilization 0.5636, target 0.58" $(UTILIZATION_BAD_DIR)/check.log \
+		|| { cat $(UTILIZATION_BAD_DIR)/check.log; echo "FAIL check_floorplan.py missed the utilization of 56.4%"; exit 1; }
+	@grep '^FAIL' $(UTILIZATION_BAD_DIR)/check.log
+	@echo "check_floorplan.py rejects release 2.0's arbiter core at 56.4%"
+
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: check-floorplan-bank check-floorplan-arb check-floorplan-top
 

@@ -56,6 +56,7 @@ repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0
 # =============================================================================
 
 source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/spares_top.tcl
 insert_spares
 
 detailed_placement

@@ -14,9 +14,13 @@ set spare_groups {
     mcc_top  {SDFHx1 SDFHx1 INVx1 INVx1 AO21x1 AO21x1 BUFx2 NOR2x1
               OA21x2 NAND2x1 AO32x1 AO22x1}
 }
-# Share of the logic cells. The top's logic lies thinly along the channels
-# and strips, so it takes more groups for the same reach.
-set spare_share      {mcc_bank 0.015 mcc_arb 0.015 mcc_top 0.02}
+# Share of the logic cells, set for the reach of the specification with
+# margin in the final layout (farthest logic cell, x plus y): in release
+# 2.0, 1.5% gave the bank 20.6 um and the arbiter 14.4 um against 22 um,
+# so the bank takes 2% (17.1 um on the same placement). The top's groups
+# cover its free area (spares_top.tcl): 2% left free points 44 um from a
+# centre against 52 um, 3% 36 um.
+set spare_share      {mcc_bank 0.02 mcc_arb 0.015 mcc_top 0.03}
 set spares_per_tie   3
 set spare_tie_master TIELOx1_ASAP7_75t_R
 

@@ -23,7 +23,9 @@ from check_spares import read_spare_list
 # =============================================================================
 
 UTILIZATION = {"mcc_bank": 0.53, "mcc_arb": 0.58}
-UTILIZATION_TOLERANCE = 0.01
+# Half a point: the bank's outline, frozen at release 1.0, reads 53.1%; the
+# arbiter's width steps by one site (0.054 um), 0.03 points of utilization
+UTILIZATION_TOLERANCE = 0.005
 ORIENTATIONS = {"R0", "MY"}
 CHANNEL_MAX_UM = 12.0
 LANE_BAND_MIN_UM = 70.0
@@ -133,8 +135,12 @@ def microns(block, value):
 
 
 def check_outline(args, block, settings):
+    """Utilization at floorplan as the specification defines it: the
+    synthesized standard-cell and macro area over the core area, from the
+    floorplan record, whose core must be the database's. A frozen outline
+    is checked as well, but no longer stands in for the utilization."""
     target = UTILIZATION.get(args.level)
-    record_path = os.path.join(args.build, args.level, "1_floorplan.json")
+    record_path = args.record or os.path.join(args.build, args.level, "1_floorplan.json")
     if target is None:
         return
     if args.def_file:
@@ -146,22 +152,35 @@ def check_outline(args, block, settings):
     if not os.path.exists(record_path):
         fail("no floorplan record %s" % record_path)
         return
-    with open(record_path) as handle:
-        record = json.load(handle)
+    try:
+        with open(record_path) as handle:
+            record = json.load(handle)
+        recorded_die = [float(value) for value in record["die"]]
+        core_record = float(record["core_area_um2"])
+        cell_area = float(record["cell_area_um2"]) + float(record["macro_area_um2"])
+    except (OSError, ValueError, KeyError, TypeError) as problem:
+        fail("floorplan record %s unreadable: %s" % (record_path, problem))
+        return
     die = block.getDieArea()
     size = [microns(block, die.dx()), microns(block, die.dy())]
-    if any(abs(a - b) > 0.001 for a, b in zip(size, record["die"])):
-        fail("die %.3f x %.3f is not the floorplan's %.3f x %.3f" % (*size, *record["die"]))
-    frozen = [float(v) for v in settings.get("frozen_outline", [])]
+    if any(abs(a - b) > 0.001 for a, b in zip(size, recorded_die)):
+        fail("die %.3f x %.3f is not the floorplan record's %.3f x %.3f" % (*size, *recorded_die))
     core = block.getCoreArea()
-    if frozen:
-        core_size = [microns(block, core.dx()), microns(block, core.dy())]
-        if any(abs(a - b) > 0.001 for a, b in zip(core_size, frozen)):
-            fail("core %.3f x %.3f is not the frozen outline %s" % (*core_size, frozen))
-    elif abs(record["utilization"] - target) > UTILIZATION_TOLERANCE:
-        fail("floorplan utilization %.3f, target %.2f" % (record["utilization"], target))
-    note("floorplan utilization %.3f (target %.2f), die %.3f x %.3f um"
-         % (record["utilization"], target, *size))
+    core_size = [microns(block, core.dx()), microns(block, core.dy())]
+    core_area = core_size[0] * core_size[1]
+    if abs(core_area - core_record) > 0.1:
+        fail("core area %.1f um2 is not the floorplan record's %.1f um2" % (core_area, core_record))
+    frozen = [float(v) for v in settings.get("frozen_outline", [])]
+    if frozen and any(abs(a - b) > 0.001 for a, b in zip(core_size, frozen)):
+        fail("core %.3f x %.3f is not the frozen outline %s" % (*core_size, frozen))
+    if core_record <= 0:
+        fail("floorplan record %s gives no core area" % record_path)
+        return
+    utilization = cell_area / core_record
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail("floorplan utilization %.4f, target %.2f +- %.3f" % (utilization, target, UTILIZATION_TOLERANCE))
+    note("floorplan utilization %.4f (target %.2f +- %.3f), core %.3f x %.3f um, die %.3f x %.3f um"
+         % (utilization, target, UTILIZATION_TOLERANCE, *core_size, *size))
 
 
 def macros(block):
@@ -493,12 +512,24 @@ def main():
     parser.add_argument("--odb", help="placed database (default: BUILD/LEVEL/3_place.odb)")
     parser.add_argument("--def", dest="def_file", help="read this DEF in place of the database")
     parser.add_argument("--spares", help="spare list (default: BUILD/LEVEL/3_place_spares.txt with the database)")
+    parser.add_argument("--record", help="floorplan record (default: BUILD/LEVEL/1_floorplan.json)")
+    parser.add_argument("--outline-only", action="store_true",
+                        help="check only the outline and utilization, on any stage's database")
     args = parser.parse_args()
     if not args.odb:
         args.odb = os.path.join(args.build, args.level, "3_place.odb")
     if not args.def_file and not os.path.exists(args.odb):
         fail("no placed database %s" % args.odb)
         return 1
+    if args.outline_only:
+        settings = flow_settings(args.level)
+        block = load(args).getChip().getBlock()
+        print("check_floorplan %s, outline only: %s" % (args.level, args.def_file or args.odb))
+        if args.level not in UTILIZATION:
+            fail("no utilization target for %s" % args.level)
+        check_outline(args, block, settings)
+        print("%s: %d failures" % ("FAIL" if failures else "PASS", len(failures)))
+        return 1 if failures else 0
 
     # Without a spare list no flop is exempt from the chains
     args.spare_cells = {}

@@ -213,12 +213,13 @@ def read_component(statement, layout, macros, centres):
         fail("unplaced", "logic cell %s is not placed" % name)
         return
     x, y = origin[0] / layout.units, origin[1] / layout.units
+    # Distance in x plus y, the length of a wire routed to the group
     nearest, group = None, None
     for number, (cx, cy) in centres.items():
-        square = (x - cx) * (x - cx) + (y - cy) * (y - cy)
-        if nearest is None or square < nearest:
-            nearest, group = square, number
-    distance = math.sqrt(nearest)
+        length = abs(x - cx) + abs(y - cy)
+        if nearest is None or length < nearest:
+            nearest, group = length, number
+    distance = nearest
     layout.distances.append(distance)
     if distance > layout.farthest[0]:
         layout.farthest = (distance, name, group)
@@ -490,7 +491,7 @@ def main():
               % ("farthest logic cell", distance, cell, group, arguments.max_distance))
         print("%-28s %8.3f um" % ("99th percentile", percentile(layout.distances, 0.99)))
         if distance > arguments.max_distance:
-            fail("distance", "logic cell %s lies %.3f um from its nearest spare group (group %d), limit %g um"
+            fail("distance", "logic cell %s lies %.3f um (x plus y) from its nearest spare group (group %d), limit %g um"
                  % (cell, distance, group, arguments.max_distance))
 
     for kind, messages in failures.items():

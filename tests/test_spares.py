@@ -61,14 +61,14 @@ def test_good_case_passes(lefs):
     assert any(line.split()[:3] == ["tie", "cells", "2"] for line in lines)
     # taps, fillers, decaps and spares are not logic; the logic tie is
     assert any(line.split() == ["logic", "cells", "4"] for line in lines)
-    assert "farthest logic cell            15.014 um  u_nand, group 0" in result.stdout
+    assert "farthest logic cell            15.282 um  u_nand, group 0" in result.stdout
 
 
 @pytest.mark.parametrize("case, message", [
     ("floating_input", "FAIL input B of spare spare_g0_1 floats"),
     ("driving_output", "FAIL output Y of spare spare_g1_0 is on net n1"),
     ("unlisted_spare", "FAIL component spare_g0_3 (BUFx2_ASAP7_75t_R) is not in the spare list"),
-    ("far_cell", "FAIL logic cell u_far lies 29.725 um from its nearest spare group (group 0), limit 20 um"),
+    ("far_cell", "FAIL logic cell u_far lies 41.526 um (x plus y) from its nearest spare group (group 0), limit 20 um"),
 ])
 def test_bad_case_fails(lefs, case, message):
     result = run_check(lefs, os.path.join(CASES, case + ".def"))

@@ -180,6 +180,8 @@ the repository's history, so a checkout needs that history.
 | `make bench` | every testbench run under Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
+| `make check-utilization` | each partition's utilization at floorplan on its floorplan database (with `check-utilization-bad`, in CI) |
+| `make spare-reach` | what a metal-only ECO's added wire costs at SS against each level's endpoint slack, from which the spare reach is set |
 | `make check-bad` | each project check on its bad input |
 | `make eco-func ECO_RELEASE=COMMIT` | a functional ECO with the patches of `eco/` on the routed top of that release (`flow/eco_func.mk`); `make frozen-unchanged ECO_RELEASE=COMMIT` holds the sources to that commit |
 
