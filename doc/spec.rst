@@ -562,10 +562,8 @@ edge, west     edge stations of pipes 0 and 1              x 1.080 to 13.320,   
                                                            y 54.144 to 176.724
 edge, east     edge stations of pipes 2 and 3              x 411.354 to 424.008,         538
                                                            y 54.144 to 176.724
-north          progress stations, miss stations of the     x 1.080 to 424.008,           542
-               AXI master, fill registers, the AXI         y 177.804 to 215.730
-               master's address lookup stage (from
-               release 3.0)
+north          progress stations, miss stations of the     x 1.080 to 424.008,           460
+               AXI master, fill registers                  y 177.804 to 215.730
 centre foot    progress transport registers                x 194.370 to 230.304,         68
                                                            y 44.376 to 53.064
 =============  ==========================================  ============================  =========
@@ -867,13 +865,13 @@ what a metal-only ECO needs and counted in x plus y, the bank takes 2% of
 its logic cells as spares and the top 3%, and the top's groups cover its
 free area (section 10.3). The top's timing ECO repairs hold to a margin
 of 5 ps that a round must reach at every corner after routing, where it
-accepted any hold slack of 0 or more before. The AXI master's address
-lookup stage joins the north station region (section 10.1), where the plan
-puts it; on a trial placement the configuration registers that it reads
-followed it north, its paths kept more than 225 ps of setup slack with and
-without the region, and global routing had no overflow (4% more wire).
-The partition reset register stays without a region. Synthesis merges it
-with the AXI master's ``rready`` register, which has the same input, so it
-drives ``axi_rready`` on the north edge besides every partition's reset;
-held beside the arbiter on a trial placement, it left that output 21.1 ps
-of setup slack, where it has 114.7 ps or more without a region.
+accepted any hold slack of 0 or more before. The partition reset register and the AXI master's address lookup stage
+were tried in regions on trial placements (run record R24) and keep none.
+Held in the north strip, where the plan puts it, the lookup stage drew the
+configuration registers north with it; its paths kept more than 225 ps of
+setup slack with and without the region, and global routing needed 4.2%
+more wire. Synthesis merges the partition reset register with the AXI
+master's ``rready`` register, which has the same input, so it drives
+``axi_rready`` on the north edge besides every partition's reset; held
+beside the arbiter, it left that output 21.1 ps of setup slack, where it
+has 114.7 ps or more without a region.

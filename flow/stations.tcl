@@ -57,19 +57,20 @@ set station_plan [list \
     edge_east [list [expr {$bank3_x1 + $halo}] $bank_y0 [expr {$die_w - $margin}] $bank_y1] \
         {{pipe2_rsp_*} {pipe3_rsp_*} {rsp_valid_q\[2\]*} {rsp_valid_q\[3\]*}} \
     north [list $margin [expr {$bank_y1 + $halo}] [expr {$die_w - $margin}] [expr {$die_h - $margin}]] \
-        {{prog_station_*} {u_axi_master.station_*} {fill_data*} {fill_valid*} {fill_entry*} {fill_err*} \
-         {u_axi_master.lookup_*}} \
+        {{prog_station_*} {u_axi_master.station_*} {fill_data*} {fill_valid*} {fill_entry*} {fill_err*}} \
     centre_foot [list [expr {$bank1_x1 - 12.0}] [expr {$arb_y1 + $halo}] [expr {$bank2_x0 + 12.0}] [expr {$bank_y0 - $halo}]] \
         {{prog_transport_*}} \
 ]
 
-# The AXI master's address lookup stage joins the north strip in release
-# 3.0, where the plan puts it; the configuration registers that it reads
-# followed it there on the trial placement, with no overflow at global
-# routing. The partition reset register has no region: synthesis merges it
-# with the AXI master's rready register, so it drives axi_rready on the
-# north edge as well as every partition's reset, and held beside the
-# arbiter it left that output 21.1 ps at the trial placement, where it has
+# Two registers have no region, after trial placements of release 3.0 on
+# placed partition views (run record R24). The AXI master's address lookup
+# stage, held in the north strip where the plan puts it, drew the
+# configuration registers north with it: its paths kept more than 225 ps
+# of setup slack with and without the region, and global routing needed
+# 4.2% more wire (414,195 against 397,343 um). The partition reset register
+# is merged by synthesis with the AXI master's rready register, so it
+# drives axi_rready on the north edge as well as every partition's reset;
+# held beside the arbiter it left that output 21.1 ps, where it has
 # 114.7 ps or more without a region.
 
 # Register instances whose name, with the escapes and the bit index of the
