@@ -81,40 +81,43 @@ sdc  = ["constraints/mcc_arb.ports.sdc", "constraints/mcc_arb.shift.sdc"]
 # Power
 # =============================================================================
 
-# The arbiter is fed only where the top's M7 straps cross its M6 supply pins,
-# every 10.8 um at the arbiter's frozen place in the top floorplan
+# The arbiter is fed only where the top's M7 straps cross its M6 supply
+# pins: the centres of the top's V6 arrays on them, every 10.8 um, with the
+# arbiter at (153.216, 4.416) um, its place from release 3.0 (at 151.488
+# before). The first VSS strap overlaps the arbiter's M6 straps by 0.256
+# um only, so its array is off the strap's centre. The sources below were
+# written by scripts/partition_feeds.py from the top's power grid
+# (build/mcc_top/2_pdn.odb).
 [power]
 sources.VDD = [
-    ["M6",   3.560,   1.977], ["M6",  14.360,   1.977], ["M6",  25.160,   1.977], ["M6",  35.960,   1.977], ["M6",  46.760,   1.977], ["M6",  57.560,   1.977],
-    ["M6",  68.360,   1.977], ["M6",  79.160,   1.977], ["M6",  89.960,   1.977], ["M6", 100.760,   1.977], ["M6", 111.560,   1.977],
-    ["M6",   3.560,   7.377], ["M6",  14.360,   7.377], ["M6",  25.160,   7.377], ["M6",  35.960,   7.377], ["M6",  46.760,   7.377], ["M6",  57.560,   7.377],
-    ["M6",  68.360,   7.377], ["M6",  79.160,   7.377], ["M6",  89.960,   7.377], ["M6", 100.760,   7.377], ["M6", 111.560,   7.377],
-    ["M6",   3.560,  12.777], ["M6",  14.360,  12.777], ["M6",  25.160,  12.777], ["M6",  35.960,  12.777], ["M6",  46.760,  12.777], ["M6",  57.560,  12.777],
-    ["M6",  68.360,  12.777], ["M6",  79.160,  12.777], ["M6",  89.960,  12.777], ["M6", 100.760,  12.777], ["M6", 111.560,  12.777],
-    ["M6",   3.560,  18.177], ["M6",  14.360,  18.177], ["M6",  25.160,  18.177], ["M6",  35.960,  18.177], ["M6",  46.760,  18.177], ["M6",  57.560,  18.177],
-    ["M6",  68.360,  18.177], ["M6",  79.160,  18.177], ["M6",  89.960,  18.177], ["M6", 100.760,  18.177], ["M6", 111.560,  18.177],
-    ["M6",   3.560,  23.577], ["M6",  14.360,  23.577], ["M6",  25.160,  23.577], ["M6",  35.960,  23.577], ["M6",  46.760,  23.577], ["M6",  57.560,  23.577],
-    ["M6",  68.360,  23.577], ["M6",  79.160,  23.577], ["M6",  89.960,  23.577], ["M6", 100.760,  23.577], ["M6", 111.560,  23.577],
-    ["M6",   3.560,  28.977], ["M6",  14.360,  28.977], ["M6",  25.160,  28.977], ["M6",  35.960,  28.977], ["M6",  46.760,  28.977], ["M6",  57.560,  28.977],
-    ["M6",  68.360,  28.977], ["M6",  79.160,  28.977], ["M6",  89.960,  28.977], ["M6", 100.760,  28.977], ["M6", 111.560,  28.977],
-    ["M6",   3.560,  34.377], ["M6",  14.360,  34.377], ["M6",  25.160,  34.377], ["M6",  35.960,  34.377], ["M6",  46.760,  34.377], ["M6",  57.560,  34.377],
-    ["M6",  68.360,  34.377], ["M6",  79.160,  34.377], ["M6",  89.960,  34.377], ["M6", 100.760,  34.377], ["M6", 111.560,  34.377]
+    ["M6",   1.832,   1.977], ["M6",  12.632,   1.977], ["M6",  23.432,   1.977], ["M6",  34.232,   1.977], ["M6",  45.032,   1.977], ["M6",  55.832,   1.977],
+    ["M6",  66.632,   1.977], ["M6",  77.432,   1.977], ["M6",  88.232,   1.977], ["M6",  99.032,   1.977], ["M6", 109.832,   1.977], ["M6",   1.832,   7.377],
+    ["M6",  12.632,   7.377], ["M6",  23.432,   7.377], ["M6",  34.232,   7.377], ["M6",  45.032,   7.377], ["M6",  55.832,   7.377], ["M6",  66.632,   7.377],
+    ["M6",  77.432,   7.377], ["M6",  88.232,   7.377], ["M6",  99.032,   7.377], ["M6", 109.832,   7.377], ["M6",   1.832,  12.777], ["M6",  12.632,  12.777],
+    ["M6",  23.432,  12.777], ["M6",  34.232,  12.777], ["M6",  45.032,  12.777], ["M6",  55.832,  12.777], ["M6",  66.632,  12.777], ["M6",  77.432,  12.777],
+    ["M6",  88.232,  12.777], ["M6",  99.032,  12.777], ["M6", 109.832,  12.777], ["M6",   1.832,  18.177], ["M6",  12.632,  18.177], ["M6",  23.432,  18.177],
+    ["M6",  34.232,  18.177], ["M6",  45.032,  18.177], ["M6",  55.832,  18.177], ["M6",  66.632,  18.177], ["M6",  77.432,  18.177], ["M6",  88.232,  18.177],
+    ["M6",  99.032,  18.177], ["M6", 109.832,  18.177], ["M6",   1.832,  23.577], ["M6",  12.632,  23.577], ["M6",  23.432,  23.577], ["M6",  34.232,  23.577],
+    ["M6",  45.032,  23.577], ["M6",  55.832,  23.577], ["M6",  66.632,  23.577], ["M6",  77.432,  23.577], ["M6",  88.232,  23.577], ["M6",  99.032,  23.577],
+    ["M6", 109.832,  23.577], ["M6",   1.832,  28.977], ["M6",  12.632,  28.977], ["M6",  23.432,  28.977], ["M6",  34.232,  28.977], ["M6",  45.032,  28.977],
+    ["M6",  55.832,  28.977], ["M6",  66.632,  28.977], ["M6",  77.432,  28.977], ["M6",  88.232,  28.977], ["M6",  99.032,  28.977], ["M6", 109.832,  28.977],
+    ["M6",   1.832,  34.377], ["M6",  12.632,  34.377], ["M6",  23.432,  34.377], ["M6",  34.232,  34.377], ["M6",  45.032,  34.377], ["M6",  55.832,  34.377],
+    ["M6",  66.632,  34.377], ["M6",  77.432,  34.377], ["M6",  88.232,  34.377], ["M6",  99.032,  34.377], ["M6", 109.832,  34.377]
 ]
 sources.VSS = [
-    ["M6",   2.792,   1.593], ["M6",  13.592,   1.593], ["M6",  24.392,   1.593], ["M6",  35.192,   1.593], ["M6",  45.992,   1.593], ["M6",  56.792,   1.593],
-    ["M6",  67.592,   1.593], ["M6",  78.392,   1.593], ["M6",  89.192,   1.593], ["M6",  99.992,   1.593], ["M6", 110.792,   1.593],
-    ["M6",   2.792,   6.993], ["M6",  13.592,   6.993], ["M6",  24.392,   6.993], ["M6",  35.192,   6.993], ["M6",  45.992,   6.993], ["M6",  56.792,   6.993],
-    ["M6",  67.592,   6.993], ["M6",  78.392,   6.993], ["M6",  89.192,   6.993], ["M6",  99.992,   6.993], ["M6", 110.792,   6.993],
-    ["M6",   2.792,  12.393], ["M6",  13.592,  12.393], ["M6",  24.392,  12.393], ["M6",  35.192,  12.393], ["M6",  45.992,  12.393], ["M6",  56.792,  12.393],
-    ["M6",  67.592,  12.393], ["M6",  78.392,  12.393], ["M6",  89.192,  12.393], ["M6",  99.992,  12.393], ["M6", 110.792,  12.393],
-    ["M6",   2.792,  17.793], ["M6",  13.592,  17.793], ["M6",  24.392,  17.793], ["M6",  35.192,  17.793], ["M6",  45.992,  17.793], ["M6",  56.792,  17.793],
-    ["M6",  67.592,  17.793], ["M6",  78.392,  17.793], ["M6",  89.192,  17.793], ["M6",  99.992,  17.793], ["M6", 110.792,  17.793],
-    ["M6",   2.792,  23.193], ["M6",  13.592,  23.193], ["M6",  24.392,  23.193], ["M6",  35.192,  23.193], ["M6",  45.992,  23.193], ["M6",  56.792,  23.193],
-    ["M6",  67.592,  23.193], ["M6",  78.392,  23.193], ["M6",  89.192,  23.193], ["M6",  99.992,  23.193], ["M6", 110.792,  23.193],
-    ["M6",   2.792,  28.593], ["M6",  13.592,  28.593], ["M6",  24.392,  28.593], ["M6",  35.192,  28.593], ["M6",  45.992,  28.593], ["M6",  56.792,  28.593],
-    ["M6",  67.592,  28.593], ["M6",  78.392,  28.593], ["M6",  89.192,  28.593], ["M6",  99.992,  28.593], ["M6", 110.792,  28.593],
-    ["M6",   2.792,  33.993], ["M6",  13.592,  33.993], ["M6",  24.392,  33.993], ["M6",  35.192,  33.993], ["M6",  45.992,  33.993], ["M6",  56.792,  33.993],
-    ["M6",  67.592,  33.993], ["M6",  78.392,  33.993], ["M6",  89.192,  33.993], ["M6",  99.992,  33.993], ["M6", 110.792,  33.993]
+    ["M6",   1.208,   1.593], ["M6",  11.864,   1.593], ["M6",  22.664,   1.593], ["M6",  33.464,   1.593], ["M6",  44.264,   1.593], ["M6",  55.064,   1.593],
+    ["M6",  65.864,   1.593], ["M6",  76.664,   1.593], ["M6",  87.464,   1.593], ["M6",  98.264,   1.593], ["M6", 109.064,   1.593], ["M6",   1.208,   6.993],
+    ["M6",  11.864,   6.993], ["M6",  22.664,   6.993], ["M6",  33.464,   6.993], ["M6",  44.264,   6.993], ["M6",  55.064,   6.993], ["M6",  65.864,   6.993],
+    ["M6",  76.664,   6.993], ["M6",  87.464,   6.993], ["M6",  98.264,   6.993], ["M6", 109.064,   6.993], ["M6",   1.208,  12.393], ["M6",  11.864,  12.393],
+    ["M6",  22.664,  12.393], ["M6",  33.464,  12.393], ["M6",  44.264,  12.393], ["M6",  55.064,  12.393], ["M6",  65.864,  12.393], ["M6",  76.664,  12.393],
+    ["M6",  87.464,  12.393], ["M6",  98.264,  12.393], ["M6", 109.064,  12.393], ["M6",   1.208,  17.793], ["M6",  11.864,  17.793], ["M6",  22.664,  17.793],
+    ["M6",  33.464,  17.793], ["M6",  44.264,  17.793], ["M6",  55.064,  17.793], ["M6",  65.864,  17.793], ["M6",  76.664,  17.793], ["M6",  87.464,  17.793],
+    ["M6",  98.264,  17.793], ["M6", 109.064,  17.793], ["M6",   1.208,  23.193], ["M6",  11.864,  23.193], ["M6",  22.664,  23.193], ["M6",  33.464,  23.193],
+    ["M6",  44.264,  23.193], ["M6",  55.064,  23.193], ["M6",  65.864,  23.193], ["M6",  76.664,  23.193], ["M6",  87.464,  23.193], ["M6",  98.264,  23.193],
+    ["M6", 109.064,  23.193], ["M6",   1.208,  28.593], ["M6",  11.864,  28.593], ["M6",  22.664,  28.593], ["M6",  33.464,  28.593], ["M6",  44.264,  28.593],
+    ["M6",  55.064,  28.593], ["M6",  65.864,  28.593], ["M6",  76.664,  28.593], ["M6",  87.464,  28.593], ["M6",  98.264,  28.593], ["M6", 109.064,  28.593],
+    ["M6",   1.208,  33.993], ["M6",  11.864,  33.993], ["M6",  22.664,  33.993], ["M6",  33.464,  33.993], ["M6",  44.264,  33.993], ["M6",  55.064,  33.993],
+    ["M6",  65.864,  33.993], ["M6",  76.664,  33.993], ["M6",  87.464,  33.993], ["M6",  98.264,  33.993], ["M6", 109.064,  33.993]
 ]
 
 # =============================================================================
