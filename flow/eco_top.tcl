@@ -47,9 +47,8 @@ proc count_lines {file} {
 # Rounds
 # =============================================================================
 
-# A round repairs with both corners loaded, then with the fast, typical and
-# slow corners alone, routes every changed cell once, extracts, and times
-# each corner alone. A session repairs only on a miss of its extracted
+# A round repairs with the slow, fast and typical corners each alone,
+# routes every changed cell once, extracts, and times each corner alone. A session repairs only on a miss of its extracted
 # timing. The hold margin then covers only the routed wire of the new hold
 # buffers, whose nets are estimated in repair: the worst endpoint of run
 # R09 lost 15.5 ps once they were routed. A further round, up to three,
@@ -71,7 +70,14 @@ proc count_lines {file} {
 # nothing, and sign-off read +0.0017 ns.
 set hold_margin 16
 set hold_floor  5
-set passes_first {both {slow fast} fast fast typical typical slow slow}
+# Every round repairs at each corner alone. A first pass with the slow and
+# fast corners loaded together read release 3.0's routed top 27.2 ps short
+# of hold at 620 endpoints, where the fast corner alone read +7.8 ps (the
+# fast view then takes slow latencies, which sign-off, one corner at a
+# time, does not see); it added 1,092 hold buffers, setup at SS fell to
+# -16.6 ps once they were routed, and the second round's setup repair
+# stopped on a segmentation fault (runs R24 and R26).
+set passes_first {slow slow fast fast typical typical}
 set passes_later {slow slow fast fast typical typical}
 set first_round 1
 set changed_total 0
