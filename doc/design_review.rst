@@ -225,7 +225,16 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | in R22 (the top failed at    |
 |                                                  |                                | 50 um, passes at the 60 um   |
 |                                                  |                                | of the specification) and in |
-|                                                  |                                | R23                          |
+|                                                  |                                | R23; the partitions' final   |
+|                                                  |                                | DEFs of R24 at release 3.0's |
+|                                                  |                                | reach, x plus y (bank 19.1,  |
+|                                                  |                                | arbiter 13.7 of 22 um)       |
++--------------------------------------------------+--------------------------------+------------------------------+
+| utilization at floorplan                         | ``make check-utilization``,    | run in CI on both            |
+|                                                  | ``check-utilization-bad``      | partitions' floorplans:      |
+|                                                  |                                | bank 53.1%, arbiter 58.0%;   |
+|                                                  |                                | fails on release 2.0's       |
+|                                                  |                                | arbiter core (56.4%)         |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | ``control_reset`` on release 1.1's RTL           | ``make eco-test-first``        | run in CI, fails there as it |
 |                                                  |                                | must                         |
@@ -241,3 +250,18 @@ name a layout run refer to the release run R22 where they give R22, and
 the spare cell check is new. The ``watermark`` test now holds a gated hit
 to the 12 cycles of the interface specification (section 4.1), and the
 design answers in 10.
+
+6 Changes of release 3.0
+========================
+
+Release 3.0 adds no finding. Its RTL and bench are release 2.0's, and
+every level is laid out again with the arbiter's core narrowed to the
+requirements' 58% (specification, sections 10.2 and 13.3). Its release run
+has not yet ended (run record R24 to R27); the rows above that name a
+layout run refer to release 2.0 unless they name R24.
+``check_floorplan.py`` now judges both partitions' utilization at
+floorplan, in CI on the floorplan databases, and fails on the arbiter's
+release 2.0 core (56.4%). The flat clock check's exemption of tied spare
+flip-flops has a bad input (``check-clock-spares-bad``), and the spare
+check measures its reach in x plus y against limits derived by ``make
+spare-reach``.

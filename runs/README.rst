@@ -102,4 +102,10 @@ R23   mcc_bank  release 2.0: release run       +0.0006   0         +0.0074    0 
 R23   mcc_arb   release 2.0: release run       +0.0097   0         +0.0091    0         0     2,830       r22_release_2_0.rst
 R23   mcc_top   release 2.0: release run       +0.0138   0         +0.0017    0         0     3,262       r22_release_2_0.rst
 R23   levels    release 2.0: flat timing       +0.0138   \-        +0.0017    \-        \-    \-          r22_release_2_0.rst
+R24   mcc_arb   3.0 first build: record run    +0.0090   0         +0.0083    0         0     2,827       r24_release_3_0.rst
+R24   mcc_bank  3.0 first build: record run    +0.0018   0         +0.0079    0         0     3,381       r24_release_3_0.rst
+R24   mcc_top   3.0 first build: timing ECO    \-        \-        \-         \-        0     \-          r24_release_3_0.rst
+R26   mcc_arb   release 3.0 run: sign-off      +0.0090   0         +0.0083    0         0     2,827       r24_release_3_0.rst
+R26   mcc_bank  release 3.0 run: sign-off      +0.0018   0         +0.0079    0         0     3,381       r24_release_3_0.rst
+R26   mcc_top   release 3.0 run: timing ECO    \-        \-        \-         \-        0     \-          r24_release_3_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -45,6 +45,24 @@ that limit, the records and the documents only. The drc draws and the
 equal). The top's hold slack fell from +0.0149 to +0.0017 ns, on a scan
 stitch that the new placement made (run record R22).
 
+**Release 3.0 is not yet signed off.** Its sources (commit `02ff78a`, the
+fourth of four: `44ed3e3`, `fa494c4`, `50a8692`, `02ff78a`) keep release
+2.0's RTL and bench and narrow the arbiter's core from 119.448 to 116.100
+um, so that the synthesis of the frozen RTL fills 58.0% of it at
+floorplan (56.4% before; `make check-utilization`, in CI). The top keeps
+its outline and pin positions and places the arbiter at x 153.216 um. The
+spare reach is set from what a metal-only ECO needs (22 um in a
+partition, 52 um at the top, x plus y; `make spare-reach`), the bank takes
+2% of its logic cells as spares and the top 3%, and the top's groups
+cover its free area. The top's hold ECO repairs to a 5 ps margin, at each
+corner alone (Tarnow-MCC specification, sections 10.2, 10.3 and 13.3).
+In run R26 (commit `50a8692`) both partitions were signed off with the
+release bars (SIGNOFF PASS), and the top's timing ECO, which then began
+with both corners loaded, over-repaired hold and stopped on a
+segmentation fault of its setup repair; `02ff78a` repairs each corner
+alone. Its release run R27 had not ended when this README was written
+(run record R24 to R27). Until it passes, release 2.0 is the release.
+
 Release 1.2 (commit `8317580`, runs R20 and R21) was the functional ECO of
 `CONTROL`'s reset value on release 1.1's routed top. It stays buildable
 from its commit, as run R21 built it: `git checkout 8317580`, then `make
@@ -67,7 +85,7 @@ SRAM models are estimates, as are the top's figures before extraction.
 | Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0091 ns, bank +0.0074 ns, top +0.0017 ns | R22, R23 |
 | Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 504.4 ps, skew 60.8 ps at SS; 306.7 ps, 51.9 ps at FF (pass) | R22, `check-clock-levels` |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes) | R22 |
-| Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 56.4%: missed at the arbiter (see Open); spares are placed after the floorplan | `check_floorplan.py`, R23 (R21 read the same) |
+| Utilization at floorplan | bank 53%, arbiter 58% | release 2.0: bank 53.1%, arbiter 56.4% (missed at the arbiter, see Open); release 3.0's sources: bank 53.1%, arbiter 58.0% (partitions signed off in R26, the top not yet); spares are placed after the floorplan | `check_floorplan.py`, R23; `check-utilization`, R26 and CI |
 | Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728, top 92,163 um2 (sign-off goals pass at every level) | R22 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
 | SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.4%, arbiter 1.4%, top 0.06%; 9.9% over all levels with the bank four times (13,779 of 138,798) | R22, `cell-counts` |
@@ -95,17 +113,15 @@ spare checks; the hand-off views with the spare lists (`make handoff`);
 the release runs R17, R18, R20, R21 and R22 (`runs/`). `signoff/pending`
 holds no row.
 
-Open: the arbiter's utilization at floorplan reads 56.4% against the
-requirements' 58%. Its core was sized for 58% of the trial synthesis's
-2,544 um2 and frozen with the outline in release 1.0, and the synthesis
-that the outline now holds is smaller. `check_floorplan.py` judges the
-frozen core in place of the utilization, so it passes, and earlier
-versions of this table gave 58.0% where the check had measured 56.4%
-(R21 and R23). The outlines stay frozen in release 2.0, so the figure
-stays open. Two of the top's three further draws
-of the layout rules check were not run on release 2.0's layout. The figures that rest
-on the typical-only SRAM models or on Liberty power are estimates, as the
-table says.
+Open: release 3.0 is not yet signed off at the top (R27 running; see
+above). Release 2.0's arbiter reads 56.4% at floorplan against the
+requirements' 58%; release 3.0's outline gives 58.0%, and until release
+2.0 `check_floorplan.py` judged the frozen core in place of the
+utilization, so earlier versions of this table gave 58.0% where the check
+had measured 56.4% (R21 and R23). Two of the top's three further draws of
+the layout rules check were not run on release 2.0's layout. The figures
+that rest on the typical-only SRAM models or on Liberty power are
+estimates, as the table says.
 
 Known weaknesses: one mutant of the top (a slot-base write enable that
 ignores the reset only in the first reset cycle) survives, because no port
@@ -127,13 +143,23 @@ general 3,000-cycle limit. The top's sinks lie near 500 ps,
 above the 400 ps that the plan aimed at, because the global router takes no
 wire across a partition and the north strip's trunks go round them; the
 new layout kept that clock structure. The partition reset register and the
-address lookup stage of the AXI master have no placement region, as in
-release 1.2; adding one was not tried in the new layout. The flat timing check reads the slew at the first
+address lookup stage of the AXI master have no placement region. Both were
+tried on trial placements of release 3.0: the reset register is merged by
+synthesis with the AXI master's `rready` register, and held beside the
+arbiter it left the `axi_rready` output 21.1 ps of setup slack; the lookup
+stage held in the north strip drew the configuration registers with it and
+took 4.2% more wire at global routing, for no gain in its slack of over
+225 ps (run record R24 to R27, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
 samples windows of the die; with three further draws at each partition, 50 of the arbiter's 52 windows and 82 of the bank's 130 have been read at least once in release 2.0's layout (R22), and 283 of the top's 946 (its sign-off run and one further draw; the other two draws were not run). The flat clock check leaves out
-spare flip-flops whose clock a tie cell holds, and no bad input of the
-project exercises that exemption. Spare flip-flops are in no scan chain, so
+spare flip-flops whose clock a tie cell holds; `check-clock-spares-bad`
+now exercises that exemption, but has been run only on release 2.0's
+final views. The spare reach of release 3.0 rests on a policy: a
+metal-only ECO is taken on a path with at least the lower quartile of the
+level's endpoint slack at SS, the wire is priced on the flow's wire
+estimate behind a X1 spare, and the reach is counted in x plus y from the
+group's centre, not along a routed wire. Spare flip-flops are in no scan chain, so
 one taken into use by an ECO is not tested by scan. The functional ECO
 scripts (`scripts/eco_patch.py`, `flow/eco_func_top.tcl`,
 `scripts/eco_diff.py`) were last run on release 1.2; their detailed router
@@ -152,12 +178,13 @@ rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 9 minutes). It runs
+The test command is `make ci` (run by `.ci/run`, about 7 minutes). It runs
 the reference model's tests and the small cases of the ECO and spare
 scripts, the testbench, coverage and mutants through `signoff`,
 `control_reset` on release 1.1's RTL taken from the history (where it must
 fail), the frozen-design check on its bad inputs, the bank through
-placement with its floorplan, scan shift and spare checks, the four-state
+placement with its floorplan, scan shift and spare checks, both
+partitions' utilization at floorplan with its bad input, the four-state
 reset simulation, the floorplan, scan, spare and reset checks on their bad
 inputs, and the early sign-off of every level. The bad cases of the clock
 and flat timing checks need the routed levels and run in `make signoff`
