@@ -181,19 +181,25 @@ on R24's final DEFs, which equal R26's, against the specification's 22 um.
 
 The top's timing ECO (``flow/eco_top.tcl`` of ``50a8692``) began its
 first round with both corners loaded, and read the routed top's hold at
--0.0272 ns over 620 endpoints (``prog_station_data_q[15]_reg/D`` worst),
-where the fast corner alone read +0.0078 ns and the slow corner alone
-+0.0360 ns. It added 1,092 hold buffers (release 2.0: 133 changed cells),
-and after routing the extracted slow corner read setup -0.0166 ns at
+-0.0272 ns over 620 endpoints (``prog_station_data_q[15]_reg/D`` worst).
+It added 1,092 hold buffers (release 2.0: 133 changed cells); the fast,
+typical and slow sessions after it, each alone, read hold at +0.0078,
++0.0116 and +0.0360 ns and changed 3 cells. After routing, the extracted
+slow corner read setup -0.0166 ns at
 ``u_axi_master.skid_address_q[4]_reg/D``, with hold +0.0079 ns at the fast
-corner. The second round's slow session began setup repair by sizing
-(38 violating endpoints) and stopped on a segmentation fault in
+corner. The second round's slow session began setup repair by sizing (38
+violating endpoints) and stopped on a segmentation fault in
 ``repair_timing``; the stage failed, and the make with it. With several
 corners loaded, a view takes the other corner's latencies, which sign-off,
 one corner at a time, does not see. Commit ``02ff78a`` therefore repairs
-at each corner alone in every round; on this routed top the fast corner
-alone (+7.8 ps) is above the 5 ps margin, so the first round should add no
-hold buffer. R27 and R24's second top run test that.
+at each corner alone in every round, the slow corner first. On the same
+routed top (R24's second top run, from ``02ff78a``), the slow session
+alone read setup +0.0203 ns and hold +0.0242 ns and changed nothing, and
+the fast session alone read hold -0.0215 ns and changed 195 cells, to an
+estimated +0.0160 ns, and the typical session read -0.0208 ns and changed
+348; that round was being routed when this record was written. The comment that ``02ff78a`` puts above the passes
+in ``flow/eco_top.tcl`` says that the fast corner alone read +7.8 ps:
+that figure was read after the two-corner pass, and the comment is wrong.
 
 5 Partition feed points
 =======================
@@ -245,5 +251,7 @@ The top was not signed off, so its draws have not run.
   placement the farthest free point lay 36.0 um (x plus y) from a group
   centre, against 52 um.
 - ``repair_timing``'s segmentation fault in setup repair by sizing was not
-  traced; the changed ECO avoids that repair on this layout, but a later
-  round that needs it may meet it again.
+  traced; a round that needs that repair may meet it again.
+- ``flow/eco_top.tcl`` of ``02ff78a`` carries the wrong figure of section
+  4 in a comment; it is left as it is until the release run of that
+  commit has ended, since the comment is part of the ECO stage's inputs.
