@@ -197,7 +197,11 @@ routed top (R24's second top run, from ``02ff78a``), the slow session
 alone read setup +0.0203 ns and hold +0.0242 ns and changed nothing, and
 the fast session alone read hold -0.0215 ns and changed 195 cells, to an
 estimated +0.0160 ns, and the typical session read -0.0208 ns and changed
-348; that round was being routed when this record was written. The comment that ``02ff78a`` puts above the passes
+348. Once those 543 cells were routed, the extracted corners read setup
+-0.0353 ns at SS, hold +0.0076 ns at FF and +0.0145 ns at TT, so the
+second round must repair setup at the slow corner, where R26 stopped. The
+cause of the setup loss after routing (the path was not yet read) is
+open, and R27, on the same commit, is expected to reach the same state. The comment that ``02ff78a`` puts above the passes
 in ``flow/eco_top.tcl`` says that the fast corner alone read +7.8 ps:
 that figure was read after the two-corner pass, and the comment is wrong.
 
@@ -241,7 +245,9 @@ The top was not signed off, so its draws have not run.
 
 - Release 3.0 is not declared: R27, the release run of ``02ff78a``, had
   not ended when this record was written, and the top has not been signed
-  off on the new layout. The top's ``runs/signoff.csv`` figures are still
+  off on the new layout. The top's timing ECO loses setup once its hold
+  buffers are routed, in both versions of the stage (section 4), and that
+  is the next thing to mend. The top's ``runs/signoff.csv`` figures are still
   release 2.0's; the partitions' are R24's (equal to R26's).
 - The top's three further drc draws, its ``--record`` run, the flat clock
   and flat timing checks, the project's checks on the final views, the

@@ -60,8 +60,11 @@ In run R26 (commit `50a8692`) both partitions were signed off with the
 release bars (SIGNOFF PASS), and the top's timing ECO, which then began
 with both corners loaded, over-repaired hold and stopped on a
 segmentation fault of its setup repair; `02ff78a` repairs each corner
-alone. Its release run R27 had not ended when this README was written
-(run record R24 to R27). Until it passes, release 2.0 is the release.
+alone. Its release run R27 had not ended when this README was written,
+and a rebuild of the same top on that commit already lost 35.3 ps of
+setup at SS once the ECO's hold buffers were routed, the state in which
+R26 stopped (run record R24 to R27). Until a release run passes, release
+2.0 is the release.
 
 Release 1.2 (commit `8317580`, runs R20 and R21) was the functional ECO of
 `CONTROL`'s reset value on release 1.1's routed top. It stays buildable
