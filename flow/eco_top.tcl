@@ -70,13 +70,19 @@ proc count_lines {file} {
 # nothing, and sign-off read +0.0017 ns.
 set hold_margin 16
 set hold_floor  5
+# No hold buffer on a net whose setup slack at SS is below 100 ps (see
+# eco_top_session.tcl)
+set setup_guard 100
 # Every round repairs at each corner alone. A first pass with the slow and
 # fast corners loaded together read release 3.0's routed top 27.2 ps short
-# of hold at 620 endpoints, where the fast corner alone read +7.8 ps (the
-# fast view then takes slow latencies, which sign-off, one corner at a
-# time, does not see); it added 1,092 hold buffers, setup at SS fell to
+# of hold at 620 endpoints, where the fast corner alone reads 21.5 ps short
+# (with two corners loaded, the port budgets refer to the register nearest
+# the mean clock arrival at both, not the one that sign-off, timing one
+# corner at a time, takes); it added 1,092 hold buffers, setup at SS fell to
 # -16.6 ps once they were routed, and the second round's setup repair
-# stopped on a segmentation fault (runs R24 and R26).
+# stopped on a segmentation fault (runs R24 and R26). Repairing each corner
+# alone, without the setup guard, lost the same way: -35.3 ps at SS after
+# routing (run R24's rebuild of its top).
 set passes_first {slow slow fast fast typical typical}
 set passes_later {slow slow fast fast typical typical}
 set first_round 1
@@ -112,7 +118,8 @@ for {set round $first_round} {$round <= 3 && !$met} {incr round} {
         run_session 5_2_eco_r${round}_$pass [dict create \
             ECO_ACTION repair ECO_LABEL r${round}_$pass ECO_CORNERS $corners \
             ECO_DB_IN $work ECO_DB_OUT $work ECO_SPEF $spef ECO_CHANGED $changed_file \
-            ECO_HOLD_MARGIN $hold_margin ECO_HOLD_FLOOR $hold_floor ECO_SETUP_FLOOR 0]
+            ECO_HOLD_MARGIN $hold_margin ECO_HOLD_FLOOR $hold_floor ECO_SETUP_FLOOR 0 \
+            ECO_SETUP_GUARD $setup_guard ECO_GUARD $build_dir/5_2_eco_r${round}_guard.txt]
     }
     set changed [count_lines $changed_file]
     incr changed_total $changed

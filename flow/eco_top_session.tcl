@@ -134,6 +134,45 @@ proc buffer_slew_misses {cell} {
     return $inserted
 }
 
+# Nets whose driver's setup slack is below the guard (ps) at the loaded
+# corner: every driver pin of the top and every input port
+proc write_setup_guard {file guard} {
+    set nets {}
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        lappend nets [list $pin [get_nets -quiet -of_objects $pin]]
+    }
+    foreach port [get_ports -filter "direction == input"] {
+        lappend nets [list $port [get_nets -quiet [get_full_name $port]]]
+    }
+    set handle [open $file w]
+    set count 0
+    foreach pair $nets {
+        lassign $pair driver net
+        set slack [get_property $driver slack_max]
+        if {$net eq "" || ![string is double -strict $slack] || $slack >= $guard} {
+            continue
+        }
+        puts $handle [get_full_name $net]
+        incr count
+    }
+    close $handle
+    return $count
+}
+
+proc read_setup_guard {file} {
+    set handle [open $file]
+    set names [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+    close $handle
+    set nets {}
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net ne ""} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 switch $action {
 
     # =========================================================================
@@ -168,8 +207,39 @@ switch $action {
             repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
                 -skip_buffer_removal
         }
+        # The slow session lists the nets whose setup slack at SS is below
+        # the guard, and the fast and typical sessions put no hold buffer on
+        # them. Those sessions load one corner, so the repair weighs a
+        # buffer only against that corner's setup slack, and it buffers a
+        # path at its first net that has a missing load: in run R24's first
+        # round the typical session put three BUFx2 on the net of the input
+        # axi_arready, shared by the skid buffer's 40 address and ID
+        # registers, for a 11 ps miss at axi_araddr[38]_reg; they cost 95 ps
+        # at SS, and the skid registers went from +60.1 to -35.3 ps once
+        # routed. The guard is the SS delay of the largest repair that the
+        # top needs: its 16 ps margin and the worst miss before repair,
+        # 21.5 ps at FF, are 37.5 ps at FF, and a BUFx2 is about 2.7 times
+        # slower at SS than at FF. Every endpoint short of hold in run R24
+        # had a net on its path at or above the guard.
+        set guard_file $::env(ECO_GUARD)
+        if {"slow" in $corners} {
+            report_line guarded_nets [write_setup_guard $guard_file $::env(ECO_SETUP_GUARD)]
+            set guarded {}
+        } else {
+            if {![file exists $guard_file]} {
+                error "hold repair at $corners without the slow session's list $guard_file"
+            }
+            set guarded [read_setup_guard $guard_file]
+            report_line guarded_nets [llength $guarded]
+        }
         if {[worst_slack -min] < $::env(ECO_HOLD_FLOOR)} {
+            if {[llength $guarded]} {
+                set_dont_touch $guarded
+            }
             repair_timing -hold -hold_margin $hold_margin
+            if {[llength $guarded]} {
+                unset_dont_touch $guarded
+            }
         }
         report_line setup_estimated_ns [in_ns [worst_slack -max]]
         report_line hold_estimated_ns [in_ns [worst_slack -min]]
