@@ -865,7 +865,15 @@ what a metal-only ECO needs and counted in x plus y, the bank takes 2% of
 its logic cells as spares and the top 3%, and the top's groups cover its
 free area (section 10.3). The top's timing ECO repairs hold to a margin
 of 5 ps that a round must reach at every corner after routing, where it
-accepted any hold slack of 0 or more before. The partition reset register and the AXI master's address lookup stage
+accepted any hold slack of 0 or more before. It repairs each corner in a
+session of its own, as sign-off times them, and its fast and typical
+sessions put no hold buffer on a net whose setup slack at SS is below
+100 ps: those sessions see only their own corner's setup slack, and the
+repair buffers a path at its first net with a missing load, which can be
+an input shared by many setup-critical paths. The 100 ps are the SS delay
+of the largest repair that the top needs (a 16 ps target less the worst
+miss, 21.5 ps at FF, is 37.5 ps at FF; the hold buffer is 1.9 to 2.3
+times slower at SS in its Liberty tables, and the derates add 10%). The partition reset register and the AXI master's address lookup stage
 were tried in regions on trial placements (run record R24) and keep none.
 Held in the north strip, where the plan puts it, the lookup stage drew the
 configuration registers north with it; its paths kept more than 225 ps of

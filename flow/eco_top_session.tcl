@@ -212,15 +212,17 @@ switch $action {
         # them. Those sessions load one corner, so the repair weighs a
         # buffer only against that corner's setup slack, and it buffers a
         # path at its first net that has a missing load: in run R24's first
-        # round the typical session put three BUFx2 on the net of the input
-        # axi_arready, shared by the skid buffer's 40 address and ID
-        # registers, for a 11 ps miss at axi_araddr[38]_reg; they cost 95 ps
-        # at SS, and the skid registers went from +60.1 to -35.3 ps once
-        # routed. The guard is the SS delay of the largest repair that the
-        # top needs: its 16 ps margin and the worst miss before repair,
-        # 21.5 ps at FF, are 37.5 ps at FF, and a BUFx2 is about 2.7 times
-        # slower at SS than at FF. Every endpoint short of hold in run R24
-        # had a net on its path at or above the guard.
+        # round they put three BUFx2 on the path from the input axi_arready
+        # for the hold misses of the axi_araddr registers (11.0 ps at TT at
+        # axi_araddr[38]_reg), on nets that the skid buffer's 40 address and
+        # ID registers share, and those went from +60.1 to -35.3 ps of setup
+        # at SS once routed. The guard is the SS delay of the largest repair
+        # that the top needs: its 16 ps margin and the worst miss before
+        # repair, 21.5 ps at FF, are 37.5 ps at FF; the BUFx2 is 1.9 to 2.3
+        # times slower at SS than at FF in its Liberty tables, and the late
+        # and early derates add 10%, so 37.5 x 2.3 x 1.1 = 95 ps. Every
+        # endpoint short of hold in run R24 had a net on its path at or
+        # above the guard.
         set guard_file $::env(ECO_GUARD)
         if {"slow" in $corners} {
             report_line guarded_nets [write_setup_guard $guard_file $::env(ECO_SETUP_GUARD)]
