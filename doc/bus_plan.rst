@@ -12,7 +12,11 @@ against the budgets that the partition constraints state. Coordinates are in
 um from the south-west corner of the die, read from the top placed against
 the routed partitions (run R09) and from those partitions' abstracts. The
 outlines are frozen with the RTL (Tarnow-MCC specification, section 10), so
-the partition positions and pins given here do not move.
+the partition positions and pins given here do not move; release 3.0
+narrowed the arbiter's outline, which outlines may do after the freeze,
+and placed it 1.728 um further east, so that it stays at the centre of the
+south strip (Tarnow-MCC specification, section 13.3). The top's pins, the
+banks and the stations did not move.
 
 The regions of the top are listed below.
 
@@ -22,8 +26,9 @@ Region            Extent (um)                          Content
 die               425.088 x 216.810
 south strip       y 0 to 54.144                        ``u_arb``, port stations, configuration registers, APB,
                                                        clock, reset and scan pins
-``u_arb``         x 151.488 to 273.096, y 4.416 to     request pins on the west and east edges, bank and centre
-                  43.296                               pins on the north edge
+``u_arb``         x 153.216 to 271.476, y 4.416 to     request pins on the west and east edges, bank and centre
+                  43.296 (release 2.0: x 151.488 to    pins on the north edge
+                  273.096)
 grant gap         y 43.296 to 54.144, 10.848 tall      grants, replays, reset and scan to the banks
 middle row        y 54.144 to 176.724                  ``u_bank0`` to ``u_bank3`` at x 14.400, 116.352, 218.304
                                                        and 320.256, each 90.018 wide
@@ -261,10 +266,10 @@ region tree. The targets are listed below.
 Segment                            Path                                                                        Target
 =================================  ==========================================================================  ===========
 die pin to partition clock pins    ``clk`` pin at the south edge centre (x 212.460, M5) under the arbiter's    sink target
-                                   clock pin (x 212.076), trunks along the row below the arbiter and up to     less the
-                                   the clock pin at the centre of each bank's south edge (x 59.340, 161.292,   partition's
-                                   263.244 and 365.196), for ``u_bank1`` and ``u_bank2`` up a side of the      latency
-                                   arbiter and along the grant gap
+                                   clock pin (x 212.268; 212.076 in release 2.0), trunks along the row below   less the
+                                   the arbiter and up to the clock pin at the centre of each bank's south      partition's
+                                   edge (x 59.340, 161.292, 263.244 and 365.196), for ``u_bank1`` and          latency
+                                   ``u_bank2`` up a side of the arbiter and along the grant gap
 partition tree                     every flop and SRAM clock pin of the partition, SRAMs balanced with the     at most
                                    register tree                                                               200 ps
 top registers                      a tap and a tree in each region that no partition divides (the south        about
@@ -317,6 +322,11 @@ flat clock insertion and skew, SS, 2.0         504.4 ps, 60.8 ps         ``check
 flat clock insertion and skew, FF, 2.0         306.7 ps, 51.9 ps         ``check-clock-levels``, run R22
 flat timing, whole design, SS, release 2.0     +0.0138 ns, +0.0292 ns    ``check-flat-timing``, run R22
 flat timing, whole design, FF, release 2.0     +0.2652 ns, +0.0017 ns    ``check-flat-timing``, run R22
+top setup and hold slack, release 3.0          +0.0203 ns, +0.0076 ns    full sign-off, release run R28
+flat clock insertion and skew, SS, 3.0         513.8 ps, 81.2 ps         ``check-clock-levels``, run R28
+flat clock insertion and skew, FF, 3.0         311.5 ps, 63.1 ps         ``check-clock-levels``, run R28
+flat timing, whole design, SS, release 3.0     +0.0202 ns, +0.0364 ns    ``check-flat-timing``, run R28
+flat timing, whole design, FF, release 3.0     +0.2911 ns, +0.0030 ns    ``check-flat-timing``, run R28
 =============================================  ========================  ==============================================
 
 The top's placement holds the stations in the regions of the Tarnow-MCC
@@ -347,17 +357,20 @@ the top's own timing, which sign-off judges at every rebuild.
 ---------------
 
 Every bus was timed across both levels by ``make check-flat-timing`` on
-the sign-off command's netlists and extraction of release 2.0 (run R22,
-the new layout of every level with spare cells), each corner in a session
-of its own, in mode ``func``. Every line moved against release 1.2, since
-every level was placed and routed again. The whole design's setup slack at
-SS rose from +0.0028 to +0.0138 ns and its hold slack at FF fell from
-+0.0069 to +0.0017 ns, on the top's scan stitch from
-``gen_port[1].u_port_station.station_data[33]_reg`` to
-``pipe0_rsp_data[0]_reg/SI``. The partition reset bus has the least setup
-slack of the buses, +0.0189 ns at SS (+0.0602 ns in release 1.2), and the
-scan bus's top slew is the nearest its limit, 0.3121 ns at FF against
-0.320 ns (0.1624 ns in release 1.2). The release run R23 gave the same figures for every line, in both modes. The table gives setup and hold slack in ns at the slow (SS) and
+the sign-off command's netlists and extraction of release 3.0 (release run
+R28, every level laid out again with the arbiter's narrower outline), each
+corner in a session of its own, in mode ``func``. Every line moved against
+release 2.0, since every level was placed and routed again. The whole
+design's setup slack at SS rose from +0.0138 to +0.0202 ns and its hold
+slack at FF from +0.0017 to +0.0030 ns, now on the return lanes W0 and W1
+from ``u_bank0``'s line register to the top's ``pipe1_rsp_data`` and
+``pipe0_rsp_data`` registers; the top's own sign-off, on the partitions'
+timing views, reads +0.0076 ns there. The partition reset bus still has
+the least setup slack of the buses, +0.0202 ns at SS (+0.0189 ns in
+release 2.0), and the progress north run's top slew is the nearest its
+limit, 0.2900 ns at SS against 0.320 ns; the scan bus's fell from 0.3121 to
+0.2159 ns at FF. Release 2.0's figures are in the repository's history
+(run record R22). The table gives setup and hold slack in ns at the slow (SS) and
 fast (FF) corners, the worst slew at the first gates behind the bus's
 partition input pins (limit 0.250 ns) and at the top's cells on the bus's
 nets (limit 0.320 ns), and the count of slew, capacitance and fanout
@@ -370,39 +383,39 @@ typical-only SRAM models, so they are estimates.
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
 Bus                             Setup SS  Setup FF  Hold SS   Hold FF   Pin slew SS/FF   Top slew SS/FF   Viol.
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
-requests                        0.3974    0.6853    0.1483    0.0743    0.0721 / 0.0395  0.1830 / 0.1447  0/0
-credits                         0.3894    0.7085    0.2642    0.1253    \-               0.1718 / 0.1530  0/0
-progress north run              0.4456    0.6958    0.1045    0.0611    \-               0.2098 / 0.1504  0/0
-progress to the arbiter         0.3022    0.6973    0.1365    0.0663    0.0832 / 0.0369  0.1363 / 0.0638  0/0
-configuration and release       0.1420    0.5944    0.1808    0.0809    0.1044 / 0.0871  0.2019 / 0.1301  0/0
-initialization and release end  0.6510    0.8751    0.1533    0.0675    \-               0.0731 / 0.0580  0/0
-address configuration           0.2471    0.6420    0.0582    0.0166    \-               0.0655 / 0.0331  0/0
-error report                    0.2316    0.6298    0.1644    0.0747    \-               0.0505 / 0.0278  0/0
-grants and release state        0.4958    0.7697    0.1205    0.0426    0.1471 / 0.1302  0.1494 / 0.1159  0/0
-replays and ready               0.1700    0.5430    0.1149    0.0623    0.0816 / 0.0559  0.0605 / 0.0451  0/0
-tag clear and release status    0.3269    0.6781    0.1771    0.0906    0.0758 / 0.0553  0.0264 / 0.0163  0/0
-lane W0 u_bank0                 0.2832    0.6070    0.0527    0.0099    0.0269 / 0.0168  0.0204 / 0.0121  0/0
-lane W0 u_bank1                 0.2832    0.6070    0.1808    0.0843    0.0256 / 0.0162  \-               0/0
-lane W0 u_bank2                 0.2832    0.6070    0.2739    0.1431    0.0268 / 0.0165  \-               0/0
-lane W0 u_bank3                 0.2832    0.6070    0.3873    0.2133    0.0025 / 0.0030  \-               0/0
-lane W1 u_bank0                 0.2900    0.6265    0.0507    0.0087    0.0252 / 0.0152  0.0209 / 0.0113  0/0
-lane W1 u_bank1                 0.2900    0.6265    0.1833    0.0811    0.0246 / 0.0144  \-               0/0
-lane W1 u_bank2                 0.2900    0.6265    0.2732    0.1363    0.0241 / 0.0142  \-               0/0
-lane W1 u_bank3                 0.2900    0.6265    0.3775    0.2056    0.0015 / 0.0018  \-               0/0
-lane E2 u_bank0                 0.2993    0.6272    0.3554    0.2057    0.0045 / 0.0052  \-               0/0
-lane E2 u_bank1                 0.2993    0.6272    0.2881    0.1558    0.0291 / 0.0191  \-               0/0
-lane E2 u_bank2                 0.2993    0.6272    0.1748    0.0910    0.0290 / 0.0191  \-               0/0
-lane E2 u_bank3                 0.2993    0.6272    0.0804    0.0429    0.0283 / 0.0184  0.0192 / 0.0107  0/0
-lane E3 u_bank0                 0.2883    0.6251    0.3589    0.2063    0.0040 / 0.0045  \-               0/0
-lane E3 u_bank1                 0.2883    0.6251    0.2883    0.1565    0.0297 / 0.0180  \-               0/0
-lane E3 u_bank2                 0.2883    0.6251    0.1766    0.0930    0.0287 / 0.0179  \-               0/0
-lane E3 u_bank3                 0.2883    0.6251    0.0847    0.0455    0.0286 / 0.0181  0.0180 / 0.0105  0/0
-misses                          0.1417    0.5635    0.1141    0.0395    \-               0.2984 / 0.2713  0/0
-miss ready                      0.1905    0.5876    0.2582    0.1314    0.1491 / 0.1159  0.2346 / 0.1778  0/0
-fill                            0.0731    0.4354    0.1459    0.0582    0.0333 / 0.0195  0.2852 / 0.2443  0/0
-partition reset                 0.0189    0.4494    0.3362    0.1839    0.1125 / 0.0778  0.1285 / 0.1001  0/0
-scan                            0.1528    0.3601    0.0653    0.0154    0.1052 / 0.0882  0.3010 / 0.3121  0/0
-all paths                       0.0138    0.2652    0.0292    0.0017    \-               \-               0/0
+requests                        0.3780    0.6478    0.1354    0.0650    0.0563 / 0.0316  0.1811 / 0.1534  0/0
+credits                         0.3469    0.7072    0.2864    0.1302    \-               0.1410 / 0.1218  0/0
+progress north run              0.4420    0.7043    0.0913    0.0496    \-               0.2900 / 0.2365  0/0
+progress to the arbiter         0.3195    0.7048    0.1274    0.0615    0.0844 / 0.0372  0.0844 / 0.0394  0/0
+configuration and release       0.1579    0.6004    0.1929    0.0871    0.1583 / 0.1063  0.1444 / 0.1165  0/0
+initialization and release end  0.7047    0.8913    0.1359    0.0536    \-               0.0600 / 0.0480  0/0
+address configuration           0.2517    0.6620    0.0524    0.0157    \-               0.0603 / 0.0464  0/0
+error report                    0.2239    0.6103    0.0687    0.0239    \-               0.0529 / 0.0274  0/0
+grants and release state        0.4844    0.7690    0.1556    0.0584    0.1493 / 0.1203  0.1526 / 0.1241  0/0
+replays and ready               0.1434    0.5119    0.0875    0.0448    0.0959 / 0.0720  0.0434 / 0.0310  0/0
+tag clear and release status    0.3282    0.6763    0.1565    0.0781    0.1021 / 0.0717  0.0336 / 0.0209  0/0
+lane W0 u_bank0                 0.2859    0.6084    0.0432    0.0031    0.0254 / 0.0159  0.0215 / 0.0120  0/0
+lane W0 u_bank1                 0.2859    0.6084    0.1573    0.0700    0.0245 / 0.0153  \-               0/0
+lane W0 u_bank2                 0.2859    0.6084    0.2544    0.1328    0.0255 / 0.0156  \-               0/0
+lane W0 u_bank3                 0.2859    0.6084    0.3660    0.2108    0.0018 / 0.0021  \-               0/0
+lane W1 u_bank0                 0.2880    0.6034    0.0435    0.0030    0.0252 / 0.0148  0.0217 / 0.0118  0/0
+lane W1 u_bank1                 0.2880    0.6034    0.1550    0.0664    0.0253 / 0.0150  \-               0/0
+lane W1 u_bank2                 0.2880    0.6034    0.2540    0.1291    0.0248 / 0.0154  \-               0/0
+lane W1 u_bank3                 0.2880    0.6034    0.3684    0.2094    0.0015 / 0.0018  \-               0/0
+lane E2 u_bank0                 0.3050    0.6170    0.3460    0.1944    0.0056 / 0.0064  \-               0/0
+lane E2 u_bank1                 0.3050    0.6170    0.2585    0.1403    0.0304 / 0.0201  \-               0/0
+lane E2 u_bank2                 0.3050    0.6170    0.1633    0.0862    0.0294 / 0.0202  \-               0/0
+lane E2 u_bank3                 0.3050    0.6170    0.0948    0.0465    0.0305 / 0.0199  0.0185 / 0.0105  0/0
+lane E3 u_bank0                 0.3085    0.6204    0.3629    0.1869    0.0039 / 0.0043  \-               0/0
+lane E3 u_bank1                 0.3085    0.6204    0.2692    0.1341    0.0314 / 0.0191  \-               0/0
+lane E3 u_bank2                 0.3085    0.6204    0.1695    0.0811    0.0302 / 0.0187  \-               0/0
+lane E3 u_bank3                 0.3085    0.6204    0.0864    0.0424    0.0301 / 0.0188  0.0185 / 0.0102  0/0
+misses                          0.0961    0.5138    0.0925    0.0237    \-               0.2225 / 0.2079  0/0
+miss ready                      0.2482    0.6135    0.2685    0.1423    0.1095 / 0.0706  0.1658 / 0.1305  0/0
+fill                            0.0736    0.4582    0.1204    0.0468    0.0336 / 0.0199  0.2883 / 0.2558  0/0
+partition reset                 0.0202    0.4446    0.3547    0.2015    0.1190 / 0.0990  0.1247 / 0.1133  0/0
+scan                            0.1502    0.3605    0.0676    0.0209    0.1246 / 0.1011  0.2094 / 0.2159  0/0
+all paths                       0.0202    0.2911    0.0364    0.0030    \-               \-               0/0
 ==============================  ========  ========  ========  ========  ===============  ===============  ======
 
 Every bus meets setup, hold and both slew limits at both corners, and so

@@ -208,12 +208,16 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | SS, 308.9 ps and 61.5 ps at  |
 |                                                  |                                | FF; on release 2.0 (R22):    |
 |                                                  |                                | 504.4 ps and 60.8 ps at SS,  |
-|                                                  |                                | 306.7 ps and 51.9 ps at FF   |
+|                                                  |                                | 306.7 ps and 51.9 ps at FF;  |
+|                                                  |                                | on release 3.0 (R28): 513.8  |
+|                                                  |                                | ps and 81.2 ps at SS, 311.5  |
+|                                                  |                                | ps and 63.1 ps at FF         |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | flat timing script                               | ``make check-flat-timing``,    | passes on the sign-off       |
 |                                                  | ``check-flat-timing-flow``     | command's outputs of R15 and |
-|                                                  |                                | R17, and of R22 (release     |
-|                                                  |                                | 2.0): every bus and the      |
+|                                                  |                                | R17, of R22 (release 2.0)    |
+|                                                  |                                | and of R28 (release 3.0):    |
+|                                                  |                                | every bus and the            |
 |                                                  |                                | whole design meet setup,     |
 |                                                  |                                | hold and slew at SS and FF   |
 +--------------------------------------------------+--------------------------------+------------------------------+
@@ -225,10 +229,11 @@ counts as closed only when every run that covers it has passed.
 |                                                  |                                | in R22 (the top failed at    |
 |                                                  |                                | 50 um, passes at the 60 um   |
 |                                                  |                                | of the specification) and in |
-|                                                  |                                | R23; the partitions' final   |
-|                                                  |                                | DEFs of R24 at release 3.0's |
+|                                                  |                                | R23; every level's final DEF |
+|                                                  |                                | in R28 at release 3.0's      |
 |                                                  |                                | reach, x plus y (bank 19.1,  |
-|                                                  |                                | arbiter 13.7 of 22 um)       |
+|                                                  |                                | arbiter 13.7 of 22 um, top   |
+|                                                  |                                | 38.4 of 52 um)               |
 +--------------------------------------------------+--------------------------------+------------------------------+
 | utilization at floorplan                         | ``make check-utilization``,    | run in CI on both            |
 |                                                  | ``check-utilization-bad``      | partitions' floorplans:      |
@@ -257,11 +262,16 @@ design answers in 10.
 Release 3.0 adds no finding. Its RTL and bench are release 2.0's, and
 every level is laid out again with the arbiter's core narrowed to the
 requirements' 58% (specification, sections 10.2 and 13.3). Its release run
-has not yet ended (run record R24 to R27); the rows above that name a
-layout run refer to release 2.0 unless they name R24.
+R28 gave SIGNOFF PASS at every level (run record R24 to R28); the rows
+above that name a layout run refer to release 2.0 unless they name R24 or
+R28.
 ``check_floorplan.py`` now judges both partitions' utilization at
 floorplan, in CI on the floorplan databases, and fails on the arbiter's
 release 2.0 core (56.4%). The flat clock check's exemption of tied spare
-flip-flops has a bad input (``check-clock-spares-bad``), and the spare
-check measures its reach in x plus y against limits derived by ``make
-spare-reach``.
+flip-flops has a bad input (``check-clock-spares-bad``, run in R28 on
+release 3.0's final views, where it failed on both bad cases as it must),
+and the spare check measures its reach in x plus y against limits derived
+by ``make spare-reach``. The top's timing ECO repairs hold to a 5 ps margin
+at each corner alone and keeps its hold buffers off nets with less than
+100 ps of setup slack at SS; the top's sign-off read +0.0076 ns of hold in
+R28, where release 2.0 read +0.0017 ns.

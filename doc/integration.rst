@@ -11,7 +11,7 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-This is release 2.0, signed off at every level (section 9).
+This is release 3.0, signed off at every level (section 9).
 
 2 Deliverables
 ==============
@@ -104,7 +104,7 @@ supply pins are 96 nm high, each pad is 72 nm high and lies inside its pin,
 so that it is legal on its own as well as merged with the SRAM's layout
 (run R18).
 
-The hand-off views were built by the release run R22 from its final
+The hand-off views were built by the release run R28 from its final
 databases.
 
 3 Die and pins
@@ -171,24 +171,24 @@ comes on top.
 ============  =================================================================  =====  ================
 Level         Feed points                                                        Limit  Drop
 ============  =================================================================  =====  ================
-``mcc_top``   the V8 arrays under the bump pads, 177 for ``VDD`` and 186 for     2%     1.03% (estimate)
+``mcc_top``   the V8 arrays under the bump pads, 177 for ``VDD`` and 186 for     2%     1.06% (estimate)
               ``VSS``
 ``mcc_bank``  the V6 arrays of the top's M7 straps on the M6 pins, at x = 1.400  1%     0.71%
               + 5.4 k um for ``VDD`` and 2.168 + 5.4 k um for ``VSS``, 391
               each
-``mcc_arb``   the same at x = 3.560 + 10.8 k um for ``VDD`` and 2.792 + 10.8 k   1%     0.24%
-              um for ``VSS``, 77 each, with the arbiter at (151.488, 4.416) um
+``mcc_arb``   the same at x = 1.832 + 10.8 k um for ``VDD`` and at 1.208 and     1%     0.24%
+              11.864 + 10.8 k um for ``VSS``, 77 each, with the arbiter at
+              (153.216, 4.416) um
 ============  =================================================================  =====  ================
 
-The arbiter's and the bank's drops were measured by the sign-off command
-on their routed layouts of R11, on the testbench's workload (5.5 mW and
-28.8 mW). Every SRAM draws what its Liberty model states on the workload
+The drops in the table were measured by the sign-off command on the
+routed layouts of the release run R28 (the arbiter's and the bank's on
+the testbench's workload, 5.4 mW and 28.9 mW). Every SRAM draws what its Liberty model states on the workload
 (2.55 mW, above the specification's 2.0 and 0.4 mW), with no macro power
 added on top, so the bank's figure is an estimate. The tag SRAMs along the
 bank's south edge are its worst point, on M5 straps of their own.
-The top's figure is that of the sign-off command on the routed top of R09
-(run record R10), with the top's own cells on the workload (8.8 mW) and
-the partitions drawing only what their timing views state, so it is an
+The top's figure has the top's own cells on the workload and the
+partitions drawing only what their timing views state, so it is an
 estimate.
 
 5 Clocks and resets
@@ -315,31 +315,32 @@ the macro.
 9 Status
 ========
 
-Release 2.0 is commit ``3707caf``. Its ``make signoff`` ran from a clean
+Release 3.0 is commit ``284198f``. Its ``make signoff`` ran from a clean
 checkout and an empty build folder with the release bars at every level
-(run R23) and gave SIGNOFF PASS for ``mcc_bank``, ``mcc_arb`` and
-``mcc_top``, as did run R22 on commit ``b473467``, which has the same
-sources and layout scripts. Release 2.0 differs from release 1.2 (commit
-``8317580``) in three ways. The change of ``CONTROL``'s reset value
-(section 8, rule 7) is in the RTL rather than a patch, every level carries
-spare cells (section 10), and every level was laid out again inside the
-same outline, pin order, stations and feedthrough slots. Sections 3, 5
-and 6 hold for release 2.0, since the outlines, pins, clock structure and
-constraints did not change. The budgets of section 7 are unchanged, but
-their reference register moved with the new layout: the flat timing check
-of R22 refers the ``clk`` budgets to registers at 474.1 ps after the pin
-at SS (``prog_transport_data_q[44]_reg``) and 282.5 ps at FF
-(``u_axi_master.high_sum_q[3]_reg``), against 469.2 and 278.3 ps in
-section 7, and the ``pclk`` budgets to 90.9 and 53.2 ps, against 91.7 and
-54.1 ps. The flat clock check reads 504.4 ps of
-insertion and 60.8 ps of skew at SS and 306.7 ps and 51.9 ps at FF (R22),
-within the limits of section 5. The top's static IR drop reads 1.04% (an
-estimate, as in section 4). Every bus meets its budget across both levels
-in both modes, with the flat timing of each bus given in the Tarnow-MCC bus
-plan, section 9.1. The hand-off views of section 2 were built by R22 from
-its final databases. The scan chain lengths of section 6 follow the
-flip-flops, which the spares did not change, as the spare flip-flops are in
-no chain.
+(run R28) and gave SIGNOFF PASS for ``mcc_bank``, ``mcc_arb`` and
+``mcc_top``. Release 3.0 keeps release 2.0's RTL and bench and differs
+from release 2.0 (commit ``3707caf``) in four ways. The arbiter's outline
+is narrower (118.260 x 38.880 um, was 121.608; its pin order kept and its
+pins spread again), so that its utilization at floorplan is the
+specification's 58%; the arbiter stands at (153.216, 4.416) um, 1.728 um
+further east, and its feed points of section 4 moved with it. The spare
+groups are more (section 10). The top's clock regions and trunks follow
+the arbiter's edges. The top's timing ECO repairs hold to a 5 ps margin.
+The macro's outline, pins, clock structure and constraints did not
+change, so sections 3, 5 and 6 hold as they were. The budgets of section 7
+are unchanged, but their reference register moved with the new layout: the
+flat timing check of R28 refers the ``clk`` budgets to registers at 473.7
+ps after the pin at SS (``pipe3_rsp_data[130]_reg``) and 283.2 ps at FF
+(``pipe2_rsp_data[114]_reg``), against 469.2 and 278.3 ps in section 7,
+and the ``pclk`` budgets to 92.3 and 54.1 ps, against 91.7 and 54.1 ps.
+The flat clock check reads 513.8 ps of insertion and 81.2 ps of skew at SS
+and 311.5 ps and 63.1 ps at FF (R28), within the limits of section 5. The
+top's static IR drop reads 1.06% (an estimate, as in section 4). Every bus
+meets its budget across both levels in both modes, with the flat timing of
+each bus given in the Tarnow-MCC bus plan, section 9.1. The hand-off views
+of section 2 were built by R28 from its final databases. The scan chain
+lengths of section 6 are unchanged (R28), as the spare flip-flops are in no
+chain.
 
 10 Spare cells
 ==============

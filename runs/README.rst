@@ -108,4 +108,8 @@ R24   mcc_top   3.0 first build: timing ECO    \-        \-        \-         \-
 R26   mcc_arb   release 3.0 run: sign-off      +0.0090   0         +0.0083    0         0     2,827       r24_release_3_0.rst
 R26   mcc_bank  release 3.0 run: sign-off      +0.0018   0         +0.0079    0         0     3,381       r24_release_3_0.rst
 R26   mcc_top   release 3.0 run: timing ECO    \-        \-        \-         \-        0     \-          r24_release_3_0.rst
+R28   mcc_arb   release 3.0: release run       +0.0090   0         +0.0083    0         0     2,827       r24_release_3_0.rst
+R28   mcc_bank  release 3.0: release run       +0.0018   0         +0.0079    0         0     3,381       r24_release_3_0.rst
+R28   mcc_top   release 3.0: release run       +0.0203   0         +0.0076    0         0     3,303       r24_release_3_0.rst
+R28   levels    release 3.0: flat timing       +0.0202   \-        +0.0030    \-        \-    \-          r24_release_3_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -1,5 +1,5 @@
 ==========================================================================
-R24 to R27 Release 3.0: the arbiter at 58%, every level laid out again
+R24 to R28 Release 3.0: the arbiter at 58%, every level laid out again
 ==========================================================================
 
 1 The runs
@@ -44,8 +44,19 @@ came first (section 2), then these runs:
   alone in its first round, as in the later ones (section 4). R27, a clean
   clone of ``02ff78a`` with an empty build folder and the locked limits
   beside it, began ``make -j3 signoff SIGNOFF_FLAGS=--release`` at 11:42:21
-  UTC. It had not ended when this record was written, and R24's top was
-  started again from its routed database on ``02ff78a`` beside it.
+  UTC, and R24's top was started again from its routed database on
+  ``02ff78a`` beside it. R27 was stopped at about 12:26 UTC, when every
+  run on the machine was stopped, in the top's placement and after the
+  arbiter's sign-off (SIGNOFF PASS, as in R26); no figure of R27 is used.
+- Trial T5 ran the ECO stage of commit ``5143fb8`` on R24's routed top
+  (section 4.1). Commit ``284198f`` corrects that commit's comment and
+  the specification's derivation of the ECO's setup guard; the stage's
+  behaviour is the same.
+- R28, a clean clone of ``284198f`` with an empty build folder and the
+  locked limits beside it, ran ``make -j3 signoff SIGNOFF_FLAGS=--release``
+  on 2026-12-23 from 13:04:18 to 15:17:52 UTC, exit status 0
+  (section 7). A first start of ``5143fb8`` a minute earlier was stopped
+  in the bank's placement for that comment, and its folder emptied.
 
 2 Trial placements
 ==================
@@ -199,11 +210,53 @@ the fast session alone read hold -0.0215 ns and changed 195 cells, to an
 estimated +0.0160 ns, and the typical session read -0.0208 ns and changed
 348. Once those 543 cells were routed, the extracted corners read setup
 -0.0353 ns at SS, hold +0.0076 ns at FF and +0.0145 ns at TT, so the
-second round must repair setup at the slow corner, where R26 stopped. The
-cause of the setup loss after routing (the path was not yet read) is
-open, and R27, on the same commit, is expected to reach the same state. The comment that ``02ff78a`` puts above the passes
+second round must repair setup at the slow corner, where R26 stopped (its
+second round's slow session, run on this top too, stopped on the same
+segmentation fault). The comment that ``02ff78a`` puts above the passes
 in ``flow/eco_top.tcl`` says that the fast corner alone read +7.8 ps:
-that figure was read after the two-corner pass, and the comment is wrong.
+that figure was read after the two-corner pass, and the comment is wrong;
+commit ``5143fb8`` corrects it.
+
+4.1 The cause, and the setup guard
+----------------------------------
+
+The slow corner's worst path after that round, read with the round's
+database and extraction in OpenSTA (one corner loaded, as in the ECO's
+check session), runs from the input ``axi_arready`` to
+``u_axi_master.skid_address_q[4]_reg/D``: -35.3 ps, where the routed top
+before the ECO read +60.1 ps on the same path. The ECO had put three
+``BUFx2`` on its first nets, one on ``axi_arready`` ahead of the input
+buffer, one after the buffer and one after the ``NOR2`` behind it (29.7,
+47.9 and 43.9 ps at SS). Those nets feed the skid buffer's 40 address and
+ID registers, the 40 endpoints that failed, and also the ``axi_araddr``
+output registers, which were short of the 16 ps hold target at FF and at
+TT (``axi_araddr[38]_reg/D`` -11.0 ps at TT). A session with one corner
+loaded weighs a hold buffer only against that corner's setup slack (the
+skid path had +278.6 ps at FF), and ``repair_timing`` buffers a path at
+its first net with a load that misses hold, so the buffers landed on the
+shared input nets.
+
+Of the 156 endpoints below the 16 ps target at FF and the 243 at TT
+before repair, every one had a net on its path whose driver kept at least
+100 ps of setup slack at SS, and all but one (``axi_araddr[38]_reg``,
+117 ps) had one with 120 ps or more. At SS, 287 nets of the top had less than
+100 ps. Commit ``5143fb8`` (and ``284198f``, which corrects the comment's
+derivation) has the slow session of each round list the nets whose
+driver has less than 100 ps of setup slack at SS, and the fast and
+typical sessions hold them ``dont_touch`` while they repair hold, so
+that no hold buffer goes on them; the 100 ps are the SS delay of the
+largest repair the top needs (16 ps target and 21.5 ps miss, 37.5 ps at
+FF; the ``BUFx2`` is 1.9 to 2.3 times slower at SS than at FF in its
+Liberty tables, and the derates add 10%).
+
+Trial T5 ran the ECO stage of ``5143fb8`` on R24's routed top (in R24's
+clone, the two ECO files copied in; 12:43 to 13:01 UTC). The fast session
+changed 195 cells (77 hold buffers) and the typical session 347, as
+before, but none on a listed net but one (``hold14332``, on ``_00013_``,
+whose buffer the installed ``repair_timing`` placed although the net was
+listed; section 8). After routing, one round met: setup +0.0203 ns at SS
+(unchanged from before the ECO), hold +0.0076 ns at FF and +0.0145 ns at
+TT, no slew or capacitance miss, 542 changed cells.
 
 5 Partition feed points
 =======================
@@ -235,29 +288,177 @@ Level          Sign-off      Seed 1        Seed 2        Seed 3        Read at l
 =============  ============  ============  ============  ============  ==============
 ``mcc_arb``    36 (36)       36 (7)        36 (3)        36 (0)        46 of 48
 ``mcc_bank``   36 (36)       36 (23)       36 (13)       36 (11)       83 of 130
+``mcc_top``    190 (190)     190 (92)      190 (71)      190 (58)      411 of 946
 =============  ============  ============  ============  ============  ==============
 
 The arbiter's die now counts 48 windows (12 columns by 4 rows), 52 before.
-The top was not signed off, so its draws have not run.
+The top's row is R28's (section 7): its sign-off run in the release make
+and three draws after its record run; in release 2.0's layout 283 of its
+946 windows had been read, with one draw. R28's partitions equal R26's,
+so the partitions' rows stand for release 3.0.
 
-7 What was not run or is open
+7 R28, the release run
+======================
+
+R28 built commit ``284198f`` from a clean clone with an empty build folder
+(a link to a new folder under ``/var/cache``) and the locked limits beside
+it: ``make -j3 signoff SIGNOFF_FLAGS=--release``, 2026-12-23, 13:04:18 to
+15:17:52 UTC, exit status 0. The stage reports give setup slack at SS and
+hold slack at FF in ns (the flow's own figures; the top's final report
+loads both corners in one session, see below), the stage's time in
+seconds and the time its log was last written.
+
+============  ==================  ==========  ==========  ========  ==========
+Level         Stage               Setup       Hold        Time      Ended
+============  ==================  ==========  ==========  ========  ==========
+``mcc_arb``   placement           +0.0014     \-          84        13:06:06
+``mcc_arb``   clock tree          +0.0216     +0.0085     68        13:07:14
+``mcc_arb``   global route        +0.0101     +0.0092     225       13:10:59
+``mcc_arb``   detailed route      \-          \-          1,370     13:33:49
+``mcc_arb``   timing ECO          \-          \-          518       13:42:27
+``mcc_arb``   final               +0.0061     +0.0094     35        13:43:02
+``mcc_bank``  placement           -0.0036     \-          129       13:07:07
+``mcc_bank``  clock tree          +0.0017     +0.0091     75        13:08:22
+``mcc_bank``  global route        -0.0059     +0.0091     235       13:12:17
+``mcc_bank``  detailed route      \-          \-          1,419     13:35:56
+``mcc_bank``  timing ECO          \-          \-          725       13:48:01
+``mcc_bank``  final               +0.0018     +0.0079     37        13:48:38
+``mcc_top``   power grid          \-          \-          131       13:51:21
+``mcc_top``   placement           +0.0137     \-          360       13:57:21
+``mcc_top``   clock tree          +0.0295     +0.0066     161       14:00:02
+``mcc_top``   global route        +0.0208     +0.0080     137       14:02:19
+``mcc_top``   detailed route      \-          \-          1,772     14:31:52
+``mcc_top``   timing ECO          \-          \-          1,090     14:50:02
+``mcc_top``   final               +0.0203     -0.0065     60        14:51:02
+============  ==================  ==========  ==========  ========  ==========
+
+The partitions' stage reports (23 files each, run times aside) and final
+DEFs equal R26's, so R26's partition sign-offs and drc draws (section 6)
+read the same layout. The top's ECO gave the same report as trial T5
+(section 4.1): one round, 542 changed cells, after routing setup +0.0203
+ns at SS, hold +0.0076 ns at FF and +0.0145 ns at TT. The top's final
+DEF, netlist and spare list equal T5's.
+
+The sign-off runs inside the make applied the release bars, compared the
+lock and compared ``record`` against ``284198f``'s ``runs/signoff.csv``,
+whose top figures were still release 2.0's; every figure was within 2%::
+
+    SIGNOFF PASS mcc_arb: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+===============================  ================  ================  ================
+Figure                           ``mcc_bank``      ``mcc_arb``       ``mcc_top``
+===============================  ================  ================  ================
+setup slack (ns), release 2.0    +0.000567         +0.009748         +0.013843
+setup slack (ns), R28            +0.001821         +0.009028         +0.020312
+hold slack (ns), release 2.0     +0.007378         +0.009063         +0.001693
+hold slack (ns), R28             +0.007932         +0.008262         +0.007571
+cell area (um2), R28             3,381.3           2,826.7           3,302.8
+power (mW), R28                  28.85             5.44              129.57
+static IR drop, VDD / VSS        0.710 / 0.521%    0.242 / 0.208%    0.822 / 1.062%
+spare groups, spares, ties       37, 444, 148      26, 312, 104      50, 600, 200
+farthest logic cell (x plus y)   19.120 um         13.657 um         38.381 um
+===============================  ================  ================  ================
+
+The top's hold slack at sign-off is +0.0076 ns, on the scan stitch from
+``gen_port[1].u_port_station.station_data[28]_reg`` to
+``pipe1_rsp_data[0]_reg/SI`` at FF, 2.6 ps above the ECO's 5 ps margin;
+its setup slack is that of the routed top before the ECO. The arbiter's
+slacks below release 2.0's are explained in section 4. The top's final
+report (``final.rpt``), which loads the slow and fast corners in one
+session, reads hold -0.0065 ns at FF on the AXI inputs (``axi_rresp[1]``
+to ``fill_err_reg``), because with two corners loaded the port budgets
+refer to a register at 239.2 ps at FF instead of the register at the mean
+(283.2 ps); the ECO and sign-off time each corner alone, and the report
+is not a check.
+
+The project's checks in the make passed on R28's final views, and their
+bad inputs failed as they must: the scan shift and four-state reset
+checks, the flat clock check (``clk`` at most 513.8 ps with 81.2 ps of skew
+at SS, 311.5 ps and 63.1 ps at FF; ``check-clock-spares-bad`` rejected the
+unlisted tied flop and the spare flop on a logic net), the spare check
+(table above, against 22, 22 and 52 um), the floorplan and utilization
+checks (bank 0.5310, arbiter 0.5799; release 2.0's arbiter core failed at
+0.5636), the cell counts, the hand-off views and the flat timing check of
+every bus in both modes. The flat timing check read the whole design at
++0.0202 ns of setup at SS and +0.0030 ns of hold at FF in ``func``, the
+hold on the return lanes W1 and W0 from ``u_bank0``'s line register to
+the top's ``pipe1_rsp_data``/``pipe0_rsp_data`` registers, where the top's
+sign-off, on the bank's timing view, reads +0.0076 ns (Tarnow-MCC bus
+plan, section 9.1).
+
+The top's ``--record`` run was made from a second clone of ``284198f``
+whose build folder was a link to R28's, in its own folder
+(``build/signoff-record/mcc_top``), from 15:30:20 to 15:59:46 UTC, after
+the make had ended::
+
+    SIGNOFF PASS mcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It changed five of the top's figures in ``runs/signoff.csv``: cell area
+3,262.07 to 3,302.76 um2 (+1.2%, the ECO's 424 hold buffers and the larger
+spare share), wire 375,472 to 373,679 um, power 129.581 to 129.568 mW,
+setup slack +0.013843 to +0.020312 ns and hold slack +0.001693 to
++0.007571 ns. The partitions' figures are R24's, whose layout equals
+R28's. On R24's build, whose bank had no sign-off report, the same
+record run of the top (trial T5's layout) had failed ``power``, ``ir``
+and ``levels`` for that missing report, and its figures are not used.
+
+``make spare-reach`` ran on R28's final layout after the make, from 16:19
+to 16:21 UTC (it prices the wire of a metal-only ECO behind the weakest
+X1 spare at SS against the lower quartile of each level's endpoint
+slack):
+
+=============  ===============  ===============  ================  ==============
+Level          Paying slack     Reach, R28       Reach, release    Farthest logic
+                                                 2.0 (limit)       cell, R28
+=============  ===============  ===============  ================  ==============
+``mcc_bank``   57.7 ps          19.4 um          22.0 um (22)      19.120 um
+``mcc_arb``    62.4 ps          21.1 um          22.9 um (22)      13.657 um
+``mcc_top``    380.5 ps         52.5 um (slew)   52.5 um (52)      38.381 um
+=============  ===============  ===============  ================  ==============
+
+Every level's final layout lies within the reach that its own slack
+pays for. The bank's lower quartile of endpoint slack fell (57.7 ps), so
+its reach on this layout, 19.4 um, is under the specification's 22 um,
+which was set from release 2.0's layout; its farthest logic cell, 19.1
+um, is within both, by 0.3 um of the new figure. The limits were not
+changed.
+
+The top's three further draws of the sign-off's layout rules check ran
+after the record run, on R28's final layout, each in its own folder
+(``build/signoff-drc/mcc_top-seed1`` to ``-seed3``, with the commands of
+``make drc-draws-mcc_top``): seed 1 from 15:59:47 to 16:21 UTC, seeds 2 and
+3 beside it from 16:19 to 16:54 UTC, since one after the other they would
+have taken an hour and a half; the make's loop was stopped after it had
+started seed 1. ``scripts/drc_windows.py`` then counted the windows. Every
+draw passed with no violation (section 6).
+
+8 What was not run or is open
 =============================
 
-- Release 3.0 is not declared: R27, the release run of ``02ff78a``, had
-  not ended when this record was written, and the top has not been signed
-  off on the new layout. The top's timing ECO loses setup once its hold
-  buffers are routed, in both versions of the stage (section 4), and that
-  is the next thing to mend. The top's ``runs/signoff.csv`` figures are still
-  release 2.0's; the partitions' are R24's (equal to R26's).
-- The top's three further drc draws, its ``--record`` run, the flat clock
-  and flat timing checks, the project's checks on the final views, the
-  cell counts, the hand-off views and ``make spare-reach`` on release
-  3.0's final layout have not run.
-- The top's spare reach on the final layout is not yet measured; on R24's
-  placement the farthest free point lay 36.0 um (x plus y) from a group
-  centre, against 52 um.
-- ``repair_timing``'s segmentation fault in setup repair by sizing was not
-  traced; a round that needs that repair may meet it again.
-- ``flow/eco_top.tcl`` of ``02ff78a`` carries the wrong figure of section
-  4 in a comment; it is left as it is until the release run of that
-  commit has ended, since the comment is part of the ECO stage's inputs.
+- Release 3.0 is signed off (R28). Nothing of the requirements is open.
+- The top's three further drc draws ran beside each other, not one after
+  the other, after R28 and its record run (section 7); no sign-off ran
+  beside them.
+- The top's hold margin of 5 ps carries to the top's sign-off (+7.6 ps),
+  which times the partitions by their timing views; the flat timing
+  check across both levels reads +3.0 ps at FF on the return lanes from
+  ``u_bank0``, below that margin. The ECO does not read the flat view.
+- The ECO's setup guard holds the listed nets ``dont_touch`` during hold
+  repair, and the installed ``repair_timing`` still put one of its 424
+  hold buffers (``hold14332``) on a listed net, ``_00013_``, whose
+  driver had 20.3 ps of setup slack at SS; the buffered loads lie off
+  that net's critical path, and setup after routing was unchanged. Why the
+  tool passed the ``dont_touch`` was not traced; the ECO's check after
+  routing is what judges a round.
+- ``repair_timing``'s segmentation fault in setup repair by sizing (R26,
+  and the second round on R24's top) was not traced; R28's ECO met in one
+  round and did not reach that repair.
+- The top's final report times the slow and fast corners in one session,
+  and its hold figure (-0.0065 ns) is not the sign-off's (section 7).
+- The arbiter's setup and hold fell below release 2.0's on the same port
+  paths (section 4).
+- On R28's layout the bank's spare reach that its slack pays for is
+  19.4 um, under the specification's 22 um (set from release 2.0's
+  layout); the bank's farthest logic cell lies 19.1 um from a group.

@@ -8,70 +8,64 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 2.0 (run R22): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 3.0 (run R28): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 2.0** is commit `3707caf`, signed off at every level. It is a
-new layout of every level from release 1.2's RTL, with spare cells for
-metal-only ECOs. Against release 1.2 it changes three things:
+**Release 3.0** is commit `284198f`, signed off at every level; the
+commits after it change `runs/signoff.csv`, the records and the documents
+only. It is a
+new layout of every level from release 2.0's RTL and bench, unchanged
+(`rtl/` and `tb/` equal release 2.0's), with the arbiter partition at the
+utilization at floorplan that the requirements give. Against release 2.0
+it changes:
 
-- the sources: `rtl/` and `tb/` hold release 1.2's change (`CONTROL`
-  resets to `0x0000_0102`, and the bench's test `control_reset`), and
-  `eco/` holds no patch; the `watermark` test holds a gated hit to the 12
-  cycles of the interface specification;
-- spare cells in every level: groups of 12 (the level's most used gates,
-  two scan flip-flops and an `AO22x1` as a multiplexer), 28 groups in
-  each bank, 26 in the arbiter and 33 in the top, each input tied low, no
-  output connected, listed in each level's `spares.txt` and in the
-  hand-off (Tarnow-MCC specification, section 10.3; integration notes,
-  section 10);
-- a new layout of every level, inside release 1.2's outlines, pin order,
-  stations and feedthrough slots.
+- the arbiter's outline: its core is narrowed from 119.448 to 116.100 um
+  and keeps its 136 rows (36.720 um), so the synthesis of the frozen RTL
+  fills 58.0% of it at floorplan (56.4% before); the outline is 118.260 x
+  38.880 um (4,598 um2, was 4,728), and the pin order stays (Tarnow-MCC
+  specification, sections 10.2 and 13.3);
+- the top's floorplan on it: the arbiter stays at the centre of the south
+  strip (x 153.216 um, was 151.488), and its clock regions, trunks and
+  station regions follow its new edges; the top's outline, pin positions,
+  channels, stations and feedthrough slots are release 2.0's;
+- the spare cells: the reach is set from what a metal-only ECO's added
+  wire costs at SS against the level's endpoint slack (22 um in a
+  partition, 52 um at the top, counted in x plus y; `make spare-reach`),
+  the bank takes 2% of its logic cells as spares (37 groups), the arbiter
+  1.5% (26) and the top 3% (50), and the top's groups cover its free area;
+- the top's timing ECO: it repairs hold to a 5 ps margin that every corner
+  must reach after routing, each corner in a session of its own, and puts
+  no hold buffer on a net with less than 100 ps of setup slack at SS
+  (specification, section 13.3).
 
 Its `make -j3 signoff SIGNOFF_FLAGS=--release` ran once from a clean
-checkout and an empty build folder (run R23, 2026-12-23, 2 h 35 min, exit
-status 0): synthesis, the layout of every level with its spares,
-the full sign-off of every level with the release bars, the project's
-checks, the cell counts, the hand-off views and the flat timing check. It
-gave SIGNOFF PASS for `mcc_bank`, `mcc_arb` and `mcc_top`. The flat checks
-across both levels pass: the clock (insertion at most 504.4 ps, skew 60.8
-ps at SS) and every bus through every bank position in both modes (whole
-design +0.0138 ns of setup at SS and +0.0017 ns of hold at FF in `func`).
-The run before it, R22, built commit `b473467` with the same layout stages
-and figures; its make failed the project's spare check at the top, whose
-reach was then 50 um, on a timing repair buffer 59.8 um from a spare
-group. The specification now gives 60 um, and commit `3707caf` changes
-that limit, the records and the documents only. The drc draws and the
-`--record` runs of `runs/signoff.csv` read R22's build, whose layout R23 reproduced exactly (stage reports, DEF and GDS geometry
-equal). The top's hold slack fell from +0.0149 to +0.0017 ns, on a scan
-stitch that the new placement made (run record R22).
+checkout and an empty build folder, with the locked limits beside it (run
+R28, 2026-12-23, 13:04 to 15:18 UTC, 2 h 14 min, exit status 0):
+synthesis, the layout of every level with its spares, the full sign-off
+of every level with the release bars (the lock and `runs/signoff.csv`
+compared), the project's checks, the cell counts, the hand-off views and
+the flat timing check. It gave SIGNOFF PASS for `mcc_bank`, `mcc_arb` and
+`mcc_top`. The flat checks across both levels pass: the clock (insertion
+at most 513.8 ps, skew 81.2 ps at SS) and every bus through every bank
+position in both modes (whole design +0.0202 ns of setup at SS and
++0.0030 ns of hold at FF in `func`). The top's sign-off reads +0.0203 ns
+of setup and +0.0076 ns of hold, above its 5 ps margin. The partitions'
+layout equals that of run R26 (stage reports and final DEFs), whose
+partition sign-offs and drc draws stand for it, and the top's equals that
+of trial T5 (final DEF, netlist and spare list). `runs/signoff.csv` holds
+release 3.0's figures from `--record` runs: the top's on R28's build, the
+partitions' on R24's, whose partition layout is the same. Before it, the release
+runs R24, R26 and R27 of the earlier commits `44ed3e3`, `50a8692` and
+`02ff78a` stopped: R24 in the arbiter's `record` check, R26 in the top's
+timing ECO, which lost setup once its hold buffers were routed, and R27
+in the top's placement, when every run on the machine was stopped (run
+record R24 to R28).
 
-**Release 3.0 is not yet signed off.** Its sources (commit `02ff78a`, the
-fourth of four: `44ed3e3`, `fa494c4`, `50a8692`, `02ff78a`) keep release
-2.0's RTL and bench and narrow the arbiter's core from 119.448 to 116.100
-um, so that the synthesis of the frozen RTL fills 58.0% of it at
-floorplan (56.4% before; `make check-utilization`, in CI). The top keeps
-its outline and pin positions and places the arbiter at x 153.216 um. The
-spare reach is set from what a metal-only ECO needs (22 um in a
-partition, 52 um at the top, x plus y; `make spare-reach`), the bank takes
-2% of its logic cells as spares and the top 3%, and the top's groups
-cover its free area. The top's hold ECO repairs to a 5 ps margin, at each
-corner alone (Tarnow-MCC specification, sections 10.2, 10.3 and 13.3).
-In run R26 (commit `50a8692`) both partitions were signed off with the
-release bars (SIGNOFF PASS), and the top's timing ECO, which then began
-with both corners loaded, over-repaired hold and stopped on a
-segmentation fault of its setup repair; `02ff78a` repairs each corner
-alone. Its release run R27 had not ended when this README was written,
-and a rebuild of the same top on that commit already lost 35.3 ps of
-setup at SS once the ECO's hold buffers were routed, the state in which
-R26 stopped (run record R24 to R27). Until a release run passes, release
-2.0 is the release.
-
-Release 1.2 (commit `8317580`, runs R20 and R21) was the functional ECO of
-`CONTROL`'s reset value on release 1.1's routed top. It stays buildable
-from its commit, as run R21 built it: `git checkout 8317580`, then `make
--j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder (about 2 h 40
-min). That commit was not built again for release 2.0.
-Release 1.1 is commit `ca36066` (run R18), release 1.0 commit `79af537`
+Release 2.0 (commit `3707caf`, runs R22 and R23) stays buildable from its
+commit: `git checkout 3707caf`, then `make -j3 signoff
+SIGNOFF_FLAGS=--release` in an empty build folder (2 h 35 min in R23),
+with the locked limits beside the checkout. That commit was not built
+again for release 3.0. Release 1.2 is commit `8317580` (runs R20 and
+R21), release 1.1 commit `ca36066` (run R18), release 1.0 commit `79af537`
 (run R17).
 
 ## Targets and results
@@ -82,20 +76,20 @@ SRAM models are estimates, as are the top's figures before extraction.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R22 |
-| Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R22 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0097 ns, bank +0.0006 ns, top +0.0138 ns | R22, R23 |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0091 ns, bank +0.0074 ns, top +0.0017 ns | R22, R23 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 504.4 ps, skew 60.8 ps at SS; 306.7 ps, 51.9 ps at FF (pass) | R22, `check-clock-levels` |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes) | R22 |
-| Utilization at floorplan | bank 53%, arbiter 58% | release 2.0: bank 53.1%, arbiter 56.4% (missed at the arbiter, see Open); release 3.0's sources: bank 53.1%, arbiter 58.0% (partitions signed off in R26, the top not yet); spares are placed after the floorplan | `check_floorplan.py`, R23; `check-utilization`, R26 and CI |
-| Die area (frozen outlines) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 | bank 11,034, arbiter 4,728, top 92,163 um2 (sign-off goals pass at every level) | R22 |
+| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R28 |
+| Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R28 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0203 ns | R28 (partitions as in R26) |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0076 ns (the top's ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns | R28 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 513.8 ps, skew 81.2 ps at SS; 311.5 ps, 63.1 ps at FF (pass) | R28, `check-clock-levels` |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes) | R28 |
+| Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0% (release 2.0 and earlier: arbiter 56.4%); spares are placed after the floorplan | `check-utilization`, R28 and CI |
+| Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R28 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
-| SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.4%, arbiter 1.4%, top 0.06%; 9.9% over all levels with the bank four times (13,779 of 138,798) | R22, `cell-counts` |
-| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R22 |
-| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.25%, bank 0.71%, top 1.04% of the supply (all estimates on Liberty power and typical-only SRAM models) | R22 |
-| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R22 |
-| Size | about 113,000 cells as placed | standard cells as placed, taps, fillers, decaps and spares left out: bank 22,322 (four copies), arbiter 20,782, top 20,931, 131,001 over all levels; 138,798 in the final databases (clock trees and hold buffers added); 114,238 after synthesis. Spare cells apart: bank 336, arbiter 312, top 396, 2,052 over all levels, with 684 tie cells of their own. The sign-off's `all_levels_cells` counts synthesis logic cells without buffers and ties; placement adds the buffers of its slew, capacitance, fanout and timing repair, so the placed count lies above the estimate | R22, `cell-counts` |
+| SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.8%, arbiter 1.2%, top 0.09%; 10.2% over all levels with the bank four times (14,129 of 138,810) | R28, `cell-counts` |
+| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R28 |
+| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.24%, bank 0.71%, top 1.06% of the supply (all estimates on Liberty power and typical-only SRAM models) | R28 |
+| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R28 |
+| Size | about 113,000 cells as placed | standard cells as placed, taps, fillers, decaps and spares left out: bank 22,322 (four copies), arbiter 20,741, top 20,926, 130,955 over all levels; 138,810 in the final databases (clock trees and hold buffers added); 114,238 after synthesis. Spare cells apart: bank 444, arbiter 312, top 600, 2,688 over all levels, with 896 tie cells of their own. The sign-off's `all_levels_cells` counts synthesis logic cells without buffers and ties; placement adds the buffers of its slew, capacitance, fanout and timing repair, so the placed count lies above the estimate | R28, `cell-counts` |
 
 ## Status
 
@@ -108,23 +102,22 @@ in mid-traffic and at its first cycle, every control mutant of the
 partitions caught, `control_reset` failing on release 1.1's RTL);
 constraints by mode; synthesis, floorplan, power grid, scan, spare cells,
 clock trees, routing, timing ECO, GDS and abstracts of every level; the
-sign-off of every level (SIGNOFF PASS with the release bars in R22 and R23); the top's station regions and fill
+sign-off of every level (SIGNOFF PASS with the release bars in R28, and in R22 and R23 for release 2.0); the top's station regions and fill
 repeaters; the flat clock check across both levels and the flat timing
 check of every bus through every bank position (`make check-clock-levels`,
 `make check-flat-timing`); the scan shift, four-state reset, floorplan and
 spare checks; the hand-off views with the spare lists (`make handoff`);
-the release runs R17, R18, R20, R21 and R22 (`runs/`). `signoff/pending`
+the release runs R17, R18, R20, R21, R22, R23 and R28 (`runs/`); the
+arbiter at 58% utilization at floorplan (release 3.0). `signoff/pending`
 holds no row.
 
-Open: release 3.0 is not yet signed off at the top (R27 running; see
-above). Release 2.0's arbiter reads 56.4% at floorplan against the
-requirements' 58%; release 3.0's outline gives 58.0%, and until release
-2.0 `check_floorplan.py` judged the frozen core in place of the
-utilization, so earlier versions of this table gave 58.0% where the check
-had measured 56.4% (R21 and R23). Two of the top's three further draws of
-the layout rules check were not run on release 2.0's layout. The figures
-that rest on the typical-only SRAM models or on Liberty power are
-estimates, as the table says.
+Open: nothing of the requirements. Release 2.0 and earlier missed the
+arbiter's 58% at floorplan (56.4%), and until release 2.0
+`check_floorplan.py` judged the frozen core in place of the utilization,
+so earlier versions of this table gave 58.0% where the check had measured
+56.4% (R21 and R23); release 3.0 reads 58.0%. The figures that rest on the
+typical-only SRAM models or on Liberty power are estimates, as the table
+says.
 
 Known weaknesses: one mutant of the top (a slot-base write enable that
 ignores the reset only in the first reset cycle) survives, because no port
@@ -152,13 +145,10 @@ synthesis with the AXI master's `rready` register, and held beside the
 arbiter it left the `axi_rready` output 21.1 ps of setup slack; the lookup
 stage held in the north strip drew the configuration registers with it and
 took 4.2% more wire at global routing, for no gain in its slack of over
-225 ps (run record R24 to R27, section 2). The flat timing check reads the slew at the first
+225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each partition, 50 of the arbiter's 52 windows and 82 of the bank's 130 have been read at least once in release 2.0's layout (R22), and 283 of the top's 946 (its sign-off run and one further draw; the other two draws were not run). The flat clock check leaves out
-spare flip-flops whose clock a tie cell holds; `check-clock-spares-bad`
-now exercises that exemption, but has been run only on release 2.0's
-final views. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. The top's finish report times both corners in one session and reads its hold at -0.0065 ns on AXI input paths, because with two corners loaded the port budgets refer to another register; sign-off and the ECO time one corner at a time. The ECO's setup guard holds the listed nets `dont_touch`, and the installed `repair_timing` still put one of 424 hold buffers on a listed net (run record R24 to R28, section 4.1); the ECO's check after routing judges the result. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
@@ -202,7 +192,7 @@ the repository's history, so a checkout needs that history.
 | `make abstract-bank`, `abstract-arb` | LEF and one Liberty view per corner, each in its own session |
 | `make final-top` | the top on the routed partitions' views, to GDS |
 | `make handoff` | the macro's GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and spare lists |
-| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 35 min in R23); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
+| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
 | `make signoff-release` | `signoff run --release` at every level, each in its own folder |
 | `make drc-draws` | three further `--seed` draws of the sign-off's layout rules check at each level, and the windows read |
 | `make cell-counts` | each level's cells by kind at placement and in the final database, spares apart, and the SLVT share |
