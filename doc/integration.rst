@@ -306,6 +306,11 @@ the macro.
 5. A pipe accepts every ``rsp_valid``, because the response port has no
    backpressure.
 6. The memory returns exactly one beat with ``rlast`` high for each read.
+   From release 3.1 a beat with ``rlast`` low is taken as an error
+   response, whatever its ``rresp`` (interface specification, section
+   2.4). It sets ``FILL_ERROR`` and ``ERROR_LINE``, and its line is
+   returned to the requests that waited for it but is not cached. Releases
+   up to 3.0 ignore ``rlast``.
 7. From release 1.2, ``CONTROL`` resets to ``MARGIN`` 2 line rows (reset
    value ``0x0000_0102``), so a fetch issued before firmware writes
    ``CONTROL`` waits for two line rows below its own. Firmware that wants

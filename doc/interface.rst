@@ -123,16 +123,23 @@ Port             Dir  Width  Function
 ``rdata``        in   256    read data
 ``rid``          in   5      read ID
 ``rresp``        in   2      0 OKAY; any other value is an error
-``rlast``        in   1      must be 1
+``rlast``        in   1      must be 1; a beat with 0 is an error response, whatever its ``rresp``
 ===============  ===  =====  ==========================================================
 
-Each read fetches one line. The memory may return reads of different IDs in
-any order. At most one read is outstanding for each ID, and the cache never
-writes. The address of a line is
+Each read fetches one line in a single beat. The memory may return reads of
+different IDs in any order. At most one read is outstanding for each ID, and
+the cache never writes. The address of a line is
 
 ``araddr = base[slot] + plane_offset[plane] + line_y * PITCH + 32 * line_x``
 
 computed modulo 2^40, with ``plane_offset[0] = 0``.
+
+An error response, a beat with ``rresp`` other than OKAY or with ``rlast``
+at 0, sets ``FILL_ERROR`` and ``ERROR_LINE`` (section 3). Its line is
+returned to the requests that waited for it and is not cached (section
+4.1). A beat with ``rlast`` at 0 and ``rresp`` OKAY is handled as one with
+``rresp`` SLVERR. Up to release 3.0 the cache ignored ``rlast`` and judged
+a beat by its ``rresp`` alone.
 
 2.5 APB slave
 -------------
@@ -164,7 +171,7 @@ an access to them takes a few ``pclk`` cycles through the bridge.
 =========  ==================  ======  ======  ============  ==========================================================
 Address    Name                Access  Domain  Reset         Fields
 =========  ==================  ======  ======  ============  ==========================================================
-0x000      ``ID``              RO      pclk    0x4D43_4301   identification
+0x000      ``ID``              RO      pclk    0x4D43_4302   [31:8] 0x4D4343 (``MCC``), [7:0] layout revision
 0x004      ``STATUS``          RO      core    0x0000_0000   [0] ``RELEASE_BUSY``, [1] ``FILL_ERROR``
 0x008      ``CONTROL``         RW      core    0x0000_0102   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
 0x00C      ``PITCH``           RW      core    0x0000_0000   [23:5] line-row pitch in bytes, [4:0] read 0
@@ -197,9 +204,13 @@ invalidates every line of ``s`` in every bank. ``RELEASE_BUSY`` is high from
 the write until the release has ended. A write to ``RELEASE`` while
 ``RELEASE_BUSY`` is high ends with ``pslverr`` and has no effect.
 
-``FILL_ERROR`` is set by a read response other than OKAY, and ``ERROR_LINE``
-then holds that read's line, unless ``FILL_ERROR`` was already set. Writes
-to read-only registers are ignored without ``pslverr``.
+The upper bits of ``ID`` identify the design, and its layout revision is
+0x01 in releases up to 3.0 and 0x02 in release 3.1.
+
+``FILL_ERROR`` is set by an error response, whether ``rresp`` or ``rlast``
+marks it (section 2.4), and ``ERROR_LINE`` then holds that read's line,
+unless ``FILL_ERROR`` was already set. Writes to read-only registers are
+ignored without ``pslverr``.
 
 ``PITCH`` and the plane offsets are shared by every slot and are used when a
 read is issued. Firmware must change them only while no slot holds cached

@@ -489,7 +489,9 @@ The AXI master issues one single-beat read per miss (``arlen`` 0, ``arsize``
 5, ``arburst`` INCR) with ``arid = {bank[1:0], entry[2:0]}``. The byte
 address is ``base[slot] + plane_offset[plane] + line_y * pitch + 32 *
 line_x``. It keeps the line address of every outstanding read, so that an
-error response can be reported with its line.
+error response can be reported with its line. From release 3.1 it passes a
+beat with ``rlast`` low to its bank as an error (``fill_err``), whatever
+the beat's ``rresp``.
 
 10 Floorplan
 ============
@@ -745,7 +747,10 @@ Chain       Domain               Scan ports at the top
 The top-level testbench runs the tests below under Verilator. A run names
 one test or several, separated by commas, with ``+test=``. Tests of one run
 follow each other, and each starts from both resets. The plusargs column gives
-the run of the sign-off bench that holds the test.
+the run of the sign-off bench that holds the test. Release 3.1 adds
+``rlast_error`` and ``id_revision``. The bench of release 3.0 stays as it
+is, so these two are in the ECO's copy of the bench (``make eco-source``)
+and run in the ECO's sign-off.
 
 ======================  ============================================================  ========================================================
 Test                    What it shows                                                 Plusargs
@@ -764,6 +769,11 @@ Test                    What it shows                                           
 ``release``             a release under full hit traffic, reuse of a slot and fills   ``+test=release``
                         across a release
 ``axi_error``           error reads, ``FILL_ERROR`` and ``ERROR_LINE``                ``+test=axi_error``
+``rlast_error``         a miss's beat with ``rlast`` 0 and ``rresp`` OKAY, and        ``+test=axi_error,rlast_error``, after ``axi_error``
+                        another's with ``rlast`` 0 and SLVERR: ``STATUS``,
+                        ``ERROR_LINE``, ``ERROR_CLEAR`` and what the waiting
+                        pipes receive; a beat with ``rlast`` 1 and OKAY in the
+                        same run, installed and hit afterwards
 ``core_reset``          ``rst_n`` alone with misses outstanding and a read waiting    ``+test=core_reset,core_reset_traffic,core_reset_first``
                         for ``arready``, APB accesses during it, registers back at
                         their reset values and writes cut by it
@@ -784,6 +794,7 @@ Test                    What it shows                                           
                         a chroma plane held at progress equal to the row that they
                         need with ``MARGIN`` 2, and let through by one row more,
                         first as a miss and then as a hit within 12 cycles
+``id_revision``         ``ID`` read after reset, 0x4D43_4302                          ``+test=registers,control_reset,id_revision``
 ``victim``              victim choice and pseudo-LRU order in every set               ``+test=victim``
 ``starve``              allocator order, one pipe's replays in each pair of banks,    ``+test=starve``
                         filled together and answered in consecutive cycles
@@ -883,3 +894,36 @@ master's ``rready`` register, which has the same input, so it drives
 ``axi_rready`` on the north edge besides every partition's reset; held
 beside the arbiter, it left that output 21.1 ps of setup slack, where it
 has 114.7 ps or more without a region.
+
+13.4 Release 3.1
+----------------
+
+Release 3.1 changes two things that are seen at the ports, as listed below.
+
+=========================  ======================================  ======================================
+Item                       Release 3.0                             Release 3.1
+=========================  ======================================  ======================================
+AXI beat with ``rlast`` 0  ``rlast`` ignored, judged by ``rresp``  error response, whatever its ``rresp``
+``ID`` reset value         0x4D43_4301                             0x4D43_4302
+=========================  ======================================  ======================================
+
+Every read is a single beat (``arlen`` 0), so a beat with ``rlast`` low
+comes from a memory that has broken the protocol, and its data cannot be
+trusted. Such a beat now sets ``FILL_ERROR`` and ``ERROR_LINE`` as an
+error response does, and its line is returned to the requests that waited
+for it but is not installed (interface specification, section 2.4). The
+low byte of ``ID`` becomes the layout revision, 0x01 for the layouts up to
+release 3.0 and 0x02 for release 3.1, so that firmware can tell the two
+apart. The tests ``rlast_error`` and ``id_revision`` (section 12) cover the
+changes.
+
+Both changes lie in the top's own logic, in the AXI master's error flag
+for the fill bus and in the ``ID`` constant of the APB slave. The
+``axi_rlast`` port was present and unused before, so no port is added.
+Release 3.1 is a metal-only ECO on the routed top of release 3.0. The
+changed logic uses the top's spare cells (section 10.3), and only the
+wiring changes. The base layers, the placement of every cell and both
+partitions are those of release 3.0. The RTL, bench, layout scripts and
+constraints of release 3.0 stay as they are, so that make rebuilds its
+database. The source changes are patches in ``eco/``, which make applies
+to a copy of the sources.

@@ -2,46 +2,52 @@
 # eco_func.mk    A functional ECO on the routed top of a released design
 # =============================================================================
 #
-# Release 1.2 was made so, on release 1.1's routed top; release 2.0 took
-# that change into rtl/ and tb/ and holds no patch. For the next ECO, the
-# released design (rtl/, tb/, the layout scripts and constraints) stays as
-# it is, so that make rebuilds its databases in $(BUILD)/mcc_bank, mcc_arb
-# and mcc_top by the usual stages, and the changes go into eco/ as
-# patches. The start release is a parameter: make ... ECO_RELEASE=COMMIT.
-# The changed top is built beside the release, in $(ECO_ROOT):
+# Release 1.2 was made so, on release 1.1's routed top, with new cells
+# (flow/eco_func_top.tcl); release 2.0 took that change into rtl/ and tb/.
+# Release 3.1 is a metal-only ECO on release 3.0's routed top (commit
+# 284198f): the released design (rtl/, tb/, the layout scripts and
+# constraints) stays as it is, so that make rebuilds release 3.0's
+# databases in $(BUILD)/mcc_bank, mcc_arb and mcc_top by the usual stages,
+# and the changes are the patches of eco/. The changed top is built beside
+# the release, in $(ECO_ROOT):
 #   1. eco-source: a copy of rtl/ and tb/ with the patches of eco/ applied
-#      (the RTL change and the bench's test of it);
+#      (the RTL change and the bench's tests of it);
 #   2. the copy's top is synthesised by the same script into
 #      $(ECO_DIR)/synth.v, and scripts/eco_patch.py compares it with the
 #      release's synthesis register by register and derives the logic
 #      patch for the release's routed netlist;
-#   3. flow/eco_func_top.tcl applies the patch to the release's final
-#      database, the final stage (flow/finish_top.tcl) writes the views,
-#      and the GDS is merged as for the release;
-#   4. scripts/eco_diff.py holds the final DEF to the ECO's own list of
-#      changes against the release's. The detailed router runs its passes
-#      over the whole die and may move the wiring of a net beside the
-#      touched ones: such a net keeps its connections and is listed and
-#      counted (--allow-router-moves), not failed.
+#   3. scripts/eco_spares.py maps that patch onto the release's spare cells
+#      (spares.txt): which spares, in which groups, on which nets;
+#   4. flow/eco_metal_top.tcl reconnects the spares on the release's final
+#      database and routes the touched nets in a session of their own, and
+#      flow/eco_metal_splice.tcl copies only their wiring into the
+#      reconnected database, where every other net keeps the release's
+#      wiring; scripts/eco_wires.py checks the splice;
+#   5. the final stage (flow/finish_top.tcl) writes the views, the GDS is
+#      merged as for the release, and scripts/eco_diff.py holds the final
+#      DEF to the ECO's list of changes: no cell added, removed, moved or
+#      resized, no filler changed, no untouched net's wiring moved;
+#   6. scripts/gds_layer_diff.py measures the mask layers that differ from
+#      the release's GDS (flow/gds_diff.mk).
 # $(ECO_ROOT) links the partitions, so that the project's checks read it as
 # a build folder (CHECK_INPUT).
 
 ECO_ROOT   := $(BUILD)/eco
 ECO_SOURCE := $(ECO_ROOT)/source
 ECO_DIR    := $(ECO_ROOT)/mcc_top
-ECO_PREFIX ?= eco
+ECO_PREFIX ?= eco31
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # The release whose routed top the ECO starts from (its commit, given on
 # make's command line), and the frozen files that must be that release's
 # own for make to rebuild it
-ECO_RELEASE ?=
+ECO_RELEASE ?= 284198ff76f2a6f6fd3c6d116b7a13ed6762e703
 RELEASE_COMMIT = $(ECO_RELEASE)
 FROZEN_FILES = $(filter-out %.mk,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) flow constraints 2>/dev/null)) \
 	flow/platform.mk designs/mcc_top.json designs/mcc_bank.json designs/mcc_arb.json \
 	$(FILES_mcc_top) $(wildcard tb/*.sv tb/models/*.v)
 
-.PHONY: frozen-unchanged eco-source eco-synth eco-patch eco-func final-eco eco-test-first
+.PHONY: frozen-unchanged eco-source eco-synth eco-patch eco-spares eco-func final-eco eco-test-first
 
 frozen-unchanged:
 	@test -n "$(RELEASE_COMMIT)" || { echo "FAIL no start release: make $@ ECO_RELEASE=COMMIT"; exit 1; }
@@ -137,25 +143,66 @@ $(ECO_DIR)/eco_patch.json: $(ECO_DIR)/eco_patch.hash | frozen-unchanged
 eco-patch: $(ECO_DIR)/eco_patch.json
 
 # =============================================================================
-# ECO on the release's final database
+# Spare cells
 # =============================================================================
 
-$(ECO_DIR)/5_2_eco.hash: $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/final.odb FORCE
-	$(call write_hash,$(RELEASE_TOP)/final.odb $(ECO_DIR)/eco_patch.json $(LAYOUT_COMMON) \
-		flow/eco_func_top.tcl,$(ROUTE_THREADS_mcc_top))
+ECO_SPARE_INPUTS = $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/spares.txt $(RELEASE_TOP)/final.def
 
-# The ECO's database takes the name that the final stage reads
+$(ECO_DIR)/eco_spares.hash: $(ECO_SPARE_INPUTS) FORCE
+	$(call write_hash,$(ECO_SPARE_INPUTS) scripts/eco_spares.py scripts/eco_patch.py $(PLAIN_LIBS_SS),$(ECO_PREFIX))
+
+$(ECO_DIR)/eco_spares.json: $(ECO_DIR)/eco_spares.hash
+	@echo "mcc_top: the patch on spare cells, report in $(@D)/eco_spares.rpt"
+	python3 scripts/eco_spares.py --patch $(ECO_DIR)/eco_patch.json --spares $(RELEASE_TOP)/spares.txt \
+		--routed-def $(RELEASE_TOP)/final.def --liberty $(PLAIN_LIBS_SS) --prefix $(ECO_PREFIX) \
+		--out $@.part --report $(@D)/eco_spares.rpt > $(@D)/eco_spares.log 2>&1 \
+		|| { tail -20 $(@D)/eco_spares.log; exit 1; }
+	@mv $@.part $@
+	@cat $(@D)/eco_spares.rpt
+
+eco-spares: $(ECO_DIR)/eco_spares.json
+
+# =============================================================================
+# Metal-only ECO on the release's final database
+# =============================================================================
+
+$(ECO_DIR)/5_2_eco.hash: $(ECO_DIR)/eco_spares.json $(RELEASE_TOP)/final.odb $(RELEASE_TOP)/final.def FORCE
+	$(call write_hash,$(RELEASE_TOP)/final.odb $(RELEASE_TOP)/final.def $(ECO_DIR)/eco_spares.json $(LAYOUT_COMMON) \
+		flow/eco_metal_top.tcl flow/eco_metal_fix.py flow/eco_metal_route.tcl flow/eco_metal_splice.tcl \
+		scripts/eco_wires.py scripts/eco_diff.py,$(ROUTE_THREADS_mcc_top))
+
+# The reconnection; the wiring around the touched nets held; the routing
+# session; the splice into the reconnected database, which takes the name
+# that the final stage reads; the splice's check
+ECO_STEP = LEVEL=mcc_top BUILD_DIR=$(ECO_DIR) BUILD_ROOT=$(BUILD) THREADS=$(ROUTE_THREADS_mcc_top)
+
 $(ECO_DIR)/5_2_eco.odb: export ECO_START := $(RELEASE_TOP)/final.odb
-$(ECO_DIR)/5_2_eco.odb: export ECO_PATCH := $(ECO_DIR)/eco_patch.json
-$(ECO_DIR)/5_2_eco.odb: $(ECO_DIR)/5_2_eco.hash $(ECO_DIR)/eco_patch.json
-	$(call openroad_stage,eco_func_top,mcc_top)
-	@grep -v -E '^(rerouted|removed) ' $(@D)/eco_func.rpt
+$(ECO_DIR)/5_2_eco.odb: export ECO_SPARES := $(ECO_DIR)/eco_spares.json
+$(ECO_DIR)/5_2_eco.odb: $(ECO_DIR)/5_2_eco.hash $(ECO_DIR)/eco_spares.json
+	@rm -f $@ $(@D)/5_2_eco_connect.odb $(@D)/5_2_eco_hold.odb $(@D)/5_2_eco_routed.odb $(@D)/5_2_eco_routed.def
+	@mkdir -p $(@D)/logs
+	@echo "mcc_top: metal-only ECO, logs in $(@D)/logs/5_2_eco_*.log"
+	$(ECO_STEP) $(OPENROAD) -no_init -no_splash -exit flow/eco_metal_top.tcl > $(@D)/logs/5_2_eco_connect.log 2>&1 \
+		|| { grep -E -m 20 'ERROR|Error' $(@D)/logs/5_2_eco_connect.log; exit 1; }
+	$(ECO_STEP) $(OPENROAD) -python -no_init -no_splash flow/eco_metal_fix.py > $(@D)/logs/5_2_eco_hold.log 2>&1 \
+		|| { tail -20 $(@D)/logs/5_2_eco_hold.log; exit 1; }
+	@test -f $(@D)/5_2_eco_hold.odb || { tail -20 $(@D)/logs/5_2_eco_hold.log; exit 1; }
+	$(ECO_STEP) $(OPENROAD) -no_init -no_splash -exit flow/eco_metal_route.tcl > $(@D)/logs/5_2_eco_route.log 2>&1 \
+		|| { grep -E -m 20 'ERROR|Error' $(@D)/logs/5_2_eco_route.log; exit 1; }
+	$(ECO_STEP) $(OPENROAD) -no_init -no_splash -exit flow/eco_metal_splice.tcl > $(@D)/logs/5_2_eco_splice.log 2>&1 \
+		|| { tail -20 $(@D)/logs/5_2_eco_splice.log; exit 1; }
+	python3 scripts/eco_wires.py $(RELEASE_TOP)/final.def $(@D)/5_2_eco_routed.def $(@D)/5_2_eco.def \
+		$(@D)/eco_touched.json --changes $(@D)/eco_changes.json --moves $(@D)/eco_router_moves.txt \
+		| tee $(@D)/eco_wires.rpt || { rm -f $@; exit 1; }
+	@test -f $@
 
 eco-func: $(ECO_DIR)/5_2_eco.odb
 
-# Final stage as for the release: fill, views, extraction and reports. The
+# Final stage as for the release: the views, extraction and reports. The
 # scan chains and the placed database are the release's, which the ECO
-# keeps. The final DEF is then held to the ECO's own list of changes.
+# keeps. The final DEF is then held to the ECO's own list of changes, with
+# no room for a net that the router alone moved, and the spare list loses
+# the spares that the ECO took into use.
 $(ECO_DIR)/final.hash: $(ECO_DIR)/5_2_eco.odb FORCE
 	$(call write_hash,$(ECO_DIR)/5_2_eco.odb $(BACKEND_TOP_COMMON) flow/finish_top.tcl scripts/eco_diff.py \
 		$(RELEASE_TOP)/final.def $(RELEASE_TOP)/scan_chains.txt $(SDC_PLACE_top) $(PARTITION_VIEWS))
@@ -165,9 +212,15 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash $(ECO_DIR)/5_2_eco.odb
 	cp $(RELEASE_TOP)/scan_chains.txt $(@D)/scan_chains.txt
 	ln -sfn $(abspath $(RELEASE_TOP))/3_place.odb $(@D)/3_place.odb
 	python3 scripts/eco_diff.py $(RELEASE_TOP)/final.def $(@D)/final.def $(@D)/eco_changes.json \
-		--allow-router-moves --report $(@D)/eco_diff.rpt | cut -c1-300
+		--report $(@D)/eco_diff.rpt | cut -c1-300 || { rm -f $@; exit 1; }
+	python3 -c 'import json, sys; used = {s["inst"] for s in json.load(open(sys.argv[1]))["spares"]}; \
+		lines = open(sys.argv[2]).read().splitlines(); \
+		kept = [l for l in lines if l.split()[0] not in used]; \
+		assert len(lines) - len(kept) == len(used), "a used spare is not in the list"; \
+		open(sys.argv[2], "w").write("\n".join(kept[:1] + ["# less the %d spares that the metal-only ECO uses (eco_spares.json)" % len(used)] + kept[1:]) + "\n")' \
+		$(ECO_DIR)/eco_spares.json $(@D)/spares.txt
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares.txt: $(ECO_DIR)/final.odb ;
 
 # The GDS as the release's (flow/backend_top.mk)
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PARTITION_GDS)

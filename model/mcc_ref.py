@@ -167,7 +167,8 @@ class MemoryImage:
 # Registers
 # =============================================================================
 
-ID_VALUE = 0x4D43_4301
+# The low byte is the layout revision: 0x01 up to release 3.0, 0x02 from 3.1
+ID_VALUE = 0x4D43_4302
 
 ADDRESS_ID = 0x000
 ADDRESS_STATUS = 0x004
@@ -593,11 +594,13 @@ class Cache:
         self.outstanding[arid] = read
         self.read_log.append(read)
 
-    def return_read(self, arid, data=None, resp=0):
+    def return_read(self, arid, data=None, resp=0, last=1):
         read = self.outstanding.pop(arid)
         if data is None:
             data = self.memory.read_line(read.address)
-        error = resp != 0
+        # Every read is one beat, so a beat without rlast is an error
+        # response whatever its rresp
+        error = resp != 0 or not last
         if error and not self.registers.fill_error:
             self.registers.fill_error = True
             self.registers.error_line = read.line.packed()
@@ -853,8 +856,10 @@ class TrafficCheck:
         elif action < 0.97:
             if cache.outstanding:
                 arid = self.random.choice(sorted(cache.outstanding))
-                resp = 2 if self.random.random() < 0.05 else 0
-                cache.return_read(arid, resp=resp)
+                draw = self.random.random()
+                resp = 2 if draw < 0.03 else 0
+                last = 0 if 0.02 <= draw < 0.05 else 1
+                cache.return_read(arid, resp=resp, last=last)
         elif not cache.release_busy and self.random.random() < 0.1:
             self.released = self.random.randrange(self.WINDOW_SLOTS)
             cache.apb_write(ADDRESS_RELEASE, self.released)

@@ -37,6 +37,7 @@
 # Exits 1 if a step fails or the patched netlist differs anywhere.
 
 import argparse
+import ast
 import fnmatch
 import hashlib
 import json
@@ -47,6 +48,8 @@ import subprocess
 import sys
 
 WIDTH = 1024
+PROOF_SECONDS = 10     # z3's limit for each changed point's proof
+PROOF_CANDIDATES = 8   # routed nets of equal signature tried for a patch net
 MASK = (1 << WIDTH) - 1
 
 
@@ -185,7 +188,14 @@ class Netlist:
         return "logic"
 
 
-def variable(name):
+# Random words of three kinds: even (each bit 1 with probability 1/2),
+# low (1/16) and high (15/16). A decoder of one address in 1,024 (the ID
+# register's read value, selected only at address 0) is seen in the low
+# words, where the even ones miss it.
+BIAS = "even"
+
+
+def random_word(name):
     digest = hashlib.sha256(name.encode()).digest()
     value = 0
     counter = 0
@@ -193,6 +203,15 @@ def variable(name):
         value = (value << 256) | int.from_bytes(hashlib.sha256(digest + bytes([counter])).digest(), "big")
         counter += 1
     return value & MASK
+
+
+def variable(name):
+    if BIAS == "even":
+        return random_word(name)
+    words = [random_word("%s:%s:%d" % (BIAS, name, k)) for k in range(4)]
+    if BIAS == "low":
+        return words[0] & words[1] & words[2] & words[3]
+    return words[0] | words[1] | words[2] | words[3]
 
 
 def simulate(netlist, extra=None):
@@ -329,6 +348,147 @@ def point_values(netlist, value_of, next_state, points):
 
 
 # =============================================================================
+# Proof of a changed point (z3 on SMT-LIB)
+# =============================================================================
+
+def smt_term(tree, env):
+    if isinstance(tree, ast.Expression):
+        return smt_term(tree.body, env)
+    if isinstance(tree, ast.Name):
+        return env[tree.id]
+    if isinstance(tree, ast.Constant):
+        return "true" if tree.value else "false"
+    if isinstance(tree, ast.UnaryOp) and isinstance(tree.op, ast.Invert):
+        return "(not %s)" % smt_term(tree.operand, env)
+    if isinstance(tree, ast.BinOp):
+        op = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(tree.op))
+        if op:
+            return "(%s %s %s)" % (op, smt_term(tree.left, env), smt_term(tree.right, env))
+    fail("a Liberty function could not be read for the proof: %s" % ast.dump(tree))
+
+
+class SmtCone:
+    """SMT-LIB terms of a netlist's bits, named by the same free variables
+    as the signatures: ports, register states and block outputs."""
+
+    def __init__(self, netlist, prefix, shared):
+        self.netlist = netlist
+        self.prefix = prefix
+        self.shared = shared          # {'vars': {}, 'lines': []}
+        self.memo = {}
+
+    def free(self, name):
+        symbol = "|%s|" % name.replace("|", "_").replace("\\", "_")
+        if symbol not in self.shared["vars"]:
+            self.shared["vars"][symbol] = 1
+            self.shared["lines"].append("(declare-const %s Bool)" % symbol)
+        return symbol
+
+    def function(self, entry, name, text, extra):
+        tree = ast.parse(text.replace("!", " ~").replace("*", " & ").replace("+", " | ").strip(), mode="eval")
+        env = dict(extra)
+        for pin in set(re.findall(r'[A-Za-z_]\w*', text)):
+            if pin in env:
+                continue
+            bits = entry["conn"].get(pin)
+            if bits is None:
+                fail("%s: %s pin %s is unconnected but read by its function" % (self.netlist.tag, name, pin))
+            env[pin] = self.bit(bits[0])
+        return smt_term(tree, env)
+
+    def bit(self, bit):
+        netlist = self.netlist
+        if isinstance(bit, str):
+            return "true" if bit == "1" else "false"
+        if bit in self.memo:
+            return self.memo[bit]
+        source = netlist.driver.get(bit)
+        if source is None:
+            term = "false"
+        elif source[0] == "port":
+            port = source[1]
+            if port in netlist.holds:
+                term = "true" if netlist.holds[port] else "false"
+            else:
+                width = len(netlist.ports[port]["bits"])
+                term = self.free("port:%s[%d]" % (port, source[2]) if width > 1 else "port:" + port)
+        else:
+            name, pin, index = source
+            entry = netlist.cells[name]
+            info = entry["info"]
+            function = info["out"].get(pin) if info and not info["opaque"] else None
+            if function is None:
+                term = self.free("block:%s/%s[%d]" % (name, pin, index))
+            else:
+                extra = {}
+                if info["state"]:
+                    var1, var2, _ = info["state"]
+                    extra[var1] = self.free("state:" + name)
+                    extra[var2] = "(not %s)" % extra[var1]
+                    term = self.function(entry, name, function, extra)
+                else:
+                    body = self.function(entry, name, function, extra)
+                    term = "%s_%d" % (self.prefix, bit)
+                    self.shared["lines"].append("(define-fun %s () Bool %s)" % (term, body))
+        self.memo[bit] = term
+        return term
+
+    def next_state(self, name):
+        entry = self.netlist.cells[name]
+        return self.function(entry, name, entry["info"]["state"][2], {})
+
+
+def prove_points(release, changed, registers, work):
+    """For each register, 'equal' if z3 proves the next states of both
+    syntheses equal, 'differs' if it finds a difference; anything else fails."""
+    if not registers:
+        return {}
+    sys.setrecursionlimit(1000000)
+    shared = {"vars": {}, "lines": []}
+    cone_release = SmtCone(release, "r", shared)
+    cone_changed = SmtCone(changed, "c", shared)
+    checks = []
+    for register in registers:
+        a = cone_release.next_state(register)
+        b = cone_changed.next_state(register)
+        checks.append("(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)" % (a, b))
+    path = os.path.join(work, "points.smt2")
+    with open(path, "w") as handle:
+        handle.write("\n".join(["(set-option :timeout %d)" % (PROOF_SECONDS * 1000)] + shared["lines"] + checks) + "\n")
+    try:
+        result = subprocess.run(["z3", path], capture_output=True, text=True,
+                                timeout=PROOF_SECONDS * len(registers) + 300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail("z3 could not decide the changed points: %s" % error)
+    answers = result.stdout.split()
+    if len(answers) != len(registers) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+        fail("z3 gave %d answers for %d points (%s): see %s" % (len(answers), len(registers),
+             " ".join(sorted(set(answers)))[:200] + result.stderr[:200], path))
+    return {register: {"sat": "differs", "unsat": "equal", "unknown": "undecided"}[answer]
+            for register, answer in zip(registers, answers)}
+
+
+def prove_bits_equal(netlist_a, bit_a, netlist_b, bit_b, path):
+    """True if z3 proves two nets equal, False if it does not (a difference
+    or no answer within PROOF_SECONDS)."""
+    sys.setrecursionlimit(1000000)
+    shared = {"vars": {}, "lines": []}
+    a = SmtCone(netlist_a, "a", shared).bit(bit_a)
+    b = SmtCone(netlist_b, "b", shared).bit(bit_b)
+    with open(path, "w") as handle:
+        handle.write("\n".join(["(set-option :timeout %d)" % (PROOF_SECONDS * 1000)] + shared["lines"]
+                               + ["(assert (not (= %s %s)))" % (a, b), "(check-sat)"]) + "\n")
+    try:
+        result = subprocess.run(["z3", path], capture_output=True, text=True, timeout=PROOF_SECONDS + 120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail("z3 could not compare two nets: %s" % error)
+    answer = result.stdout.strip()
+    if answer not in ("sat", "unsat", "unknown"):
+        fail("z3 gave no answer for %s: %s" % (path, (answer + result.stderr)[:200]))
+    return answer == "unsat"
+
+
+# =============================================================================
 # Placement of the routed netlist
 # =============================================================================
 
@@ -403,18 +563,22 @@ def main():
         for key in only[:20]:
             say("only in one synthesis: " + key)
         fail("%d compared points are not in both syntheses" % len(only))
-    value_release, next_release = simulate(release)
-    value_changed, next_changed = simulate(changed)
-    signatures_release = point_values(release, value_release, next_release, points_release)
-    signatures_changed = point_values(changed, value_changed, next_changed, points_changed)
-    differing = sorted(key for key in points_changed if signatures_release[key] != signatures_changed[key])
+    global BIAS
+    differing = set()
+    for BIAS in ("low", "high", "even"):
+        value_release, next_release = simulate(release)
+        value_changed, next_changed = simulate(changed)
+        signatures_release = point_values(release, value_release, next_release, points_release)
+        signatures_changed = point_values(changed, value_changed, next_changed, points_changed)
+        found = sorted(key for key in points_changed if signatures_release[key] != signatures_changed[key])
+        say("differing points on %-4s random words     %d" % (BIAS, len(found)))
+        differing |= set(found)
+    differing = sorted(differing)
     say("compared points                          %d" % len(points_changed))
     say("registers compared                       %d" % sum(1 for k in points_changed if k.startswith("register ")))
     say("differing points                         %d" % len(differing))
     for key in differing:
         say("  differs: " + key)
-    if not differing:
-        fail("the two syntheses compute the same function: nothing to patch")
     for key in differing:
         if not key.startswith("register "):
             fail("a differing point is not a register (%s): this script patches register inputs only" % key)
@@ -441,6 +605,8 @@ def main():
 
     new_cells = {}
     new_nets = {}
+    proof_memo = {}
+    proved_nets = []
     patch_cells = []
     connections = []
     differing_cells = []
@@ -538,6 +704,41 @@ def main():
         to_release_memo[bit] = result
         return result
 
+    # Changed points by structure: a register of the changed synthesis whose
+    # data input is not the release register's gate by structure is proved
+    # by z3 to compute the same next state, or it is a changed point. Random
+    # words alone are not enough: the ID register's read value differs only
+    # on the one address of ID, when a read starts, which they miss.
+    structural = []
+    for key in sorted(points_changed):
+        if not key.startswith("register ") or key in differing:
+            continue
+        register = key[len("register "):]
+        entry = changed.cells[register]
+        function = entry["info"]["state"][2]
+        for pin in sorted(set(re.findall(r'[A-Za-z_]\w*', function)) - {"MASK"}):
+            mapped = to_release(entry["conn"][pin][0])
+            old_bit = release.cells[register]["conn"].get(pin, [None])[0]
+            if mapped is None or old_bit is None or canonical(release, mapped) != canonical(release, old_bit):
+                structural.append(register)
+                break
+    proved = prove_points(release, changed, structural, args.work)
+    found = sorted("register " + r for r, verdict in proved.items() if verdict == "differs")
+    say("registers unlike by structure            %d" % len(structural))
+    say("  proved equal by z3                     %d" % sum(1 for v in proved.values() if v == "equal"))
+    say("  proved different by z3                 %d" % len(found))
+    for key in found:
+        say("  differs: " + key)
+    undecided = sorted(r for r, verdict in proved.items() if verdict == "undecided")
+    say("  undecided in %d s each                  %d (equal on every random word; not patched, and the"
+        % (PROOF_SECONDS, len(undecided)))
+    say("    sign-off's equiv proves the final netlist against the changed synthesis)")
+    for register in undecided:
+        say("  undecided: " + register)
+    differing = sorted(set(differing) | set(found))
+    if not differing:
+        fail("the two syntheses compute the same function: nothing to patch")
+
     def routed_bit(release_bit):
         """The routed netlist's bit driven as the release synthesis' bit is."""
         if isinstance(release_bit, str):
@@ -586,6 +787,25 @@ def main():
         bit = canonical(changed, bit)
         if bit in new_nets:
             return new_nets[bit]
+        # A net of the routed netlist with the same signature, proved equal
+        # by z3, nearest the changed register first: synthesis may have
+        # built the same function of other gates (the address decoder)
+        if bit not in proof_memo:
+            proof_memo[bit] = None
+            candidates = sorted(by_signature.get(value_changed(bit), []),
+                                key=lambda b: (driver_location(b) is None,
+                                               0.0 if driver_location(b) is None or anchor is None else
+                                               abs(driver_location(b)[0] - anchor[0]) + abs(driver_location(b)[1] - anchor[1]),
+                                               str(b)))
+            for number, candidate in enumerate(candidates[:PROOF_CANDIDATES]):
+                path = os.path.join(args.work, "net_%d_%d.smt2" % (bit, number))
+                if prove_bits_equal(changed, bit, routed, candidate, path):
+                    proof_memo[bit] = candidate
+                    proved_nets.append("%s = routed %s" % (", ".join(changed.names.get(bit, ["?"])[:1]),
+                                                           json.dumps(reference(candidate))))
+                    break
+        if proof_memo[bit] is not None:
+            return reference(proof_memo[bit])
         source = changed.driver.get(bit)
         if source is None or source[0] == "port":
             fail("changed synthesis: bit %s has no cell driver and no routed equal" % changed.names.get(bit))
@@ -672,6 +892,9 @@ def main():
     mismatches = sorted(key for key in compared if signatures_patched[key] != signatures_changed[key])
     extra_points = sorted(set(points_routed) - set(points_changed))
 
+    say("patch nets found in the routed netlist by signature and proved equal by z3  %d" % len(proved_nets))
+    for text in proved_nets:
+        say("  " + text)
     say("cells that differ (changed synthesis)    %d" % len(differing_cells))
     for text in differing_cells:
         say("  " + text)

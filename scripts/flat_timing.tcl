@@ -128,6 +128,14 @@ foreach lane {w0 w1 e2 e3} {
     }
 }
 
+# The top's AXI read master against the port budgets of the constraints:
+# from the input ports (axi_rlast among them since release 3.1, read by the
+# error register fill_err_reg) and to the output ports
+lappend buses \
+    {AXI inputs}        {in_ports {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast}} \
+    {AXI outputs}       {out_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst*
+                                    axi_rready}}
+
 lappend buses \
     misses              {pins {u_bank*/miss_valid u_bank*/miss_entry* u_bank*/miss_line*}} \
     {miss ready}        {pins {u_bank*/miss_ready}} \
@@ -235,7 +243,23 @@ foreach {bus definition} $buses {
     # Pins and paths
     set pins {}
     set capture_pins {}
-    if {[dict exists $definition pins]} {
+    set port_nets {}
+    set ports {}
+    if {[dict exists $definition in_ports] || [dict exists $definition out_ports]} {
+        set direction [expr {[dict exists $definition in_ports] ? "in_ports" : "out_ports"}]
+        set ports [get_ports -quiet [dict get $definition $direction]]
+        if {[llength $ports] == 0} {
+            fail "no ports for bus $bus"
+            continue
+        }
+        set timing [list [expr {$direction eq "in_ports" ? "-from" : "-to"}] $ports]
+        foreach port $ports {
+            set net [get_nets -quiet -of_objects $port]
+            if {$net ne ""} {
+                lappend port_nets [list $direction $net]
+            }
+        }
+    } elseif {[dict exists $definition pins]} {
         set pins [get_pins -quiet [dict get $definition pins]]
         set timing [list -through $pins]
     } else {
@@ -250,7 +274,7 @@ foreach {bus definition} $buses {
             continue
         }
     }
-    if {[llength $pins] + [llength $capture_pins] == 0} {
+    if {[llength $pins] + [llength $capture_pins] + [llength $ports] == 0} {
         fail "no pins for bus $bus"
         continue
     }
@@ -290,6 +314,16 @@ foreach {bus definition} $buses {
     foreach pin $capture_pins {
         lappend receivers [list - $pin $::cell_slew_limit]
         lappend nets [get_nets -quiet -of_objects $pin]
+    }
+    # From an input port forward through the top's repeaters, from an output
+    # port back to its driver
+    foreach item $port_nets {
+        lassign $item direction net
+        if {$direction eq "in_ports"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
     }
 
     while {[llength $backward]} {
@@ -369,7 +403,7 @@ foreach {bus definition} $buses {
     }
     set violations [dict size $violators]
 
-    row $bus [llength [concat $pins $capture_pins]] [in_ns $setup] [in_ns $hold] [in_ns $pin_slew] \
+    row $bus [llength [concat $pins $capture_pins $ports]] [in_ns $setup] [in_ns $hold] [in_ns $pin_slew] \
         [in_ns $top_slew] $violations
 
     # Verdict

@@ -224,8 +224,8 @@ reason = "every read is one beat of 32 bytes (ARLEN 0, ARSIZE 5, ARBURST INCR) f
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable",
           "apb_pstrb[0]", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
-          "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "axi_rlast"]
-reason = "registers are whole 32-bit words (byte offset and strobes unused), the bridge answers on PSEL alone, protection is not checked, and each read is a single beat so RLAST carries no information"
+          "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "registers are whole 32-bit words (byte offset and strobes unused), the bridge answers on PSEL alone, and protection is not checked"
 
 # =============================================================================
 # Scan

@@ -15,3 +15,10 @@ build = "build"                   # another build folder: signoff run ... -D bui
 synth = "$build/mcc_top/synth.v"
 odb   = "$build/mcc_top/final.odb"
 gds   = "$build/mcc_top/final.gds"
+
+# Release 3.0's top leaves RLAST unread; release 3.1's ECO reads it
+# (mcc_top_eco.toml allows no unread RLAST)
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "each read is a single beat, and up to release 3.0 RLAST carries no information"

@@ -200,6 +200,19 @@ def test_fetch_before_control_write_waits_for_reset_margin(kind, plane, line_y, 
     assert len(reads_of(cache, line)) == 1
 
 
+def test_id_reads_layout_revision():
+    cache = Cache()
+    assert ref.ID_VALUE == 0x4D43_4302
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert not cache.apb_write(ref.ADDRESS_ID, 0xFFFF_FFFF)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    cache.set_core_reset(True)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    cache.set_core_reset(False)
+    cache.apb_reset()
+    assert cache.apb_read(ref.ADDRESS_ID)[0] & 0xFF == 0x02
+
+
 def test_apb_reset_alone_keeps_written_control():
     cache = Cache()
     assert not cache.apb_write(ref.ADDRESS_CONTROL, 0x00F)
@@ -247,7 +260,7 @@ def test_register_masks_and_map():
     assert cache.apb_read(ref.ADDRESS_PLANE_OFFSET[1]) == (0xFFFF_FFE0, False)
     assert not cache.apb_write(ref.ADDRESS_SLOT_BASE + 4, 0xFFFF_FFFF)
     assert cache.apb_read(ref.ADDRESS_SLOT_BASE + 4) == (0xFF, False)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4301, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
     assert cache.apb_read(ref.ADDRESS_RELEASE) == (0, False)
     assert cache.apb_read(0x028)[1]
     assert cache.apb_write(0x180, 1)
@@ -537,6 +550,89 @@ def test_error_response_is_returned_and_not_cached():
     assert cache.apb_read(ref.ADDRESS_ERROR_LINE) == (0, False)
 
 
+# rresp 0 is OKAY, 2 SLVERR
+@pytest.mark.parametrize("resp", [0, 2])
+def test_beat_without_rlast_is_an_error_response(resp):
+    cache = make_cache()
+    line = Line(1, 0, 5, 9)
+    good = Line(1, 0, 5, 41)
+    assert (ref.bank_of(good), ref.set_of(good)) == (ref.bank_of(line), ref.set_of(line))
+    waiters = [fetch(cache, pipe, line, tag=pipe) for pipe in range(3)]
+    beside = fetch(cache, 3, good, tag=3)
+    cache.settle()
+    assert len(cache.outstanding) == 2
+
+    arid = next(arid for arid, read in cache.outstanding.items() if read.line == line)
+    cache.return_read(arid, data=0x5A5A, resp=resp, last=0)
+    serve_reads(cache)
+    got = answers(cache)
+    assert [got[pending.ident].data for pending in waiters] == [0x5A5A] * 3
+    assert got[beside.ident].data == cache.expected_data(good)
+    assert cache.apb_read(ref.ADDRESS_STATUS) == (0x2, False)
+    assert cache.apb_read(ref.ADDRESS_ERROR_LINE) == (line.packed(), False)
+
+    # the good line of the same set is cached, the other one misses again
+    tags = cache.banks[ref.bank_of(line)].tags[ref.set_of(line)]
+    assert ref.stored_tag(good) in tags
+    assert ref.stored_tag(line) not in tags
+    fetch(cache, 3, good, tag=4)
+    cache.settle()
+    assert cache.responses[-1].source == "hit"
+    again = fetch(cache, 0, line, tag=5)
+    cache.settle()
+    assert len(reads_of(cache, line)) == 2
+    serve_reads(cache)
+    assert answers(cache)[again.ident].data == cache.expected_data(line)
+    fetch(cache, 1, line, tag=6)
+    cache.settle()
+    assert cache.responses[-1].source == "hit"
+    assert len(reads_of(cache, line)) == 2
+
+
+def test_later_beat_without_rlast_keeps_the_first_error_line():
+    cache = make_cache()
+    first = Line(2, 1, 7, 9)
+    second = Line(2, 1, 11, 6)
+    fetch(cache, 0, first)
+    cache.settle()
+    (arid,) = cache.outstanding
+    cache.return_read(arid, resp=0, last=0)
+    cache.settle()
+    fetch(cache, 1, second)
+    cache.settle()
+    (arid,) = cache.outstanding
+    cache.return_read(arid, resp=2, last=0)
+    cache.settle()
+    assert cache.apb_read(ref.ADDRESS_ERROR_LINE) == (first.packed(), False)
+
+    # ERROR_CLEAR acts on bit 0 only, and the next error is recorded anew
+    assert not cache.apb_write(ref.ADDRESS_ERROR_CLEAR, 0xFFFF_FFFE)
+    assert cache.apb_read(ref.ADDRESS_STATUS) == (0x2, False)
+    assert not cache.apb_write(ref.ADDRESS_ERROR_CLEAR, 1)
+    assert cache.apb_read(ref.ADDRESS_STATUS) == (0x0, False)
+    fetch(cache, 2, second)
+    cache.settle()
+    (arid,) = cache.outstanding
+    cache.return_read(arid, resp=0, last=0)
+    cache.settle()
+    assert cache.apb_read(ref.ADDRESS_STATUS) == (0x2, False)
+    assert cache.apb_read(ref.ADDRESS_ERROR_LINE) == (second.packed(), False)
+
+
+def test_beat_with_rlast_and_okay_sets_no_error():
+    cache = make_cache()
+    line = Line(3, 2, 4, 4)
+    fetch(cache, 0, line)
+    cache.settle()
+    (arid,) = cache.outstanding
+    cache.return_read(arid, resp=0, last=1)
+    cache.settle()
+    assert cache.apb_read(ref.ADDRESS_STATUS) == (0x0, False)
+    fetch(cache, 1, line)
+    cache.settle()
+    assert cache.responses[-1].source == "hit"
+
+
 # =============================================================================
 # Resets
 # =============================================================================
@@ -554,7 +650,7 @@ def test_core_reset_clears_tags_registers_and_requests():
     cache.set_core_reset(True)
     assert cache.apb_read(ref.ADDRESS_CONTROL) == (0, True)
     assert cache.apb_write(ref.ADDRESS_PITCH, 0x40)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4301, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
     assert not cache.can_accept(0)
     cache.set_core_reset(False)
 
