@@ -148,13 +148,22 @@ eco-patch: $(ECO_DIR)/eco_patch.json
 
 ECO_SPARE_INPUTS = $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/spares.txt $(RELEASE_TOP)/final.def
 
+# Spare gates used as buffers for hold, on the inputs of the error
+# register's new gates. axi_rlast had no hold buffer in release 3.0 (it was
+# unread), and the patch takes the response bits before the last of their
+# hold buffers (hold14245, which drove the old gate alone). Without them
+# (trial T3) hold at fill_err_reg read -0.0498 ns from axi_rlast and
+# -0.0130 ns from axi_rresp at FF, -0.0690 ns from axi_rlast at SS; the
+# margin is 5 ps.
+ECO_DELAY ?= axi_rlast=5 hold14705/Y=2 hold14243/Y=2
+
 $(ECO_DIR)/eco_spares.hash: $(ECO_SPARE_INPUTS) FORCE
-	$(call write_hash,$(ECO_SPARE_INPUTS) scripts/eco_spares.py scripts/eco_patch.py $(PLAIN_LIBS_SS),$(ECO_PREFIX))
+	$(call write_hash,$(ECO_SPARE_INPUTS) scripts/eco_spares.py scripts/eco_patch.py $(PLAIN_LIBS_SS),$(ECO_PREFIX) $(ECO_DELAY))
 
 $(ECO_DIR)/eco_spares.json: $(ECO_DIR)/eco_spares.hash
 	@echo "mcc_top: the patch on spare cells, report in $(@D)/eco_spares.rpt"
 	python3 scripts/eco_spares.py --patch $(ECO_DIR)/eco_patch.json --spares $(RELEASE_TOP)/spares.txt \
-		--routed-def $(RELEASE_TOP)/final.def --liberty $(PLAIN_LIBS_SS) --prefix $(ECO_PREFIX) \
+		--routed-def $(RELEASE_TOP)/final.def --liberty $(PLAIN_LIBS_SS) --prefix $(ECO_PREFIX) --delay $(ECO_DELAY) \
 		--out $@.part --report $(@D)/eco_spares.rpt > $(@D)/eco_spares.log 2>&1 \
 		|| { tail -20 $(@D)/eco_spares.log; exit 1; }
 	@mv $@.part $@

@@ -41,6 +41,12 @@ def fail(message):
     sys.exit(1)
 
 
+# Spare gates that serve as a buffer in a delay chain, in the order taken:
+# the function's name and the pins joined to the input (the others tied low)
+BUFFER_USE = [("BUF", ["A"]), ("AO32", ["A1", "A2", "A3"]), ("AO21", ["A1", "A2"]),
+              ("AO22", ["A1", "A2"]), ("OA21", ["A1", "A2", "B"])]
+
+
 def function_name(master):
     name = master.split("_ASAP7")[0]
     return re.sub(r"x(p)?\d+(p\d+)?(f|DC)?$", "", name)
@@ -97,6 +103,9 @@ def main():
     parser.add_argument("--routed-def", required=True, help="routed DEF, for the places of cells and ports")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--delay", nargs="*", default=[],
+                        help="LEAF=N: N spare gates used as buffers between the leaf (a port, or INST/PIN) "
+                             "and the gates that read it, for hold")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -197,6 +206,14 @@ def main():
     # -------------------------------------------------------------------------
     def ref_key(ref):
         return json.dumps(ref, sort_keys=True)
+
+    delays = {}
+    for item in args.delay:
+        leaf, _, count = item.partition("=")
+        if not count.isdigit() or int(count) < 1:
+            fail("--delay %s: expected LEAF=N" % item)
+        delays[leaf] = int(count)
+    delays_used = {}
 
     plans = []
     for root in roots:
@@ -301,6 +318,27 @@ def main():
             fail("the tree of %s (%d cells, %d inputs) maps onto no network of one or two spare gates"
                  % (root, len(members), n))
 
+        # delay chains on leaves, for hold: gates used as buffers, checked
+        # as such when their spares are chosen
+        for leaf in list(leaves):
+            text = leaf.get("port") or ("%s/%s" % (leaf["inst"], leaf["pin"]) if "inst" in leaf else None)
+            count = delays.get(text, 0)
+            if not count:
+                continue
+            delays_used[text] = delays_used.get(text, 0) + 1
+            previous = leaf
+            chain = []
+            for k in range(count):
+                net = "%s_delay_%s_%d" % (output_net, re.sub(r"\W", "_", text), k)
+                chain.append({"master": None, "delay": True, "cell": root, "output": net,
+                              "inputs": {"X": previous}})
+                previous = {"net": net}
+            for gate_plan in network:
+                for pin, ref in list(gate_plan["inputs"].items()):
+                    if ref_key(ref) == ref_key(leaf):
+                        gate_plan["inputs"][pin] = previous
+            network[:0] = chain
+
         # check the mapped network's truth table
         tables_by_net = {}
 
@@ -315,10 +353,13 @@ def main():
             for gate_plan in list(pending):
                 refs = gate_plan["inputs"].values()
                 if all(("net" not in r) or r["net"] in tables_by_net or ref_key(r) in leaf_table for r in refs):
-                    gate = gates[gate_plan["master"]]
-                    values = {p: (mapped_value(gate_plan["inputs"][p]) if p in gate_plan["inputs"] else 0)
-                              for p in gate.pins}
-                    tables_by_net[gate_plan["output"]] = gate.evaluate(values, mask)
+                    if gate_plan.get("delay"):
+                        tables_by_net[gate_plan["output"]] = mapped_value(gate_plan["inputs"]["X"])
+                    else:
+                        gate = gates[gate_plan["master"]]
+                        values = {p: (mapped_value(gate_plan["inputs"][p]) if p in gate_plan["inputs"] else 0)
+                                  for p in gate.pins}
+                        tables_by_net[gate_plan["output"]] = gate.evaluate(values, mask)
                     pending.remove(gate_plan)
                     progress = True
             if not progress:
@@ -327,6 +368,10 @@ def main():
             fail("the mapped network of %s does not compute the tree's function" % root)
         plans.append({"root": root, "members": members, "leaves": leaves, "network": network,
                       "method": method, "output": output_net})
+
+    for leaf in delays:
+        if leaf not in delays_used:
+            fail("--delay names %s, which no tree reads" % leaf)
 
     # -------------------------------------------------------------------------
     # 3. Spare groups
@@ -341,7 +386,8 @@ def main():
         for name in patch_users(plan, users, cells, net_driver):
             points.append(None)
         points = [p for p in points if p is not None]
-        needed = [g["master"] for g in plan["network"]]
+        logic = [g for g in plan["network"] if not g.get("delay")]
+        needed = [g["master"] for g in logic]
         best = None
         for group, members in sorted(groups.items()):
             free = [s for s in members if s["inst"] not in used]
@@ -361,7 +407,37 @@ def main():
             fail("no spare group holds %s for the tree of %s" % (", ".join(needed), plan["root"]))
         cost, group, pick = best
         plan["group"] = group
-        for gate_plan, spare in zip(plan["network"], pick):
+        for gate_plan, spare in zip(logic, pick):
+            used.add(spare["inst"])
+            gate_plan["spare"] = spare
+        # the delay gates: from the tree's group first, then the nearest
+        # groups, each a spare whose function is its input with the listed
+        # pins joined and the others tied low
+        centre = centres[group]
+        order = sorted(groups, key=lambda g: (abs(centres[g][0] - centre[0]) + abs(centres[g][1] - centre[1]), g))
+        for gate_plan in plan["network"]:
+            if not gate_plan.get("delay"):
+                continue
+            choice = None
+            for candidate_group in order:
+                for kind, pins in BUFFER_USE:
+                    options = [sp for sp in groups[candidate_group] if sp["inst"] not in used
+                               and function_name(sp["master"]) == kind]
+                    if options:
+                        choice = (options[0], pins)
+                        break
+                if choice:
+                    break
+            if choice is None:
+                fail("no spare left for a delay gate of the tree of %s" % plan["root"])
+            spare, pins = choice
+            gate = gates[spare["master"]]
+            tables, one_mask = input_tables(1)
+            if gate.evaluate({p: (tables[0] if p in pins else 0) for p in gate.pins}, one_mask) != tables[0]:
+                fail("%s with %s joined is no buffer" % (spare["master"], "/".join(pins)))
+            source = gate_plan["inputs"]["X"]
+            gate_plan["inputs"] = {p: source for p in pins}
+            gate_plan["master"] = spare["master"]
             used.add(spare["inst"])
             gate_plan["spare"] = spare
     # net names of the ECO

@@ -23,6 +23,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -116,6 +117,16 @@ def near(boxes_a, boxes_b, margin):
     return found
 
 
+def same_net(a, b):
+    """Two DEF net entries with the same pins, in any order, and the same
+    wiring."""
+    head_a, _, wiring_a = a.partition(" + ")
+    head_b, _, wiring_b = b.partition(" + ")
+    pins_a = sorted(re.findall(r"\( \S+ \S+ \)", head_a))
+    pins_b = sorted(re.findall(r"\( \S+ \S+ \)", head_b))
+    return head_a.split()[:2] == head_b.split()[:2] and pins_a == pins_b and wiring_a == wiring_b
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("release")
@@ -142,15 +153,19 @@ def main():
         if key not in spliced["NETS"] or key not in routed["NETS"]:
             failures.append("touched net %s is missing in a DEF" % name)
             continue
-        if spliced["NETS"][key] != routed["NETS"][key]:
+        if not same_net(spliced["NETS"][key], routed["NETS"][key]):
             failures.append("touched net %s differs between the routing session and the splice" % name)
         text = spliced["NETS"][key]
         pins = text.split(" + ", 1)[0].count("(")
         if pins > 1 and " ROUTED " not in " " + text + " ":
             failures.append("touched net %s connects %d pins and has no wiring" % (name, pins))
     touched_keys = set(rerouted) | {n.replace("[", "\\[").replace("]", "\\]") for n in rerouted}
-    moves = sorted(k for k in set(release["NETS"]) & set(routed["NETS"])
-                   if k not in touched_keys and release["NETS"][k] != routed["NETS"][k])
+    differ = sorted(k for k in set(release["NETS"]) & set(routed["NETS"])
+                    if k not in touched_keys and release["NETS"][k] != routed["NETS"][k])
+    # A net that the routing session held as special wiring (scratch) has no
+    # regular wiring there; any other that differs was moved by the router
+    held = [k for k in differ if " + ROUTED " not in " " + routed["NETS"][k] + " " and k in routed["SPECIALNETS"]]
+    moves = [k for k in differ if k not in held]
     # The spliced nets were routed beside the moved nets' new wiring; beside
     # their release wiring, which the splice keeps, they must keep a margin
     # of MARGIN_UM on every layer (wider than any width plus spacing of the
@@ -182,7 +197,11 @@ def main():
         handle.write("# without touching them; the spliced database keeps their release wiring\n")
         for name in moves:
             handle.write(name + "\n")
+        handle.write("# nets held as special wiring in the routing session (%d), release wiring kept\n" % len(held))
+        for name in held:
+            handle.write("# held " + name + "\n")
     print("touched nets                     %d" % len(rerouted))
+    print("held as special wiring there     %d (release wiring kept)" % len(held))
     print("moved by the routing session     %d (release wiring kept)" % len(moves))
     with open(args.changes, "w") as handle:
         json.dump({"added": [], "removed": [], "removed_fillers": [], "added_fillers": [],
