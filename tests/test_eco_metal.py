@@ -22,6 +22,7 @@ instance master role group x_um y_um
 spare_g0_0 NAND2x1_ASAP7_75t_R spare 0 5.000 1.080
 spare_g0_1 NOR2x1_ASAP7_75t_R spare 0 5.500 1.080
 spare_g0_2 INVx1_ASAP7_75t_R spare 0 6.000 1.080
+spare_g0_3 BUFx2_ASAP7_75t_R spare 0 6.200 1.080
 spare_g0_tie0 TIELOx1_ASAP7_75t_R tie 0 6.500 1.080
 spare_g1_0 NAND2x1_ASAP7_75t_R spare 1 40.000 40.000
 spare_g1_1 INVx1_ASAP7_75t_R spare 1 40.500 40.000
@@ -34,7 +35,7 @@ spare_g0_tie0 TIELOx1_ASAP7_75t_R tie 0 6.500 1.080
 """
 
 
-def run_spares(tmp_path, liberty, spares_text):  # noqa: F811
+def run_spares(tmp_path, liberty, spares_text, delay=()):  # noqa: F811
     result = run_patch(tmp_path, liberty, "routed.v")
     assert result.returncode == 0, result.stdout + result.stderr
     (tmp_path / "spares.txt").write_text(spares_text)
@@ -49,6 +50,8 @@ def run_spares(tmp_path, liberty, spares_text):  # noqa: F811
                "--patch", str(tmp_path / "patch.json"), "--spares", str(tmp_path / "spares.txt"),
                "--routed-def", str(tmp_path / "routed.def"), "--liberty"] + liberty + \
               ["--prefix", "eco_test", "--out", str(tmp_path / "spares.json"), "--report", str(tmp_path / "spares.rpt")]
+    if delay:
+        command += ["--delay"] + list(delay)
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -62,6 +65,22 @@ def test_spares_mapped(tmp_path, liberty):  # noqa: F811
     assert used == ["spare_g0_0", "spare_g0_2"], used
     assert patch["connections"][0]["inst"] == "r0"
     assert patch["connections"][0]["to"]["net"].startswith("eco_test_net_")
+
+
+def test_spares_delay_chain(tmp_path, liberty):  # noqa: F811
+    result = run_spares(tmp_path, liberty, SPARES_GOOD, delay=["rst_n=1"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    patch = json.load(open(tmp_path / "spares.json"))
+    buffer = [spare for spare in patch["spares"] if spare["master"].startswith("BUF")]
+    assert len(buffer) == 1 and buffer[0]["inputs"]["A"] == {"port": "rst_n", "index": 0}, patch
+    nand = [spare for spare in patch["spares"] if spare["master"].startswith("NAND2")][0]
+    assert {"net": buffer[0]["output"]["Y"]} in nand["inputs"].values()
+
+
+def test_spares_delay_on_unread_leaf(tmp_path, liberty):  # noqa: F811
+    result = run_spares(tmp_path, liberty, SPARES_GOOD, delay=["scan_in=2"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "--delay names scan_in, which no tree reads" in result.stdout
 
 
 def test_spares_fail_without_gates(tmp_path, liberty):  # noqa: F811
