@@ -173,7 +173,8 @@ signoff-checks-flow: final-eco
 	$(MAKE) flat-placed-views CHECK_INPUT=$(ECO_ROOT)
 	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final \
 		CHECK_INPUT=$(ECO_ROOT) XPROP_RTL=$(ECO_SOURCE)/rtl
-	$(MAKE) check-spares check-spares-bad CHECK_INPUT=$(ECO_ROOT)
+	$(MAKE) check-spares check-spares-bad check-spares-used-bad CHECK_INPUT=$(ECO_ROOT) \
+		SPARE_USED_mcc_top=$(ECO_DIR)/eco_spares.json
 	$(MAKE) check-floorplan check-utilization check-utilization-bad drc-draws-bad
 	$(MAKE) cell-counts CHECK_INPUT=$(ECO_ROOT)
 	$(MAKE) eco-test-first-31 gds-layer-diff gds-layer-diff-bad

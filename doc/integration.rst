@@ -393,3 +393,14 @@ A metal-only ECO uses a spare as follows.
 A spare taken into use is no longer spare. The ECO's run lists it and
 takes it out of ``spares.txt``. The sign-off's ``frozen`` check of a
 metal-only ECO keeps the base layers and every cell in place.
+
+Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups 10,
+12 and 35; ``eco_spares.json`` and ``eco_spares.rpt`` of the ECO's build
+folder), so the hand-off's ``mcc_top.spares.txt`` lists 584 spares and the
+200 tie cells. Nine of them serve as delay gates for the error register's
+hold, a gate with its inputs joined and the others on its tie net. The
+tie cell ``spare_g35_tie2`` ties nothing after the ECO, and
+``spare_g35_tie3`` ties only inputs of used spares; both stay in place.
+The partitions' spares are all unused. The ECO's nets are routed on M2 to
+M5; a later ECO on release 3.1 starts from its routed top, with the
+wiring near the changed nets as release 3.1 left it.

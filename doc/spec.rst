@@ -927,3 +927,13 @@ partitions are those of release 3.0. The RTL, bench, layout scripts and
 constraints of release 3.0 stay as they are, so that make rebuilds its
 database. The source changes are patches in ``eco/``, which make applies
 to a copy of the sources.
+
+The patch takes 16 spares: five gates of group 10 for the two ``ID`` bits,
+a NAND2 and a NOR2 of group 35 for the error flag's new input
+(``!rlast | rresp[0] | rresp[1]``), and nine gates of groups 35 and 12 used
+as buffers, their inputs joined and the others tied low, as delay for the
+error register's hold: ``axi_rlast`` had no hold buffer while it was
+unread, and the response bits are taken before their last one. The
+changed nets are routed on M2 to M5, the fewest layers that reach the M5
+pin of ``axi_rlast``; the masks of M1 to M5 and V1 to V4 change, and V5,
+M6 to M9 and the base layers stay release 3.0's (run record T1 to T5).

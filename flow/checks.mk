@@ -313,7 +313,26 @@ SPARE_CASES := tests/cases/spares
 
 # One level's spare list against its DEF. Arguments: level, spare list,
 # DEF, reach.
-spare_check = python3 scripts/check_spares.py $(1) --list $(2) --def $(3) --lef $(SC_LEFS) --max-distance $(4)
+spare_check = python3 scripts/check_spares.py $(1) --list $(2) --def $(3) --lef $(SC_LEFS) --max-distance $(4) \
+	$(if $(SPARE_USED_$(1)),--used $(SPARE_USED_$(1)))
+
+# The spares that a metal-only ECO took into use (eco_spares.json), given as
+# SPARE_USED_mcc_top=FILE when the ECO's folder is checked: they are out of
+# its spare list, their inputs on the ECO's nets or on their group's tie nets
+SPARE_USED_mcc_top ?=
+
+# The ECO's final DEF against its spare list, without the ECO's list of
+# used spares: it must fail on the first of them
+.PHONY: check-spares-used-bad
+check-spares-used-bad:
+	@test -n "$(SPARE_USED_mcc_top)" || { echo "FAIL give SPARE_USED_mcc_top"; exit 1; }
+	@mkdir -p $(SPARE_DIR)
+	@if $(call spare_check,mcc_top_unused,$(CHECK_INPUT)/mcc_top/spares.txt,$(CHECK_INPUT)/mcc_top/final.def,$(SPARE_REACH_mcc_top)) \
+		> $(SPARE_DIR)/used_bad.log 2>&1; then cat $(SPARE_DIR)/used_bad.log; \
+		echo "FAIL check_spares.py passed the ECO's layout without its used spares"; exit 1; fi
+	@grep -m 1 "^FAIL component spare_g.* is not in the spare list" $(SPARE_DIR)/used_bad.log \
+		|| { tail -5 $(SPARE_DIR)/used_bad.log; echo "FAIL check_spares.py stopped, but not on a used spare"; exit 1; }
+	@echo "check_spares.py fails on the ECO's layout without the list of used spares"
 
 # The final DEF of every level, each checked before the verdict
 check-spares:

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import json
 import math
 import re
 import sys
@@ -158,6 +159,14 @@ def read_lef(paths):
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "PINS", "SPECIALNETS", "BLOCKAGES", "REGIONS",
                     "GROUPS", "PROPERTYDEFINITIONS", "FILLS", "STYLES", "PINPROPERTIES",
                     "SCANCHAINS", "SLOTS", "EXTENSIONS"}
+
+
+# Spares that a metal-only ECO took into use, by instance (--used)
+USED = {}
+
+
+def USED_GROUPS():
+    return {int(re.match(r"spare_g(\d+)_", name).group(1)) for name in USED}
 
 
 def plain(name):
@@ -356,8 +365,43 @@ def check_cells(listed, layout):
             fail("moved", "%s %s is at %.3f %.3f, listed at %.3f %.3f"
                  % (entry.role, name, origin[0] / layout.units, origin[1] / layout.units, entry.x, entry.y))
     for name, (master, _) in sorted(layout.components.items()):
+        if name in USED:
+            if master != USED[name]["master"]:
+                fail("master", "used spare %s is %s in the DEF, %s in the ECO's list" % (name, master, USED[name]["master"]))
+            if name in listed:
+                fail("used", "spare %s is in use by the ECO and still in the spare list" % name)
+            continue
         if name not in listed:
             fail("unlisted", "component %s (%s) is not in the spare list" % (name, master))
+    for name in sorted(USED):
+        if name not in layout.components:
+            fail("missing", "used spare %s is not in the DEF" % name)
+
+
+def check_used(listed, layout):
+    """A spare that a metal-only ECO took into use: its inputs on the ECO's
+    nets, or still on a tie net of its own group where the ECO ties them."""
+    pin_nets = {}
+    for net, connections in layout.spare_nets.items():
+        for instance, pin in connections:
+            if instance in USED:
+                pin_nets[instance, pin] = net
+    for name, entry in sorted(USED.items()):
+        group = int(re.match(r"spare_g(\d+)_", name).group(1))
+        for pin in sorted(entry["inputs"]):
+            net = pin_nets.get((name, pin))
+            if net is None:
+                fail("used", "input %s of used spare %s is on no net" % (pin, name))
+            elif any(listed.get(i) is not None and listed[i].role == "tie" for i, _ in layout.spare_nets[net]):
+                fail("used", "input %s of used spare %s is still on tie net %s" % (pin, name, net))
+        for pin in sorted(entry["tied"]):
+            net = pin_nets.get((name, pin))
+            ties = [] if net is None else [listed[i] for i, _ in layout.spare_nets[net]
+                                            if listed.get(i) is not None and listed[i].role == "tie"]
+            if not ties:
+                fail("used", "tied input %s of used spare %s is on no tie net" % (pin, name))
+            elif any(tie.group != group for tie in ties):
+                fail("used", "tied input %s of used spare %s is tied by another group" % (pin, name))
 
 
 def check_connections(listed, layout, macros):
@@ -403,6 +447,7 @@ def check_connections(listed, layout, macros):
 def check_ties(listed, layout, macros):
     """Loads of every tie cell; returns the most spares that one tie serves."""
     served = {name: set() for name, entry in listed.items() if entry.role == "tie"}
+    used_loads = set()
     for net, connections in sorted(layout.spare_nets.items()):
         drivers = [instance for instance, pin in connections
                    if instance in served and pin in outputs_of(macros, listed[instance].master)]
@@ -413,12 +458,19 @@ def check_ties(listed, layout, macros):
                     continue
                 if instance == "PIN":
                     fail("tie", "tie cell %s drives port %s" % (tie, pin))
+                elif instance in USED and pin in USED[instance]["tied"]:
+                    used_loads.add(tie)
+                    continue
                 elif load is None or load.role != "spare" or pin not in inputs_of(macros, load.master):
                     fail("tie", "tie cell %s drives %s %s, not a spare input" % (tie, instance, pin))
                 else:
                     served[tie].add(instance)
     for tie in sorted(served):
-        if not served[tie]:
+        if not served[tie] and tie in used_loads:
+            print("note: tie cell %s ties only inputs of spares that the ECO uses" % tie)
+        elif not served[tie] and USED and int(re.match(r"spare_g(\d+)_", tie).group(1)) in USED_GROUPS():
+            print("note: tie cell %s drives nothing: the ECO took every spare input that it tied" % tie)
+        elif not served[tie]:
             fail("tie", "tie cell %s drives no spare" % tie)
     return max((len(spares) for spares in served.values()), default=0)
 
@@ -447,7 +499,16 @@ def main():
     parser.add_argument("--def", required=True, dest="def_file")
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--max-distance", required=True, type=float)
+    parser.add_argument("--used", help="spares that a metal-only ECO took into use (eco_spares.json)")
     arguments = parser.parse_args()
+    if arguments.used:
+        try:
+            for spare in json.load(open(arguments.used))["spares"]:
+                USED[spare["inst"]] = spare
+        except (OSError, ValueError, KeyError) as problem:
+            print("FAIL the ECO's spare list %s can't be read: %s" % (arguments.used, problem))
+            print("SPARES %s FAIL" % arguments.level)
+            return 1
 
     print("spare cells of %s" % arguments.level)
     print("  list    %s" % arguments.spare_list)
@@ -464,6 +525,7 @@ def main():
 
     check_cells(listed, layout)
     check_connections(listed, layout, macros)
+    check_used(listed, layout)
     most_per_tie = check_ties(listed, layout, macros)
     if not layout.distances:
         fail("logic", "no placed logic cells in the DEF")
@@ -477,6 +539,8 @@ def main():
     print()
     print("%-28s %8d" % ("groups", len(centres)))
     print("%-28s %8d" % ("spares", len(spares)))
+    if USED:
+        print("%-28s %8d  (taken into use by the ECO, not in the list)" % ("spares used", len(USED)))
     for master in sorted(by_master):
         print("  %-26s %8d" % (master, by_master[master]))
     print("%-28s %8d  (at most %d spares each)" % ("tie cells", len(ties), most_per_tie))

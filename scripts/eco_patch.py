@@ -48,7 +48,11 @@ import subprocess
 import sys
 
 WIDTH = 1024
-PROOF_SECONDS = 10     # z3's limit for each changed point's proof
+PROOF_RLIMIT = 5000000  # z3's resource limit for each proof: a count of its
+                        # steps, so that a proof decides alike on any machine
+                        # and load (about 0.1 s a point here; a time limit
+                        # left 19 or 21 points undecided from run to run)
+PROOF_SECONDS = 600    # a time-out for the whole z3 process, which fails
 PROOF_CANDIDATES = 8   # routed nets of equal signature tried for a patch net
 MASK = (1 << WIDTH) - 1
 
@@ -454,10 +458,10 @@ def prove_points(release, changed, registers, work):
         checks.append("(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)" % (a, b))
     path = os.path.join(work, "points.smt2")
     with open(path, "w") as handle:
-        handle.write("\n".join(["(set-option :timeout %d)" % (PROOF_SECONDS * 1000)] + shared["lines"] + checks) + "\n")
+        handle.write("\n".join(["(set-option :rlimit %d)" % PROOF_RLIMIT] + shared["lines"] + checks) + "\n")
     try:
         result = subprocess.run(["z3", path], capture_output=True, text=True,
-                                timeout=PROOF_SECONDS * len(registers) + 300)
+                                timeout=PROOF_SECONDS)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail("z3 could not decide the changed points: %s" % error)
     answers = result.stdout.split()
@@ -476,10 +480,10 @@ def prove_bits_equal(netlist_a, bit_a, netlist_b, bit_b, path):
     a = SmtCone(netlist_a, "a", shared).bit(bit_a)
     b = SmtCone(netlist_b, "b", shared).bit(bit_b)
     with open(path, "w") as handle:
-        handle.write("\n".join(["(set-option :timeout %d)" % (PROOF_SECONDS * 1000)] + shared["lines"]
+        handle.write("\n".join(["(set-option :rlimit %d)" % PROOF_RLIMIT] + shared["lines"]
                                + ["(assert (not (= %s %s)))" % (a, b), "(check-sat)"]) + "\n")
     try:
-        result = subprocess.run(["z3", path], capture_output=True, text=True, timeout=PROOF_SECONDS + 120)
+        result = subprocess.run(["z3", path], capture_output=True, text=True, timeout=PROOF_SECONDS)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail("z3 could not compare two nets: %s" % error)
     answer = result.stdout.strip()
@@ -730,8 +734,8 @@ def main():
     for key in found:
         say("  differs: " + key)
     undecided = sorted(r for r, verdict in proved.items() if verdict == "undecided")
-    say("  undecided in %d s each                  %d (equal on every random word; not patched, and the"
-        % (PROOF_SECONDS, len(undecided)))
+    say("  undecided within z3's rlimit %d       %d (equal on every random word; not patched, and the"
+        % (PROOF_RLIMIT, len(undecided)))
     say("    sign-off's equiv proves the final netlist against the changed synthesis)")
     for register in undecided:
         say("  undecided: " + register)

@@ -8,7 +8,45 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 3.0 (run R28): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 3.1's metal-only ECO (trial T5, on release 3.0's layout of run R28): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+
+**Release 3.1 is built and signed off on a trial, and not yet
+released:** its clean release run has not been made (see below). Release
+3.1 is a metal-only ECO on release 3.0's routed top, with the spare cells
+that release 3.0 placed (interface specification, sections 2.4 and 3;
+Tarnow-MCC specification, section 13.4):
+
+- an AXI read beat that arrives with `rlast` 0 is taken as an error
+  response, whatever its `rresp`: `FILL_ERROR` and `ERROR_LINE` are set
+  and the line is returned to the requests that waited, not installed;
+- `ID` reads 0x4D43_4302; its low byte is the layout revision (0x02, was
+  0x01).
+
+The sources of release 3.0 stay as they are (`make frozen-unchanged`:
+`rtl/`, `tb/`, the layout scripts and the constraints equal `284198f`);
+the change is the patches of `eco/` (the RTL and the bench's tests
+`rlast_error` and `id_revision`, which fail on release 3.0's RTL and pass
+on the patched one, `make eco-test-first-31`). On the routed top of
+release 3.0, 16 spare cells of groups 10, 12 and 35 are reconnected: 5 for
+the two ID bits, 2 for the error register's new gate and 9 used as delay
+gates for its hold (run record T1 to T5, section 2). No cell is added,
+removed, moved or resized and no filler changes; only the 42 touched nets
+are routed, in a session of their own whose other nets near them are held
+fixed, and spliced into release 3.0's database, so that every other net
+keeps its wiring (`scripts/eco_diff.py`: 16 nets added, 26 rerouted, none
+other). The GDS differs from release 3.0's on M1 to M5 and V1 to V4 alone
+(M2 7.94 um2, M3 7.15, M4 1.07, V2 0.24, V1 0.058, M5 0.024, V3 0.042, M1
+0.006, V4 0.006 um2 of XOR); the base layers, V5 and M6 to M9 are
+identical (`make gds-layer-diff`).
+
+T5_SIGNOFF_README
+
+Release 3.0 stays buildable from its commit: `git checkout 284198f`, then
+`make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder with
+the locked limits beside the checkout (2 h 14 min in R28). In this
+checkout `make -j3 signoff` builds release 3.0's databases by the same
+stages as the start of the ECO and signs off the ECO's top
+(`signoff/mcc_top_eco.toml`); release 3.0's top is not signed off again.
 
 **Release 3.0** is commit `284198f`, signed off at every level; the
 commits after it change `runs/signoff.csv`, the records and the documents
@@ -111,7 +149,12 @@ the release runs R17, R18, R20, R21, R22, R23 and R28 (`runs/`); the
 arbiter at 58% utilization at floorplan (release 3.0). `signoff/pending`
 holds no row.
 
-Open: nothing of the requirements. Release 2.0 and earlier missed the
+Open: release 3.1's clean release run (`make -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder,
+about three hours) has not been made, so release 3.1 is not declared and
+its figures are trial T5's, on a copy of R28's build; `runs/signoff.csv`
+holds T5's top figures from a `--record` run. Nothing of the requirements
+is open for release 3.0. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
 so earlier versions of this table gave 58.0% where the check had measured
@@ -148,34 +191,47 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. The top's finish report times both corners in one session and reads its hold at -0.0065 ns on AXI input paths, because with two corners loaded the port budgets refer to another register; sign-off and the ECO time one corner at a time. The ECO's setup guard holds the listed nets `dont_touch`, and the installed `repair_timing` still put one of 424 hold buffers on a listed net (run record R24 to R28, section 4.1); the ECO's check after routing judges the result. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record T1 to T5, section 7). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
 group's centre, not along a routed wire. Spare flip-flops are in no scan chain, so
-one taken into use by an ECO is not tested by scan. The functional ECO
-scripts (`scripts/eco_patch.py`, `flow/eco_func_top.tcl`,
-`scripts/eco_diff.py`) were last run on release 1.2; their detailed router
-moved the wiring of 24 untouched nets then, and a metal-only ECO on the
-spares must hold every untouched net's wiring, which they do not do yet.
-The ECO's patch matches gates by structure, and its check of the patched
-netlist on random words is a screening that the sign-off's `equiv` proof
-covers.
+one taken into use by an ECO is not tested by scan. The ECO's patch matches gates by structure, proves with z3 the registers
+whose cones differ by structure, and checks the patched netlist on random
+words; 27 adder registers of the address lookup stay undecided within z3's
+resource limit (equal on every random word, not patched), and the
+sign-off's `equiv` proof covers them. The ECO's routing session holds the
+wiring within 12 um of the touched nets as special wiring widened by the
+corner spacing of M2 to M5, since the detailed router keeps no corner
+spacing to special wiring (trial T4: 7 corner spacing violations); its
+detailed router still runs over the whole die and moves nets outside that
+region in its own session, whose wiring the splice leaves out
+(`scripts/eco_wires.py` fails if a spliced net comes within 0.3 um of such
+a net's release wiring). Three gates of release 3.0 drive nothing after the
+ECO (`_24611_`, `_24574_`, `hold14245`), and one tie cell ties nothing
+(`spare_g35_tie2`); they stay in place. A build folder restored from
+another session could rebuild release stages whose inputs are unchanged
+(a make of the ECO's targets on a copy of R28's build began the bank's
+floorplan again; stopped, its outputs byte-equal): the trials ran make with
+`-o` for the release's views, and the cause is not traced.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, GNU make, Python 3 with pytest, and
-rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
+Verilator, Icarus Verilog, KLayout with its Python module, z3 (the ECO
+patch's proofs; `.ci/run` installs it if missing), GNU make, Python 3 with
+pytest, and rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 7 minutes). It runs
+The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
 the reference model's tests and the small cases of the ECO and spare
 scripts, the testbench, coverage and mutants through `signoff`,
 `control_reset` on release 1.1's RTL taken from the history (where it must
-fail), the frozen-design check on its bad inputs, the bank through
+fail), release 3.1's patched bench with its coverage and mutants, its new
+tests on release 3.0's RTL (where they must fail) and on the patched RTL,
+the frozen-design check and its bad inputs, the bank through
 placement with its floorplan, scan shift and spare checks, both
 partitions' utilization at floorplan with its bad input, the four-state
 reset simulation, the floorplan, scan, spare and reset checks on their bad
@@ -203,7 +259,10 @@ the repository's history, so a checkout needs that history.
 | `make check-utilization` | each partition's utilization at floorplan on its floorplan database (with `check-utilization-bad`, in CI) |
 | `make spare-reach` | what a metal-only ECO's added wire costs at SS against each level's endpoint slack, from which the spare reach is set |
 | `make check-bad` | each project check on its bad input |
-| `make eco-func ECO_RELEASE=COMMIT` | a functional ECO with the patches of `eco/` on the routed top of that release (`flow/eco_func.mk`); `make frozen-unchanged ECO_RELEASE=COMMIT` holds the sources to that commit |
+| `make final-eco` | release 3.1's metal-only ECO on release 3.0's routed top (`flow/eco_func.mk`): the patched sources, their synthesis, the logic patch, its spare cells, the routing session and splice, the final views, GDS and the strict diff against release 3.0 (`ECO_RELEASE` defaults to `284198f`) |
+| `make gds-layer-diff` | the mask layers that differ between release 3.0's GDS and the ECO's (`gds-layer-diff-bad` moves one cell and must fail) |
+| `make final-report-check changed-paths-check` | the ECO's top timed one corner per session in both modes, and its changed paths against the top's margins (each with its `-bad` case) |
+| `make eco-test-first-31` | the bench's new tests on release 3.0's RTL, where they must fail, and on the patched RTL |
 
 Each layout stage reruns when the content of its inputs changes, and the
 detailed router's and the ECO's thread count is part of its inputs. It is
@@ -217,9 +276,11 @@ outside the root with `-D build=PATH` lists no layout among the inputs of
 its report, and the top's `levels` check then finds no run of a
 partition's own that judged the GDS it reads.
 
-The top is signed off by `signoff/mcc_top.toml`; a functional ECO's top
-would be signed off by `signoff/mcc_top_eco.toml`, and both read the
-locked limits and `signoff/mcc_top.common.toml`.
+Release 3.0's top is signed off by `signoff/mcc_top.toml`, release 3.1's
+ECO top by `signoff/mcc_top_eco.toml` (its `[frozen]` keeps the base
+layers, placement, clock tree, ports, pins, pin order and outline of
+release 3.0's final database, with no exception, and the layers V5 to M9);
+both read the locked limits and `signoff/mcc_top.common.toml`.
 
 Documents: `doc/spec.rst` (the specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and behaviour), `doc/design_review.rst`,
