@@ -152,7 +152,7 @@ ECO_SPARE_INPUTS = $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/spares.txt $(RELEASE
 # register's new gates. axi_rlast had no hold buffer in release 3.0 (it was
 # unread), and the patch takes the response bits before the last of their
 # hold buffers (hold14245, which drove the old gate alone). Without them
-# (trial T3) hold at fill_err_reg read -0.0498 ns from axi_rlast and
+# (trial E3) hold at fill_err_reg read -0.0498 ns from axi_rlast and
 # -0.0130 ns from axi_rresp at FF, -0.0690 ns from axi_rlast at SS; the
 # margin is 5 ps.
 ECO_DELAY ?= axi_rlast=5 hold14705/Y=2 hold14243/Y=2

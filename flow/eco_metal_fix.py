@@ -8,7 +8,7 @@
 # every other signal or clock net whose wiring comes within HOLD_MARGIN_UM of
 # a touched net's pins' cells is made a special net, its wiring copied into
 # special wires and its pins taken off it, so that the detailed router takes
-# it as fixed and routes the touched nets around it. In run T1 the router, left free, moved 26
+# it as fixed and routes the touched nets around it. In run E1 the router, left free, moved 26
 # such nets, the PCLK trunk among them. The database is scratch: only the
 # touched nets' wiring is taken from the routing session
 # (flow/eco_metal_splice.tcl).
@@ -21,20 +21,12 @@ import odb
 
 HOLD_MARGIN_UM = 12.0
 
-# The detailed router holds a wire to the spacing rules against a special
-# net's shapes, but not to the corner spacing that ASAP7 sets on M2 to M5
-# (0.020 um on M2 and M3, 0.048 um at convex corners on M4 and M5): in trial
-# T4 the sign-off's routing check found 7 corner spacing violations between
-# spliced and held wires, all on M2 and M3. Each held rectangle on those two
-# layers near a touched net, and the metal of each held via there, therefore
-# gets a copy widened on every side by the corner spacing, which the router
-# then keeps its spacing from.
-WIDEN_UM = {"M2": 0.020, "M3": 0.020}
-# Widened only near the touched nets: within WIDEN_NEAR_UM of the box of a
-# touched net's pins (trial T5, with every held shape on M2 to M5 widened,
-# left the router 29,500 violations among fixed shapes that it could not
-# clear, and was stopped)
-WIDEN_NEAR_UM = 1.5
+# Known miss (trial E4): the detailed router keeps its spacing rules to the
+# held special wiring, but not ASAP7's corner spacing on M2 and M3 (20 nm);
+# the sign-off found 6 corner-to-corner violations between spliced and held
+# wires. Trial E5 widened the held shapes near the touched nets by that
+# spacing; its router still had 63 violations after 13 iterations and was
+# stopped (run record E1 to E5, section 3).
 
 build_dir = os.environ["BUILD_DIR"]
 db = odb.dbDatabase.create()
@@ -56,21 +48,6 @@ for name in sorted(touched):
         continue
     regions.append((min(b.xMin() for b in boxes) - margin, min(b.yMin() for b in boxes) - margin,
                     max(b.xMax() for b in boxes) + margin, max(b.yMax() for b in boxes) + margin))
-
-
-near_boxes = []
-for name in sorted(touched):
-    net = block.findNet(name)
-    boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
-    boxes += [bterm.getBBox() for bterm in net.getBTerms()]
-    if boxes:
-        near = int(WIDEN_NEAR_UM * dbu)
-        near_boxes.append((min(b.xMin() for b in boxes) - near, min(b.yMin() for b in boxes) - near,
-                           max(b.xMax() for b in boxes) + near, max(b.yMax() for b in boxes) + near))
-
-
-def near_touched(x0, y0, x1, y1):
-    return any(x0 <= r[2] and x1 >= r[0] and y0 <= r[3] and y1 >= r[1] for r in near_boxes)
 
 
 def inside(box):
@@ -101,28 +78,14 @@ for net in block.getNets():
                 point = shape.getViaXY()
                 via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
                 items.append(("via", via, point[0], point[1]))
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is not None and layer.getName() in WIDEN_UM and \
-                            near_touched(point[0] + box.xMin(), point[1] + box.yMin(),
-                                         point[0] + box.xMax(), point[1] + box.yMax()):
-                        widen = int(round(WIDEN_UM[layer.getName()] * dbu))
-                        items.append(("rect", layer, point[0] + box.xMin() - widen, point[1] + box.yMin() - widen,
-                                      point[0] + box.xMax() + widen, point[1] + box.yMax() + widen))
             else:
-                layer = shape.getTechLayer()
-                items.append(("rect", layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-                if layer.getName() in WIDEN_UM and \
-                        near_touched(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                    widen = int(round(WIDEN_UM[layer.getName()] * dbu))
-                    items.append(("rect", layer, shape.xMin() - widen, shape.yMin() - widen,
-                                  shape.xMax() + widen, shape.yMax() + widen))
+                items.append(("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     if not items or not inside((x0, y0, x1, y1)):
         continue
     # The net's pins are left without a net in this scratch database: the
     # detailed router then takes them as fixed shapes too, and computes no
     # access point for them (with the pins on a special net it crashed
-    # writing the access points back, run T2)
+    # writing the access points back, run E2)
     net.setDoNotTouch(False)
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()

@@ -112,4 +112,9 @@ R28   mcc_arb   release 3.0: release run       +0.0090   0         +0.0083    0 
 R28   mcc_bank  release 3.0: release run       +0.0018   0         +0.0079    0         0     3,381       r24_release_3_0.rst
 R28   mcc_top   release 3.0: release run       +0.0203   0         +0.0076    0         0     3,303       r24_release_3_0.rst
 R28   levels    release 3.0: flat timing       +0.0202   \-        +0.0030    \-        \-    \-          r24_release_3_0.rst
+E1    mcc_top   3.1 ECO: routing, free         \-        \-        \-         \-        \-    \-          eco_release_3_1.rst
+E2    mcc_top   3.1 ECO: routing, held         \-        \-        \-         \-        \-    \-          eco_release_3_1.rst
+E3    mcc_top   3.1 ECO: final reports         +0.0199   0         -0.0498    \-        \-    3,303       eco_release_3_1.rst
+E4    mcc_top   3.1 ECO: sign-off (fail)       +0.0199   0         +0.0073    \-        6     3,303       eco_release_3_1.rst
+E5    mcc_top   3.1 ECO: routing, widened      \-        \-        \-         \-        \-    \-          eco_release_3_1.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -1,6 +1,9 @@
 ==========================================================================
-T1 to T5 Release 3.1: the metal-only ECO on release 3.0's routed top
+E1 to E5 Release 3.1: the metal-only ECO on release 3.0's routed top
 ==========================================================================
+
+The ECO's trials are named E1 to E5, apart from release 3.0's trial
+placements and runs (run record R24 to R28).
 
 1 The runs
 ==========
@@ -19,26 +22,28 @@ three levels' databases, views and partition sign-off folders, copied on
 ``284198f`` gives the same databases). **No clean release run of release
 3.1 has been made yet** (section 8).
 
-- T1: the first routing session of the touched nets, left free, moved the
+- E1: the first routing session of the touched nets, left free, moved the
   wiring of 26 untouched nets, the PCLK trunk (``pclk``,
   ``clknet_0_pclk``) among them; the splice check failed on 40 places
   where a touched net came within 0.3 um of a moved net's release wiring
   (section 3).
-- T2: the wiring near the touched nets held as special wiring; the
+- E2: the wiring near the touched nets held as special wiring; the
   detailed router reached 0 violations and then crashed writing its pin
   access points back to the database (signal 11 in
   ``drt::io::Writer::updateDbAccessPoints``), with the held nets' pins
   still on them.
-- T3: the held nets' pins taken off them in the routing session; routed,
+- E3: the held nets' pins taken off them in the routing session; routed,
   spliced and finished, with every check of the layout passing, but hold
   at ``fill_err_reg`` missed (section 5).
-- T4: T3 with delay chains of spare gates on the error register's inputs.
+- E4: E3 with delay chains of spare gates on the error register's inputs.
   Every layout check of the flow passed, and the sign-off's ``routing``
   check failed on 7 corner spacing violations on M2 and M3 between spliced
   and held wires (section 3); the sign-off run was stopped there.
-- T5: T4 with the held wiring widened by each layer's corner spacing in
-  the routing session. It is the layout that this record describes, and
-  its sign-off is in section 6.
+- E5: E4 with the held wiring on M2 and M3 near the touched nets widened
+  by the corner spacing in the routing session. Its detailed router still
+  had 63 violations after 13 iterations (22:09 to 22:56 UTC) and was
+  stopped; the widening is not kept in the flow. E4 is the layout that
+  this record describes.
 
 2 The change and its patch
 ==========================
@@ -90,7 +95,7 @@ inputs: ``_24611_`` (AO21x1, the old ``apb_prdata[0]`` input), ``_24574_``
 last hold buffer of the old ``fill_err`` input). No cell is added, removed,
 moved or resized, and no filler changes.
 
-The delay chains come from T3's timing (section 5): ``axi_rlast`` had no
+The delay chains come from E3's timing (section 5): ``axi_rlast`` had no
 hold buffer in release 3.0, where it was unread, and the patch takes the
 response bits before their last hold buffer, ``hold14245``, which drove
 the old gate alone.
@@ -99,31 +104,35 @@ the old gate alone.
 ====================
 
 ``flow/eco_metal_top.tcl`` reconnects the spares on R28's final database
-and lists the touched nets (42 in T4: 16 new nets, the nets that gain a
+and lists the touched nets (42 in E4: 16 new nets, the nets that gain a
 spare input, the tie nets that lose one, the nets that lose a register
 pin); each loses its wiring and guides (``5_2_eco_connect.odb``).
 ``flow/eco_metal_fix.py`` writes a scratch database in which every other
 signal or clock net whose wiring comes within 12 um of a touched net's
-cells is special wiring with its pins taken off (T4: 5,564 nets, 157,989
+cells is special wiring with its pins taken off (E3: 5,564 nets, 157,989
 shapes). The detailed router keeps its spacing rules to special wiring
 but not the corner spacing of ASAP7's M2 to M5 (0.020 um on M2 and M3,
-0.048 um at convex corners on M4 and M5): T4's sign-off found 7 corner
+0.048 um at convex corners on M4 and M5): E4's sign-off found 6 corner
 spacing violations, each between a spliced and a held wire, for example
 ``_12216_`` and ``_12293_`` on M2 at (115.656, 2.871) um and ``_03912_``
-and ``axi_rlast`` on M3 at (100.683, 194.532) um. In T5 each held
+and ``axi_rlast`` on M3 at (100.683, 194.532) um. In E5 each held
 rectangle on M2 to M5, and the metal of each held via, has a copy widened
-by that spacing (5,891 nets, 386,428 shapes). ``flow/eco_metal_route.tcl`` routes the touched nets there
+by that spacing: with every held shape on M2 to M5 widened (386,428
+shapes) the router was left 29,500 violations and was stopped at once;
+with the shapes on M2 and M3 near the touched nets alone (212,912 shapes)
+it came down from 510 to 63 in 13 iterations and was stopped. The flow
+keeps E4's routing session, with the miss. ``flow/eco_metal_route.tcl`` routes the touched nets there
 (incremental global route, detailed route; 18 to 21 min, 8 threads, 0
 violations at the end). ``flow/eco_metal_splice.tcl`` copies the touched
 nets' wiring alone into the connected database, and ``scripts/eco_wires.py``
 checks the splice: every touched net equal to the routing session's, and
 no spliced net within 0.3 um of the release wiring of a net that the
-routing session moved (T4: 298 such nets outside the held region, none
-within 0.3 um; T1: 26 moved, 40 places within 0.3 um, FAIL).
+routing session moved (E4: 298 such nets outside the held region, none
+within 0.3 um; E1: 26 moved, 40 places within 0.3 um, FAIL).
 
 The final stage (``flow/finish_top.tcl``, as in the release) then writes
 the views, and ``scripts/eco_diff.py`` holds the final DEF to release
-3.0's with no room for a router move (T4)::
+3.0's with no room for a router move (E4)::
 
     cells_added 0, cells_removed 0, fillers_added 0, fillers_removed 0
     cells_resized 0, cells_moved 0
@@ -134,7 +143,7 @@ the views, and ``scripts/eco_diff.py`` holds the final DEF to release
 4 Mask layers
 =============
 
-``scripts/gds_layer_diff.py`` compares release 3.0's GDS (R28) with T4's
+``scripts/gds_layer_diff.py`` compares release 3.0's GDS (R28) with E4's
 layer by layer (17.7 s, 4 threads): the 17 base layers (well, fin, gate,
 gate cut, active, implants, LIG, LISD, V0, SDT, threshold layers, boundary)
 are identical, and these layers differ (XOR area, polygons)::
@@ -165,25 +174,55 @@ changed-paths-check``, margins: setup 0, hold 5 ps). Slack in ns:
 =====================  ========  ========  ========  ========  ========  ========
 path                   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =====================  ========  ========  ========  ========  ========  ========
-T3 axi_rlast           +0.3896   -0.0690   +0.4365   -0.0567   +0.4616   -0.0498
-T3 axi_rresp           +0.2511   +0.0095   +0.3419   -0.0049   +0.3919   -0.0130
-T4 axi_rlast           +0.1768   +0.0839   +0.2952   +0.0459   +0.3595   +0.0250
-T4 axi_rresp           +0.0660   +0.1275   +0.2196   +0.0774   +0.3044   +0.0475
-T4 prdata[0]           +0.8040   +0.1756   +0.9082   +0.1176   +0.9644   +0.0807
-T4 prdata[1]           +0.8257   +0.1870   +0.9253   +0.1302   +0.9777   +0.0927
+E3 axi_rlast           +0.3896   -0.0690   +0.4365   -0.0567   +0.4616   -0.0498
+E3 axi_rresp           +0.2511   +0.0095   +0.3419   -0.0049   +0.3919   -0.0130
+E4 axi_rlast           +0.1768   +0.0839   +0.2952   +0.0459   +0.3595   +0.0250
+E4 axi_rresp           +0.0660   +0.1275   +0.2196   +0.0774   +0.3044   +0.0475
+E4 prdata[0]           +0.8040   +0.1756   +0.9082   +0.1176   +0.9644   +0.0807
+E4 prdata[1]           +0.8257   +0.1870   +0.9253   +0.1302   +0.9777   +0.0927
 =====================  ========  ========  ========  ========  ========  ========
 
 Setup is the ``func`` mode's (``shift`` has 5.5 ns or more on the AXI
 paths, equal on the APB bits); hold is the same in both modes. The AXI
 paths are timed from the pin against the specification's AXI budget (555
 ps of the 1.111 ns period outside, input delay 0 at hold). The whole top
-in T4: setup +0.0199 ns at SS, hold +0.0073 ns at FF (R28: +0.0203,
+in E4: setup +0.0199 ns at SS, hold +0.0073 ns at FF (R28: +0.0203,
 +0.0076), one corner per session.
 
-6 Sign-off of T4
+6 Sign-off of E4
 ================
 
-SIGNOFF_T4_PLACEHOLDER
+E4's top was signed off from this checkout on the copy of R28's build
+(``signoff run signoff/mcc_top_eco.toml --release``, 21:21 to about 21:55
+UTC, the partitions' sign-off folders of R28 beside it). It ended SIGNOFF
+FAIL on two checks, both on the same corner spacing:
+
+- ``routing``: 5 of 7 items, Corner_Spacing on M2 (4) and M3 (3), each
+  between a spliced and a held wire;
+- ``drc``: 3 of 5 items, ``M2.S.6`` (4) and ``M3.S.6`` (2), "Min.
+  corner-to-corner spacing", 20 nm, at the same places (190 of 946 windows
+  read).
+
+Every other check passed: lock, design, size, structure, ``equiv`` (the
+final netlist against the patched RTL's synthesis), bench, crossings,
+placement, coverage, ``rtl``, gatesim, ``frozen`` (15 of 15: base layers,
+placement, clock tree, ports, pins, pin order and outline kept, layers V5
+to M9 kept; ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0, ``nets_rerouted`` 42), mutants, power (129.57 mW),
+parasitics, electrical, slack (setup +0.019864 ns, hold +0.007258 ns),
+corners, grid, exceptions, clocks, constrained, sdc, macros, lvs, ir,
+levels, goals and ``record`` (against release 3.0's figures in
+``runs/signoff.csv``: cell area 3,302.76 um2, wire 374,272 um). The
+project's checks on E4 (``make`` with ``CHECK_INPUT=build/eco``): scan
+shift of every chain, four-state reset (``ID`` reads 0x4D434302), flat
+clock (slow and fast), the spare lists with the used spares
+(``--used``), utilization, floorplan, cell counts, ``eco-test-first-31``,
+``gds-layer-diff`` and its bad case, the per-corner reports and the
+changed paths with their bad cases, and the hand-off views of the ECO all
+passed; their bad cases failed as they must.
+
+E5's layout was not finished (section 1). The routing check and the
+layout rules check therefore stay failed for release 3.1.
 
 7 Other items
 =============
@@ -216,10 +255,19 @@ SIGNOFF_T4_PLACEHOLDER
 8 Open
 ======
 
+- The six corner-to-corner spacing violations of E4 (M2 and M3, 20 nm)
+  between spliced and held wires, and so the top's SIGNOFF PASS. Ways
+  not yet tried: holding fewer nets fixed (only those that a free session
+  moves near the touched nets, which the router then checks in full), or
+  a second routing session of the touched nets in violation with
+  blockages at the places found.
+- After that: the flat timing check of every bus on sign-off's outputs,
+  the ``--record`` runs for ``runs/signoff.csv``, three ``drc`` draws of the
+  top, and the clean release run.
 - The clean release run of release 3.1 (``make -j3 signoff
   SIGNOFF_FLAGS=--release`` from a clean checkout and an empty build
   folder) has not been made: it takes about three hours (R28's 2 h 14 min
-  and the ECO), and T4's figures stand in for it until then.
+  and the ECO), and E4's figures stand in for it until then.
 - A build folder restored from another session can rebuild release stages
   whose inputs are unchanged: in this session a make of the ECO's
   targets on the copy of R28's build began the bank's floorplan again
