@@ -246,7 +246,7 @@ pytest, and rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
+The test command is `make ci` (run by `.ci/run`, about 16 minutes on this machine, under the 20-minute limit). It runs
 the reference model's tests and the small cases of the ECO and spare
 scripts, the testbench, coverage and mutants through `signoff`,
 `control_reset` on release 1.1's RTL taken from the history (where it must
