@@ -180,7 +180,7 @@ $(ECO_DIR)/5_2_eco.hash: $(ECO_DIR)/eco_spares.json $(RELEASE_TOP)/final.odb $(R
 		flow/eco_metal_top.tcl flow/eco_metal_fix.py flow/eco_metal_route.tcl flow/eco_metal_splice.tcl \
 		scripts/eco_wires.py scripts/eco_diff.py,$(ROUTE_THREADS_mcc_top))
 
-# The reconnection; the wiring around the touched nets held; the routing
+# The reconnection; every untouched net held FIXED; the routing
 # session; the splice into the reconnected database, which takes the name
 # that the final stage reads; the splice's check
 ECO_STEP = LEVEL=mcc_top BUILD_DIR=$(ECO_DIR) BUILD_ROOT=$(BUILD) THREADS=$(ROUTE_THREADS_mcc_top)

@@ -3,8 +3,9 @@
 # =============================================================================
 #
 # Reads the database of flow/eco_metal_fix.py (5_2_eco_hold.odb: the
-# reconnected ECO, the wiring around the touched nets held as special
-# wiring) and routes the touched nets (eco_touched.json) in this session
+# reconnected ECO, every untouched net's wiring held with the wire type
+# FIXED, which the detailed router neither rips up nor moves) and routes
+# the touched nets (eco_touched.json) in this session
 # alone: global route in incremental mode, then the detailed router on the
 # layers M2 to M5, the fewest that reach (axi_rlast's pin is on M5, every
 # cell pin on M1). Writes 5_2_eco_routed.odb and its DEF, from which

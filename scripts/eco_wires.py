@@ -10,7 +10,8 @@
 #    DEF differs from the routing session's, or a touched net has no wiring
 #    while it connects two pins or more;
 #  - lists the nets that the routing session's detailed router moved
-#    without touching them (their release wiring is what the spliced DEF
+#    without touching them (a net that the session held FIXED, with the
+#    release's wiring in every point, is not moved) (their release wiring is what the spliced DEF
 #    holds; scripts/eco_diff.py then fails on any untouched net that
 #    differs from the release), and fails if a spliced net comes within
 #    0.3 um of such a net's release wiring on a layer, where the routing
@@ -117,6 +118,11 @@ def near(boxes_a, boxes_b, margin):
     return found
 
 
+def as_routed(text):
+    """A DEF net entry with its FIXED wiring read as ROUTED."""
+    return text.replace(" + FIXED ", " + ROUTED ")
+
+
 def same_net(a, b):
     """Two DEF net entries with the same pins, in any order, and the same
     wiring."""
@@ -160,12 +166,17 @@ def main():
         if pins > 1 and " ROUTED " not in " " + text + " ":
             failures.append("touched net %s connects %d pins and has no wiring" % (name, pins))
     touched_keys = set(rerouted) | {n.replace("[", "\\[").replace("]", "\\]") for n in rerouted}
+    # The routing session holds the untouched nets with their wiring type
+    # FIXED (flow/eco_metal_fix.py): a held net whose wiring is the release's
+    # in every point is not moved; any other that differs was moved by the
+    # router
+    held = sorted(k for k in routed["NETS"] if k not in touched_keys and " + FIXED " in routed["NETS"][k])
     differ = sorted(k for k in set(release["NETS"]) & set(routed["NETS"])
-                    if k not in touched_keys and release["NETS"][k] != routed["NETS"][k])
-    # A net that the routing session held as special wiring (scratch) has no
-    # regular wiring there; any other that differs was moved by the router
-    held = [k for k in differ if " + ROUTED " not in " " + routed["NETS"][k] + " " and k in routed["SPECIALNETS"]]
-    moves = [k for k in differ if k not in held]
+                    if k not in touched_keys and release["NETS"][k] != as_routed(routed["NETS"][k]))
+    moves = differ
+    for name in sorted(set(moves) & set(held)):
+        failures.append("net %s was held FIXED in the routing session, but its wiring there is not the "
+                        "release's" % name)
     # The spliced nets were routed beside the moved nets' new wiring; beside
     # their release wiring, which the splice keeps, they must keep a margin
     # of MARGIN_UM on every layer (wider than any width plus spacing of the
@@ -197,11 +208,9 @@ def main():
         handle.write("# without touching them; the spliced database keeps their release wiring\n")
         for name in moves:
             handle.write(name + "\n")
-        handle.write("# nets held as special wiring in the routing session (%d), release wiring kept\n" % len(held))
-        for name in held:
-            handle.write("# held " + name + "\n")
+        handle.write("# nets held FIXED in the routing session, wiring unchanged there: %d\n" % len(held))
     print("touched nets                     %d" % len(rerouted))
-    print("held as special wiring there     %d (release wiring kept)" % len(held))
+    print("held FIXED there                 %d" % len(held))
     print("moved by the routing session     %d (release wiring kept)" % len(moves))
     with open(args.changes, "w") as handle:
         json.dump({"added": [], "removed": [], "removed_fillers": [], "added_fillers": [],

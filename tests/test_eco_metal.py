@@ -101,18 +101,19 @@ NETS 2 ;
 """
 
 
-def write_def(path, touched_route, moved_route):
+def write_def(path, touched_route, moved_route, moved_type="ROUTED"):
     text = DEF_HEAD + \
         "    - t ( a Y ) ( b A ) + USE SIGNAL\n      + ROUTED %s ;\n" % touched_route + \
-        "    - m ( b Y ) ( a A ) + USE SIGNAL\n      + ROUTED %s ;\n" % moved_route + \
+        "    - m ( b Y ) ( a A ) + USE SIGNAL\n      + %s %s ;\n" % (moved_type, moved_route) + \
         "END NETS\nEND DESIGN\n"
     path.write_text(text)
 
 
-def run_wires(tmp_path, release_moved, spliced_touched):
+def run_wires(tmp_path, release_moved, spliced_touched, routed_moved="M2 ( 1000 8000 ) ( 9000 * )",
+              routed_type="ROUTED"):
     touched = "M2 ( 1000 2000 ) ( 9000 * )"
     write_def(tmp_path / "release.def", "M2 ( 1000 5000 ) ( 9000 * )", release_moved)
-    write_def(tmp_path / "routed.def", touched, "M2 ( 1000 8000 ) ( 9000 * )")
+    write_def(tmp_path / "routed.def", touched, routed_moved, routed_type)
     write_def(tmp_path / "spliced.def", spliced_touched, release_moved)
     (tmp_path / "touched.json").write_text(json.dumps({"rerouted": ["t"]}))
     command = [sys.executable, os.path.join(ROOT, "scripts", "eco_wires.py"), str(tmp_path / "release.def"),
@@ -138,3 +139,24 @@ def test_wires_fail_on_lost_wire(tmp_path):
     result = run_wires(tmp_path, "M2 ( 1000 4000 ) ( 9000 * )", "M2 ( 1000 2000 ) ( 5000 * )")
     assert result.returncode == 1, result.stdout
     assert "FAIL touched net t differs between the routing session and the splice" in result.stdout
+
+
+def test_wires_held_fixed_net_not_moved(tmp_path):
+    # the routing session holds m FIXED with its release wiring: not moved,
+    # so a spliced net close to it is not a failure of the splice
+    release = "M2 ( 1000 2200 ) ( 9000 * )"
+    result = run_wires(tmp_path, release, "M2 ( 1000 2000 ) ( 9000 * )", routed_moved=release,
+                       routed_type="FIXED")
+    assert result.returncode == 0, result.stdout
+    assert "held FIXED there                 1" in result.stdout
+    assert "moved by the routing session     0" in result.stdout
+
+
+def test_wires_fail_beside_held_fixed_net_that_moved(tmp_path):
+    # FIXED in the routing session, but with wiring other than the release's
+    result = run_wires(tmp_path, "M2 ( 1000 2200 ) ( 9000 * )", "M2 ( 1000 2000 ) ( 9000 * )",
+                       routed_type="FIXED")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL spliced net t comes within 0.30 um of the release wiring of m on M2" in result.stdout
+    assert "FAIL net m was held FIXED in the routing session, but its wiring there is not the release's" \
+        in result.stdout
