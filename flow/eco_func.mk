@@ -148,6 +148,10 @@ eco-patch: $(ECO_DIR)/eco_patch.json
 
 ECO_SPARE_INPUTS = $(ECO_DIR)/eco_patch.json $(RELEASE_TOP)/spares.txt $(RELEASE_TOP)/final.def
 
+# The release's spare list is written by its final stage (flow/spares.tcl
+# in flow/finish_top.tcl), with its final database
+$(RELEASE_TOP)/spares.txt: $(RELEASE_TOP)/final.odb ;
+
 # Spare gates used as buffers for hold, on the inputs of the error
 # register's new gates. axi_rlast had no hold buffer in release 3.0 (it was
 # unread), and the patch takes the response bits before the last of their
