@@ -253,11 +253,15 @@ foreach {bus definition} $buses {
             continue
         }
         set timing [list [expr {$direction eq "in_ports" ? "-from" : "-to"}] $ports]
+        # The top's net of a port bears the port's name (get_nets takes no
+        # port in -of_objects)
         foreach port $ports {
-            set net [get_nets -quiet -of_objects $port]
-            if {$net ne ""} {
-                lappend port_nets [list $direction $net]
+            set net [get_nets -quiet [get_full_name $port]]
+            if {$net eq ""} {
+                fail "no net for port [get_full_name $port] of bus $bus"
+                continue
             }
+            lappend port_nets [list $direction $net]
         }
     } elseif {[dict exists $definition pins]} {
         set pins [get_pins -quiet [dict get $definition pins]]
