@@ -396,7 +396,7 @@ metal-only ECO keeps the base layers and every cell in place.
 
 Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups 10,
 12 and 35; ``eco_spares.json`` and ``eco_spares.rpt`` of the ECO's build
-folder), so the hand-off of trial E4 lists 584 spares and the
+folder), so the hand-off of run R29 lists 584 spares and the
 200 tie cells. Nine of them serve as delay gates for the error register's
 hold, a gate with its inputs joined and the others on its tie net. The
 tie cell ``spare_g35_tie2`` ties nothing after the ECO, and

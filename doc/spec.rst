@@ -936,4 +936,5 @@ error register's hold: ``axi_rlast`` had no hold buffer while it was
 unread, and the response bits are taken before their last one. The
 changed nets are routed on M2 to M5, the fewest layers that reach the M5
 pin of ``axi_rlast``; the masks of M1 to M5 and V1 to V4 change, and V5,
-M6 to M9 and the base layers stay release 3.0's (run record E1 to E5).
+M6 to M9 and the base layers stay release 3.0's (run record E1 to E5, R29
+and R30).

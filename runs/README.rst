@@ -117,4 +117,8 @@ E2    mcc_top   3.1 ECO: routing, held         \-        \-        \-         \-
 E3    mcc_top   3.1 ECO: final reports         +0.0199   0         -0.0498    \-        \-    3,303       eco_release_3_1.rst
 E4    mcc_top   3.1 ECO: sign-off (fail)       +0.0199   0         +0.0073    \-        6     3,303       eco_release_3_1.rst
 E5    mcc_top   3.1 ECO: routing, widened      \-        \-        \-         \-        \-    \-          eco_release_3_1.rst
+R29   mcc_arb   3.1 run: sign-off              +0.0090   0         +0.0083    0         0     2,827       eco_release_3_1.rst
+R29   mcc_bank  3.1 run: sign-off              +0.0018   0         +0.0079    0         0     3,381       eco_release_3_1.rst
+R29   mcc_top   3.1 run: ECO sign-off          +0.0199   0         +0.0073    0         0     3,303       eco_release_3_1.rst
+R29   levels    3.1 run: flat timing, rerun    +0.0199   \-        +0.0030    \-        \-    \-          eco_release_3_1.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -1,9 +1,10 @@
 ==========================================================================
-E1 to E5 Release 3.1: the metal-only ECO on release 3.0's routed top
+E1 to E5, R29 and R30 Release 3.1: the metal-only ECO on release 3.0's top
 ==========================================================================
 
 The ECO's trials are named E1 to E5, apart from release 3.0's trial
-placements and runs (run record R24 to R28).
+placements and runs (run record R24 to R28); R29 and R30 are release
+3.1's runs from clean clones.
 
 1 The runs
 ==========
@@ -16,11 +17,12 @@ Both are made as a metal-only ECO on release 3.0's routed top (commit
 sources of release 3.0 stay as they are (``make frozen-unchanged``: 72
 files equal to ``284198f``), and the change lives in ``eco/`` as patches.
 
-Every run of this record is a trial on a copy of R28's build folder (its
-three levels' databases, views and partition sign-off folders, copied on
-2026-12-23 at 17:58 UTC; R28's runs are deterministic, so a clean build of
-``284198f`` gives the same databases). **No clean release run of release
-3.1 has been made yet** (section 8).
+The trials E1 to E5 ran on a copy of R28's build folder (its three
+levels' databases, views and partition sign-off folders, copied on
+2026-12-23 at 17:58 UTC). The machine was then replaced and the copy was
+lost; R29 and R30 built release 3.0's databases again from an empty build
+folder, by the same stages, with the same figures at every stage that R28
+reports (section 6).
 
 - E1: the first routing session of the touched nets, left free, moved the
   wiring of 26 untouched nets, the PCLK trunk (``pclk``,
@@ -42,8 +44,20 @@ three levels' databases, views and partition sign-off folders, copied on
 - E5: E4 with the held wiring on M2 and M3 near the touched nets widened
   by the corner spacing in the routing session. Its detailed router still
   had 63 violations after 13 iterations (22:09 to 22:56 UTC) and was
-  stopped; the widening is not kept in the flow. E4 is the layout that
-  this record describes.
+  stopped; the widening is not kept in the flow.
+- R29: a clean clone of ``0f96be4`` with an empty build folder, ``make -j3
+  signoff SIGNOFF_FLAGS=--release`` (2026-12-24, 00:36:03 to 03:11:01 UTC,
+  exit status 2). Its routing session holds every untouched net with its
+  wiring encoded again as FIXED (section 3), in place of special wiring.
+  It gave SIGNOFF PASS for ``mcc_bank``, ``mcc_arb`` and, with the ECO's
+  configuration, ``mcc_top``; every project check and the hand-off views
+  passed, and the last step, the flat timing check on sign-off's outputs,
+  stopped in every session on an error of the project's script (section
+  6). A first start of ``6d422e9`` at 00:35:25 stopped at once: make had
+  no rule for release 3.0's spare list in an empty build folder.
+- R30: a clean clone of ``e30d1a0`` (R29's commit with the flat timing
+  script corrected) with an empty build folder, the same make, from
+  03:18:10 UTC (section 7).
 
 2 The change and its patch
 ==========================
@@ -107,32 +121,58 @@ the old gate alone.
 and lists the touched nets (42 in E4: 16 new nets, the nets that gain a
 spare input, the tie nets that lose one, the nets that lose a register
 pin); each loses its wiring and guides (``5_2_eco_connect.odb``).
-``flow/eco_metal_fix.py`` writes a scratch database in which every other
-signal or clock net whose wiring comes within 12 um of a touched net's
-cells is special wiring with its pins taken off (E3: 5,564 nets, 157,989
-shapes). The detailed router keeps its spacing rules to special wiring
-but not the corner spacing of ASAP7's M2 to M5 (0.020 um on M2 and M3,
-0.048 um at convex corners on M4 and M5): E4's sign-off found 6 corner
-spacing violations, each between a spliced and a held wire, for example
-``_12216_`` and ``_12293_`` on M2 at (115.656, 2.871) um and ``_03912_``
-and ``axi_rlast`` on M3 at (100.683, 194.532) um. In E5 each held
-rectangle on M2 to M5, and the metal of each held via, has a copy widened
-by that spacing: with every held shape on M2 to M5 widened (386,428
-shapes) the router was left 29,500 violations and was stopped at once;
-with the shapes on M2 and M3 near the touched nets alone (212,912 shapes)
-it came down from 510 to 63 in 13 iterations and was stopped. The flow
-keeps E4's routing session, with the miss. ``flow/eco_metal_route.tcl`` routes the touched nets there
-(incremental global route, detailed route; 18 to 21 min, 8 threads, 0
-violations at the end). ``flow/eco_metal_splice.tcl`` copies the touched
-nets' wiring alone into the connected database, and ``scripts/eco_wires.py``
-checks the splice: every touched net equal to the routing session's, and
-no spliced net within 0.3 um of the release wiring of a net that the
-routing session moved (E4: 298 such nets outside the held region, none
-within 0.3 um; E1: 26 moved, 40 places within 0.3 um, FAIL).
+``flow/eco_metal_fix.py`` writes a scratch database for the routing
+session. In E2 to E5 every other signal or clock net whose wiring came
+within 12 um of a touched net's cells was special wiring there, with its
+pins taken off (E3: 5,564 nets, 157,989 shapes). The detailed router
+keeps its spacing rules to special wiring but not the corner spacing of
+ASAP7's M2 to M5 (0.020 um on M2 and M3, 0.048 um at convex corners on M4
+and M5): E4's sign-off found 6 corner spacing violations, each between a
+spliced and a held wire, for example ``_12216_`` and ``_12293_`` on M2 at
+(115.656, 2.871) um and ``_03912_`` and ``axi_rlast`` on M3 at (100.683,
+194.532) um. In E5 each held rectangle on M2 to M5, and the metal of each
+held via, has a copy widened by that spacing: with every held shape on M2
+to M5 widened (386,428 shapes) the router was left 29,500 violations and
+was stopped at once; with the shapes on M2 and M3 near the touched nets
+alone (212,912 shapes) it came down from 510 to 63 in 13 iterations and
+was stopped.
+
+Since R29 the script holds every untouched signal and clock net as a
+regular net, pins kept, with its wiring decoded and encoded again, shape
+for shape, with the wire type FIXED (the clock nets with their
+non-default rule). The detailed router reads a net whose wiring is FIXED
+as a fixed net: it never rips it up or moves it, and once any net is
+fixed it routes in its incremental mode throughout; the touched nets are
+then checked against the fixed ones as against any routed net, corner
+spacing included. The script compares each net's shapes and opcodes
+before and after the encoding and stops on wiring it can't encode again
+exactly (junctions, virtual wires, a rule within a path, a point's mask
+colour). It was tried first on the arbiter's routed database of an
+interrupted build in this session: 12 nets unrouted and routed again with
+21,577 nets held, 0 violations after two iterations (6 min, 8 threads),
+no net moved. In R29: 29,791 nets held (472,607 shapes), and
+``flow/eco_metal_route.tcl`` routed the 42 touched nets (incremental
+global route, then the detailed router; E4's session took 18 to 21 min);
+the detailed router's violations went 64, 10, 1, 0 in four
+iterations, and the session took 1,200 s with 8 threads.
+``flow/eco_metal_splice.tcl`` copies the touched nets' wiring alone into
+the connected database, and ``scripts/eco_wires.py`` checks the splice:
+every touched net equal to the routing session's, each net held FIXED
+equal there to its release wiring (the wire type apart), and no spliced
+net within 0.3 um of the release wiring of a net that the routing session
+moved. R29::
+
+    spliced wiring shapes 4922, moved nets' release shapes 0, closer than 0.30 um: 0
+    touched nets 42, held FIXED there 29791, moved by the routing session 0
+    ECO WIRES PASS
+
+(E4, held as special wiring near the touched nets: 298 nets outside the
+held region moved in the session, none within 0.3 um; E1: 26 moved, 40
+places within 0.3 um, FAIL.)
 
 The final stage (``flow/finish_top.tcl``, as in the release) then writes
 the views, and ``scripts/eco_diff.py`` holds the final DEF to release
-3.0's with no room for a router move (E4)::
+3.0's with no room for a router move (E4 and R29 alike)::
 
     cells_added 0, cells_removed 0, fillers_added 0, fillers_removed 0
     cells_resized 0, cells_moved 0
@@ -143,20 +183,27 @@ the views, and ``scripts/eco_diff.py`` holds the final DEF to release
 4 Mask layers
 =============
 
-``scripts/gds_layer_diff.py`` compares release 3.0's GDS (R28) with E4's
-layer by layer (17.7 s, 4 threads): the 17 base layers (well, fin, gate,
-gate cut, active, implants, LIG, LISD, V0, SDT, threshold layers, boundary)
-are identical, and these layers differ (XOR area, polygons)::
+``scripts/gds_layer_diff.py`` compares release 3.0's GDS with the ECO's
+layer by layer. In R29 (``make gds-layer-diff`` within ``make signoff``,
+release 3.0's GDS of the same build, 19.9 s, 4 threads) the 17 base layers
+(well, fin, gate, gate cut, active, implants, LIG, LISD, V0, SDT,
+threshold layers, boundary) are identical, and these layers differ (XOR
+area, polygons)::
 
-    M1 19/0   0.006184 um2    35   (pin access patches; no cell's own M1)
-    V1 21/0   0.058320 um2   180
-    M2 20/0   7.943148 um2   441
-    V2 25/0   0.240408 um2   742
-    M3 30/0   7.153776 um2   396
-    V3 35/0   0.041904 um2    97
-    M4 40/0   1.073928 um2    45
-    V4 45/0   0.005760 um2    10
-    M5 50/0   0.023688 um2     5   (the axi_rlast pin's layer)
+    M1 19/0   0.005474 um2    31   (pin access patches; no cell's own M1)
+    V1 21/0   0.046008 um2   142
+    M2 20/0   8.009730 um2   432
+    V2 25/0   0.237492 um2   733
+    M3 30/0   6.893010 um2   373
+    V3 35/0   0.028512 um2    66
+    M4 40/0   0.734736 um2    31
+    V4 45/0   0.002880 um2     5
+    M5 50/0   0.038568 um2     3   (the axi_rlast pin's layer)
+
+The changes lie between x 71.6 and 134.2 um over the die's height. E4's
+comparison (R28's GDS against E4's, 17.7 s) named the same layers, with
+M2 7.94, M3 7.15, M4 1.07, V2 0.240, V1 0.058, V3 0.042, M5 0.024, M1
+0.006 and V4 0.006 um2.
 
 V5 and M6 to M9 and their vias are unchanged. The change is routed on M2
 to M5: axi_rlast's pin stands on M5, so M5 is the fewest layers that
@@ -180,17 +227,21 @@ E4 axi_rlast           +0.1768   +0.0839   +0.2952   +0.0459   +0.3595   +0.0250
 E4 axi_rresp           +0.0660   +0.1275   +0.2196   +0.0774   +0.3044   +0.0475
 E4 prdata[0]           +0.8040   +0.1756   +0.9082   +0.1176   +0.9644   +0.0807
 E4 prdata[1]           +0.8257   +0.1870   +0.9253   +0.1302   +0.9777   +0.0927
+R29 axi_rlast          +0.1778   +0.0831   +0.2958   +0.0454   +0.3599   +0.0247
+R29 axi_rresp          +0.0647   +0.1284   +0.2186   +0.0779   +0.3035   +0.0479
+R29 prdata[0]          +0.8211   +0.1752   +0.9195   +0.1169   +0.9727   +0.0808
+R29 prdata[1]          +0.8253   +0.1885   +0.9250   +0.1313   +0.9774   +0.0916
 =====================  ========  ========  ========  ========  ========  ========
 
 Setup is the ``func`` mode's (``shift`` has 5.5 ns or more on the AXI
 paths, equal on the APB bits); hold is the same in both modes. The AXI
 paths are timed from the pin against the specification's AXI budget (555
 ps of the 1.111 ns period outside, input delay 0 at hold). The whole top
-in E4: setup +0.0199 ns at SS, hold +0.0073 ns at FF (R28: +0.0203,
-+0.0076), one corner per session.
+in E4: setup +0.0199 ns at SS, hold +0.0073 ns at FF; in R29 +0.0199 ns
+and +0.0073 ns (R28: +0.0203, +0.0076), one corner per session.
 
-6 Sign-off of E4
-================
+6 Sign-offs of E4 and R29
+=========================
 
 E4's top was signed off from this checkout on the copy of R28's build
 (``signoff run signoff/mcc_top_eco.toml --release``, 21:21 to about 21:55
@@ -221,10 +272,66 @@ clock (slow and fast), the spare lists with the used spares
 changed paths with their bad cases, and the hand-off views of the ECO all
 passed; their bad cases failed as they must.
 
-E5's layout was not finished (section 1). The routing check and the
-layout rules check therefore stay failed for release 3.1.
+E5's layout was not finished (section 1).
 
-7 Other items
+R29 built every level from its clean clone. Its stage reports read R28's
+figures at every stage of every level (setup and hold at placement, clock
+tree, global route and the final report: the arbiter +0.0014, +0.0216 and
++0.0085, +0.0101 and +0.0092, +0.0061 and +0.0094 ns; the bank -0.0036,
++0.0017 and +0.0091, -0.0059 and +0.0091, +0.0018 and +0.0079 ns; the top
++0.0137, +0.0295 and +0.0066, +0.0208 and +0.0080, +0.0203 and -0.0065
+ns), and the partitions' sign-offs read R28's figures (setup +0.009028 and
+hold +0.008262 ns for the arbiter, +0.001821 and +0.007932 ns for the
+bank, cell areas 2,826.7 and 3,381.3 um2): SIGNOFF PASS for ``mcc_arb``
+(28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+faults) and ``mcc_bank`` (29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults). The ECO's top was signed off with
+``signoff/mcc_top_eco.toml --release`` in the make (02:42:06 to 03:09:15
+UTC)::
+
+    SIGNOFF PASS mcc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``routing`` 6 of 6 (0 violations, 0 shorts, 0 of 29,843 signal nets
+open), ``drc`` 3 of 3 (0 violations on 190 of the 946 windows, the
+default draw), ``frozen`` 15 of 15 (``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved`` 0, ``nets_rerouted`` 42), ``equiv``,
+``slack`` (setup +0.019890 ns at SS, hold +0.007272 ns at FF), power
+129.57 mW, wire 374,264 um, and ``record`` 19 of 19 against release 3.0's
+figures. The project's checks in the same make passed: scan shift and
+four-state reset (``ID`` reads 0x4D434302), the flat clock (slow and fast),
+the spare lists with the used spares, utilization, floorplan, cell counts,
+``eco-test-first-31`` (``rlast_error`` and ``id_revision`` fail on release
+3.0's RTL: "STATUS reads 0x00000000 after a beat with rlast 0 and OKAY,
+expected 0x00000002", "ID reads 0x4D434301 after reset, expected
+0x4D434302"; both pass on the patched RTL), ``gds-layer-diff`` (section 4)
+and its bad case, the per-corner reports and the changed paths (section
+5) with their bad cases, and the hand-off views of the ECO.
+
+The make's last step, ``make check-flat-timing``, stopped in each of its
+four sessions at the AXI buses that this ECO added to
+``scripts/flat_timing.tcl``: ``Error 100: flat_timing.tcl line 1,
+unsupported object type Port`` (``get_nets -of_objects`` takes no port).
+The script now finds a port's net by its name, and fails a bus on a port
+without one (commit ``e30d1a0``). On R29's sign-off outputs it then
+passed in both modes and corners (1 min 42 s)::
+
+    AXI inputs    266 pins  setup +0.0647 ns (SS)  hold +0.0204 ns (FF)
+    AXI outputs    60 pins  setup +0.1866 ns (SS)  hold +0.0735 ns (FF)
+    all paths               setup +0.0199 ns (SS)  hold +0.0030 ns (FF), func
+    FLAT TIMING func slow PASS, func fast PASS, shift slow PASS, shift fast PASS
+
+The hold of +0.0030 ns at FF is release 3.0's, on the return lanes from
+``u_bank0`` (run record R24 to R28, section 7).
+
+7 R30, the release run
+======================
+
+R30 built commit ``e30d1a0`` from a clean clone with an empty build folder
+(a link to a new folder under ``/var/cache``) and the locked limits beside
+it: ``make -j3 signoff SIGNOFF_FLAGS=--release``, 2026-12-24, from 03:18:10
+UTC (under way when this record was written).
+
+8 Other items
 =============
 
 - The top's final report of release 3.0 (``final.rpt`` of
@@ -252,24 +359,16 @@ layout rules check therefore stay failed for release 3.1.
   with a time limit of 10 s a point, 19 or 21 points were undecided from
   run to run. The patch is the same either way.
 
-8 Open
+9 Open
 ======
 
-- The six corner-to-corner spacing violations of E4 (M2 and M3, 20 nm)
-  between spliced and held wires, and so the top's SIGNOFF PASS. Ways
-  not yet tried: holding fewer nets fixed (only those that a free session
-  moves near the touched nets, which the router then checks in full), or
-  a second routing session of the touched nets in violation with
-  blockages at the places found.
-- After that: the flat timing check of every bus on sign-off's outputs,
-  the ``--record`` runs for ``runs/signoff.csv``, three ``drc`` draws of the
-  top, and the clean release run.
-- The clean release run of release 3.1 (``make -j3 signoff
-  SIGNOFF_FLAGS=--release`` from a clean checkout and an empty build
-  folder) has not been made: it takes about three hours (R28's 2 h 14 min
-  and the ECO), and E4's figures stand in for it until then.
+- R30, the clean release run of ``e30d1a0`` (section 7), under way.
 - A build folder restored from another session can rebuild release stages
-  whose inputs are unchanged: in this session a make of the ECO's
-  targets on the copy of R28's build began the bank's floorplan again
-  (stopped; its outputs came out byte-equal). The trials ran make with
-  ``-o`` for the release's views.
+  whose inputs are unchanged: in the session of E1 to E5 a make of the
+  ECO's targets on the copy of R28's build began the bank's floorplan
+  again (stopped; its outputs came out byte-equal). The trials ran make
+  with ``-o`` for the release's views; the cause is not traced.
+- ``flow/eco_metal_fix.py`` checks its own encoding (each net's shapes and
+  opcodes) but has no bad case of its own; a mis-encoded net would show
+  in ``scripts/eco_wires.py``, whose bad case is a held net whose wiring
+  differs from the release's (``tests/test_eco_metal.py``).

@@ -8,14 +8,13 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 3.1's metal-only ECO (trial E4, on release 3.0's layout of run R28; not signed off): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 3.1's metal-only ECO (run R29, on release 3.0's layout built again by the same stages): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 3.1 is built on trials and not yet signed off or released:**
-its best trial's sign-off fails on six corner-to-corner spacing
-violations, and its clean release run has not been made (see below).
-Release 3.1 is a metal-only ECO on release 3.0's routed top, with the spare cells
-that release 3.0 placed (interface specification, sections 2.4 and 3;
-Tarnow-MCC specification, section 13.4):
+**Release 3.1 is signed off in run R29 but not yet declared:** its clean
+release run R30 is under way (see below). Release 3.1 is a metal-only ECO
+on release 3.0's routed top, with the spare cells that release 3.0 placed
+(interface specification, sections 2.4 and 3; Tarnow-MCC specification,
+section 13.4):
 
 - an AXI read beat that arrives with `rlast` 0 is taken as an error
   response, whatever its `rresp`: `FILL_ERROR` and `ERROR_LINE` are set
@@ -30,35 +29,41 @@ the change is the patches of `eco/` (the RTL and the bench's tests
 on the patched one, `make eco-test-first-31`). On the routed top of
 release 3.0, 16 spare cells of groups 10, 12 and 35 are reconnected: 5 for
 the two ID bits, 2 for the error register's new gate and 9 used as delay
-gates for its hold (run record E1 to E5, section 2). No cell is added,
-removed, moved or resized and no filler changes; only the 42 touched nets
-are routed, in a session of their own whose other nets near them are held
-fixed, and spliced into release 3.0's database, so that every other net
-keeps its wiring (`scripts/eco_diff.py`: 16 nets added, 26 rerouted, none
-other). The GDS differs from release 3.0's on M1 to M5 and V1 to V4 alone
-(M2 7.94 um2, M3 7.15, M4 1.07, V2 0.24, V1 0.058, M5 0.024, V3 0.042, M1
-0.006, V4 0.006 um2 of XOR); the base layers, V5 and M6 to M9 are
+gates for its hold (run record E1 to E5, R29 and R30, section 2). No cell
+is added, removed, moved or resized and no filler changes. Only the 42
+touched nets are routed, in a session of their own in which every other
+net is held with its wiring typed FIXED, so that the detailed router
+neither moves it nor routes next to it without its full rules; the touched
+nets' wiring is then spliced into release 3.0's database, and every other
+net keeps its wiring (`scripts/eco_wires.py`: 29,791 nets held, none
+moved; `scripts/eco_diff.py`: 16 nets added, 26 rerouted, none other).
+The GDS differs from release 3.0's on M1 to M5 and V1 to V4 alone (M2
+8.01 um2, M3 6.89, M4 0.73, V2 0.24, V1 0.046, M5 0.039, V3 0.029, M1
+0.005, V4 0.003 um2 of XOR, R29); the base layers, V5 and M6 to M9 are
 identical (`make gds-layer-diff`).
 
-The best trial, E4 (on a copy of release 3.0's build folder of run R28),
-was signed off with `signoff/mcc_top_eco.toml --release`: SIGNOFF FAIL on
-`routing` (Corner_Spacing on M2 and M3) and `drc` (M2.S.6, M3.S.6,
-corner-to-corner spacing of 20 nm), six places in all, each between a
-spliced wire and a held wire of an untouched net. Every other check
-passed, among them `equiv` against the patched RTL's synthesis and
-`frozen` (base layers, placement, clock tree, ports, pins, pin order and
-outline kept; `cells_added`, `cells_removed`, `cells_resized` and
-`cells_moved` 0, `nets_rerouted` 42), with setup +0.0199 ns and hold
+R29 (a clean clone of `0f96be4`, empty build folder, `make -j3 signoff
+SIGNOFF_FLAGS=--release`, 2026-12-24, 00:36 to 03:11 UTC) built release
+3.0's databases again with R28's figures at every stage, and gave SIGNOFF
+PASS with the release bars for `mcc_bank`, `mcc_arb` and the ECO's top
+(`signoff/mcc_top_eco.toml`: 31 passed; `routing` 0 violations, `drc` 0
+violations, `frozen` 15 of 15 with `cells_added`, `cells_removed`,
+`cells_resized` and `cells_moved` 0 and `nets_rerouted` 42, `equiv`
+against the patched RTL's synthesis), with setup +0.0199 ns and hold
 +0.0073 ns (release 3.0: +0.0203, +0.0076). The changed paths meet the
 top's margins at every corner in both modes: `axi_rlast` to `fill_err_reg`
-+0.1768 ns of setup at SS against the AXI budget and +0.0250 ns of hold at
-FF; the `prdata` bits +0.80 ns and +0.08 ns or more. The flat clock check
-passes on the ECO's views. The routing session's detailed router keeps no
-corner spacing to the held wiring; trial E5 widened the held wires by it
-and was stopped with 63 violations left after 13 iterations (run record
-E1 to E5, `runs/eco_release_3_1.rst`). The flat timing check of every bus
-on sign-off's outputs, `--record` runs and the `drc` draws wait for a
-passing sign-off.
++0.1778 ns of setup at SS against the AXI budget and +0.0247 ns of hold at
+FF; the `prdata` bits +0.82 ns and +0.08 ns or more. The project's checks
+and the hand-off views passed. Its last step, the flat timing check,
+stopped on an error of the project's script at the AXI buses that this
+release added to it; corrected (`e30d1a0`), the check passes on R29's
+sign-off outputs in both modes (whole design +0.0199 ns of setup at SS
+and +0.0030 ns of hold at FF; AXI inputs +0.0647 and +0.0204 ns). R30, the
+clean release run of `e30d1a0`, began at 03:18 UTC (run record E1 to E5,
+R29 and R30, `runs/eco_release_3_1.rst`). The trials E1 to E5 before it
+held the nets near the touched ones as special wiring, to which the
+detailed router keeps no corner spacing (E4's sign-off failed on six
+corner-to-corner spacing violations).
 
 Release 3.0 stays buildable from its commit: `git checkout 284198f`, then
 `make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder with
@@ -168,13 +173,11 @@ the release runs R17, R18, R20, R21, R22, R23 and R28 (`runs/`); the
 arbiter at 58% utilization at floorplan (release 3.0). `signoff/pending`
 holds no row.
 
-Open, release 3.1: the six corner-to-corner spacing violations of trial
-E4 between spliced and held wires (M2 and M3), and so the top's SIGNOFF
-PASS; then the flat timing check on sign-off's outputs, the `--record`
-runs for `runs/signoff.csv` (which holds release 3.0's figures), three
-`drc` draws, and the clean release run (`make -j3 signoff
-SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder,
-about three hours). Release 3.1 is not declared. Nothing of the
+Open, release 3.1: the clean release run R30 (`make -j3 signoff
+SIGNOFF_FLAGS=--release` of `e30d1a0` from a clean clone and an empty build
+folder, begun 03:18 UTC); R29, the same make of the commit before it,
+ended in an error of the project's flat timing script after SIGNOFF PASS
+at every level. Release 3.1 is not declared. Nothing of the
 requirements is open for release 3.0. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
@@ -212,7 +215,7 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, section 7). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
@@ -221,14 +224,15 @@ one taken into use by an ECO is not tested by scan. The ECO's patch matches gate
 whose cones differ by structure, and checks the patched netlist on random
 words; 27 adder registers of the address lookup stay undecided within z3's
 resource limit (equal on every random word, not patched), and the
-sign-off's `equiv` proof covers them. The ECO's routing session holds the
-wiring within 12 um of the touched nets as special wiring; the detailed
-router keeps no corner spacing to special wiring (trial E4: 6 corner spacing violations), and widening the held wires
-(trial E5) did not converge, so E4's layout still has them; its
-detailed router still runs over the whole die and moves nets outside that
-region in its own session, whose wiring the splice leaves out
-(`scripts/eco_wires.py` fails if a spliced net comes within 0.3 um of such
-a net's release wiring). Three gates of release 3.0 drive nothing after the
+sign-off's `equiv` proof covers them. The ECO's routing session holds every
+untouched net with its wiring typed FIXED and its pins on; the detailed
+router runs over the whole die there (20 min with 8 threads in R29), and
+the splice takes the touched nets' wiring alone (`scripts/eco_wires.py`
+fails if a held net's wiring there is not the release's, or a spliced net
+comes within 0.3 um of a net that the session moved). The encoding to
+FIXED reads each point's mask colour but not a via's, which the Python
+interface does not give; the ASAP7 flow as installed colours nothing.
+Three gates of release 3.0 drive nothing after the
 ECO (`_24611_`, `_24574_`, `hold14245`), and one tie cell ties nothing
 (`spare_g35_tie2`); they stay in place. A build folder restored from
 another session could rebuild release stages whose inputs are unchanged
