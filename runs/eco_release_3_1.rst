@@ -323,6 +323,36 @@ passed in both modes and corners (1 min 42 s)::
 The hold of +0.0030 ns at FF is release 3.0's, on the return lanes from
 ``u_bank0`` (run record R24 to R28, section 7).
 
+The top's ``--record`` run was made from a second clone of ``e30d1a0``
+whose build folder was a link to R29's, in its own folder
+(``build/signoff-record/mcc_top``), from 03:18:23 to 04:08:07 UTC, beside
+R30's make::
+
+    SIGNOFF PASS mcc_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It changed four of the top's figures in ``runs/signoff.csv``: setup slack
+0.020312 to 0.01989 ns, hold slack 0.007571 to 0.007272 ns, synthesis
+cells 16,834 to 16,796 (the patched RTL's synthesis, against which
+``equiv`` proves the final netlist), and wire 373,679 to 374,264 um; cell
+area, power and the other figures are as recorded for release 3.0. The
+partitions' rows stay release 3.0's: their layout is release 3.0's.
+
+Three further draws of the top's layout rules check (``make
+drc-draws-mcc_top`` in that clone, ``signoff run signoff/mcc_top_eco.toml
+--only drc --seed`` 1, 2 and 3, each in its own folder, 04:08:14 to
+06:02:31 UTC beside R30's make, about 33 min a draw) found no violation;
+``scripts/drc_windows.py`` lists the windows read::
+
+    sign-off   drc pass  windows read 190, new 190, violations 0
+    seed1      drc pass  windows read 190, new  92, violations 0
+    seed2      drc pass  windows read 190, new  71, violations 0
+    seed3      drc pass  windows read 190, new  58, violations 0
+    read at least once: 411 of 946 windows (43 columns x 22 rows)
+
+The ECO's changes lie between x 71.6 and 134.2 um (section 4), in columns
+c7 to c13 of the 9.886 um window grid, where 91 of the 154 windows have
+been read; 535 windows of the ECO's top have not been read in any draw.
+
 7 R30, the release run
 ======================
 

@@ -37,12 +37,12 @@ mcc_top,core_area_um2,90781.5
 mcc_top,die_area_um2,92163.3
 mcc_top,excepted_endpoints,1916
 mcc_top,exceptions,20
-mcc_top,hold_slack_ns,0.007571
+mcc_top,hold_slack_ns,0.007272
 mcc_top,max_delays_ns,11.111
 mcc_top,multicycles,3
 mcc_top,period_ns,1.111
 mcc_top,power_mw,129.568
-mcc_top,setup_slack_ns,0.020312
-mcc_top,synth_cells,16834
+mcc_top,setup_slack_ns,0.01989
+mcc_top,synth_cells,16796
 mcc_top,timed_endpoints,20136
-mcc_top,wire_length_um,373679
+mcc_top,wire_length_um,374264

@@ -59,8 +59,10 @@ stopped on an error of the project's script at the AXI buses that this
 release added to it; corrected (`e30d1a0`), the check passes on R29's
 sign-off outputs in both modes (whole design +0.0199 ns of setup at SS
 and +0.0030 ns of hold at FF; AXI inputs +0.0647 and +0.0204 ns). R30, the
-clean release run of `e30d1a0`, began at 03:18 UTC (run record E1 to E5,
-R29 and R30, `runs/eco_release_3_1.rst`). The trials E1 to E5 before it
+clean release run of `e30d1a0`, began at 03:18 UTC; the top's `--record`
+run on R29's build wrote release 3.1's top figures into
+`runs/signoff.csv`, and three `drc` draws of R29's top found no violation
+(run record E1 to E5, R29 and R30, `runs/eco_release_3_1.rst`). The trials E1 to E5 before it
 held the nets near the touched ones as special wiring, to which the
 detailed router keeps no corner spacing (E4's sign-off failed on six
 corner-to-corner spacing violations).
@@ -215,7 +217,7 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28). The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29), 91 of the 154 in the columns where the ECO changed the wiring. The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
