@@ -121,4 +121,8 @@ R29   mcc_arb   3.1 run: sign-off              +0.0090   0         +0.0083    0 
 R29   mcc_bank  3.1 run: sign-off              +0.0018   0         +0.0079    0         0     3,381       eco_release_3_1.rst
 R29   mcc_top   3.1 run: ECO sign-off          +0.0199   0         +0.0073    0         0     3,303       eco_release_3_1.rst
 R29   levels    3.1 run: flat timing, rerun    +0.0199   \-        +0.0030    \-        \-    \-          eco_release_3_1.rst
+R30   mcc_arb   release 3.1: release run       +0.0090   0         +0.0083    0         0     2,827       eco_release_3_1.rst
+R30   mcc_bank  release 3.1: release run       +0.0018   0         +0.0079    0         0     3,381       eco_release_3_1.rst
+R30   mcc_top   release 3.1: release run       +0.0199   0         +0.0073    0         0     3,303       eco_release_3_1.rst
+R30   levels    release 3.1: flat timing       +0.0199   \-        +0.0030    \-        \-    \-          eco_release_3_1.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

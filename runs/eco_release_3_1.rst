@@ -56,8 +56,9 @@ reports (section 6).
   6). A first start of ``6d422e9`` at 00:35:25 stopped at once: make had
   no rule for release 3.0's spare list in an empty build folder.
 - R30: a clean clone of ``e30d1a0`` (R29's commit with the flat timing
-  script corrected) with an empty build folder, the same make, from
-  03:18:10 UTC (section 7).
+  script corrected) with an empty build folder, the same make, 03:18:10 to
+  07:05:47 UTC, exit status 0: SIGNOFF PASS at every level, release 3.1's
+  release run (section 7).
 
 2 The change and its patch
 ==========================
@@ -358,8 +359,24 @@ been read; 535 windows of the ECO's top have not been read in any draw.
 
 R30 built commit ``e30d1a0`` from a clean clone with an empty build folder
 (a link to a new folder under ``/var/cache``) and the locked limits beside
-it: ``make -j3 signoff SIGNOFF_FLAGS=--release``, 2026-12-24, from 03:18:10
-UTC (under way when this record was written).
+it: ``make -j3 signoff SIGNOFF_FLAGS=--release``, 2026-12-24, 03:18:10 to
+07:05:47 UTC (3 h 48 min, slower than R29 for the top's ``--record`` run, the three
+``drc`` draws and a CI run beside it), exit status 0. It gave SIGNOFF PASS
+with the release bars for ``mcc_arb`` (28 passed), ``mcc_bank`` (29
+passed) and, with the ECO's configuration, ``mcc_top`` (31 passed; not
+applicable: antenna, rebuilt, faults), with R29's figures; the project's
+checks, the hand-off views and the flat timing check in both modes and
+corners passed (whole design +0.0199 ns of setup at SS and +0.0030 ns of
+hold at FF in ``func``).
+
+R30's layout is R29's: the final DEFs of the three levels, release 3.0's
+top and the ECO's top, the ECO's netlist and spare list are byte-equal
+(SHA-256), and ``scripts/gds_layer_diff.py`` finds no layer and no cell
+that differs between R29's and R30's GDS of the ECO's top (the two files
+are not byte-equal; what differs in them was not traced). The routing session of R30 held the same
+29,791 nets and moved none (ECO WIRES PASS). The top's ``--record`` run
+and the ``drc`` draws of section 6, made on R29's build, therefore stand
+for R30.
 
 8 Other items
 =============
@@ -392,7 +409,6 @@ UTC (under way when this record was written).
 9 Open
 ======
 
-- R30, the clean release run of ``e30d1a0`` (section 7), under way.
 - A build folder restored from another session can rebuild release stages
   whose inputs are unchanged: in the session of E1 to E5 a make of the
   ECO's targets on the copy of R28's build began the bank's floorplan

@@ -10,11 +10,12 @@ four times and an arbiter partition.
 
 ![Routed top of release 3.1's metal-only ECO (run R29, on release 3.0's layout built again by the same stages): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 3.1 is signed off in run R29 but not yet declared:** its clean
-release run R30 is under way (see below). Release 3.1 is a metal-only ECO
-on release 3.0's routed top, with the spare cells that release 3.0 placed
-(interface specification, sections 2.4 and 3; Tarnow-MCC specification,
-section 13.4):
+**Release 3.1** is commit `e30d1a0`, signed off at every level in its
+clean release run R30; the commits after it change `runs/signoff.csv`, the
+records and the documents only. It is a metal-only ECO on release 3.0's
+routed top, with the spare cells that release 3.0 placed (interface
+specification, sections 2.4 and 3; Tarnow-MCC specification, section
+13.4):
 
 - an AXI read beat that arrives with `rlast` 0 is taken as an error
   response, whatever its `rresp`: `FILL_ERROR` and `ERROR_LINE` are set
@@ -42,27 +43,31 @@ The GDS differs from release 3.0's on M1 to M5 and V1 to V4 alone (M2
 0.005, V4 0.003 um2 of XOR, R29); the base layers, V5 and M6 to M9 are
 identical (`make gds-layer-diff`).
 
-R29 (a clean clone of `0f96be4`, empty build folder, `make -j3 signoff
-SIGNOFF_FLAGS=--release`, 2026-12-24, 00:36 to 03:11 UTC) built release
-3.0's databases again with R28's figures at every stage, and gave SIGNOFF
-PASS with the release bars for `mcc_bank`, `mcc_arb` and the ECO's top
+Its `make -j3 signoff SIGNOFF_FLAGS=--release` ran once from a clean
+checkout and an empty build folder, with the locked limits beside it (run
+R30, 2026-12-24, 03:18 to 07:06 UTC, 3 h 48 min, exit status 0): release
+3.0's databases built again by the same stages, with R28's figures at
+every stage, the ECO, the full sign-off of every level with the release
+bars, the project's checks, the hand-off views and the flat timing check.
+It gave SIGNOFF PASS for `mcc_bank`, `mcc_arb` and the ECO's top
 (`signoff/mcc_top_eco.toml`: 31 passed; `routing` 0 violations, `drc` 0
 violations, `frozen` 15 of 15 with `cells_added`, `cells_removed`,
 `cells_resized` and `cells_moved` 0 and `nets_rerouted` 42, `equiv`
 against the patched RTL's synthesis), with setup +0.0199 ns and hold
-+0.0073 ns (release 3.0: +0.0203, +0.0076). The changed paths meet the
-top's margins at every corner in both modes: `axi_rlast` to `fill_err_reg`
-+0.1778 ns of setup at SS against the AXI budget and +0.0247 ns of hold at
-FF; the `prdata` bits +0.82 ns and +0.08 ns or more. The project's checks
-and the hand-off views passed. Its last step, the flat timing check,
-stopped on an error of the project's script at the AXI buses that this
-release added to it; corrected (`e30d1a0`), the check passes on R29's
-sign-off outputs in both modes (whole design +0.0199 ns of setup at SS
-and +0.0030 ns of hold at FF; AXI inputs +0.0647 and +0.0204 ns). R30, the
-clean release run of `e30d1a0`, began at 03:18 UTC; the top's `--record`
-run on R29's build wrote release 3.1's top figures into
-`runs/signoff.csv`, and three `drc` draws of R29's top found no violation
-(run record E1 to E5, R29 and R30, `runs/eco_release_3_1.rst`). The trials E1 to E5 before it
++0.0073 ns at the top (release 3.0: +0.0203, +0.0076). The changed paths
+meet the top's margins at every corner in both modes: `axi_rlast` to
+`fill_err_reg` +0.1778 ns of setup at SS against the AXI budget and
++0.0247 ns of hold at FF; the `prdata` bits +0.82 ns and +0.08 ns or more.
+The flat checks pass on the ECO's views: the clock (at most 513.8 ps,
+skew 81.6 ps at SS) and every bus, the AXI bus with `rlast` among them,
+in both modes (whole design +0.0199 ns of setup at SS and +0.0030 ns of
+hold at FF; AXI inputs +0.0647 and +0.0204 ns). R30's layout equals that
+of R29, the same make of the commit before (`0f96be4`), whose last step
+stopped on an error of the flat timing script that `e30d1a0` corrects;
+the top's `--record` run and three `drc` draws were made on R29's build
+(run record E1 to E5, R29 and R30, `runs/eco_release_3_1.rst`).
+`runs/signoff.csv` holds release 3.1's top figures; the partitions' rows
+are release 3.0's, whose layout they keep. The trials E1 to E5 before it
 held the nets near the touched ones as special wiring, to which the
 detailed router keeps no corner spacing (E4's sign-off failed on six
 corner-to-corner spacing violations).
@@ -75,8 +80,8 @@ stages as the start of the ECO and signs off the ECO's top
 (`signoff/mcc_top_eco.toml`); release 3.0's top is not signed off again.
 
 **Release 3.0** is commit `284198f`, signed off at every level; the
-commits after it change `runs/signoff.csv`, the records and the documents
-only. It is a
+commits after it add release 3.1's ECO, whose sources leave release 3.0's
+as they are (`make frozen-unchanged`). It is a
 new layout of every level from release 2.0's RTL and bench, unchanged
 (`rtl/` and `tb/` equal release 2.0's), with the arbiter partition at the
 utilization at floorplan that the requirements give. Against release 2.0
@@ -115,9 +120,10 @@ position in both modes (whole design +0.0202 ns of setup at SS and
 of setup and +0.0076 ns of hold, above its 5 ps margin. The partitions'
 layout equals that of run R26 (stage reports and final DEFs), whose
 partition sign-offs and drc draws stand for it, and the top's equals that
-of trial T5 (final DEF, netlist and spare list). `runs/signoff.csv` holds
-release 3.0's figures from `--record` runs: the top's on R28's build, the
-partitions' on R24's, whose partition layout is the same. Before it, the release
+of trial T5 (final DEF, netlist and spare list). Release 3.0's
+figures in `runs/signoff.csv` came from `--record` runs: the top's on
+R28's build, the partitions' on R24's, whose partition layout is the
+same; the top's rows now hold release 3.1's. Before it, the release
 runs R24, R26 and R27 of the earlier commits `44ed3e3`, `50a8692` and
 `02ff78a` stopped: R24 in the arbiter's `record` check, R26 in the top's
 timing ECO, which lost setup once its hold buffers were routed, and R27
@@ -142,17 +148,17 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R28 |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R28 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0203 ns | R28 (partitions as in R26) |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0076 ns (the top's ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns | R28 |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 513.8 ps, skew 81.2 ps at SS; 311.5 ps, 63.1 ps at FF (pass) | R28, `check-clock-levels` |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes) | R28 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns) | R30 (release 3.0: R28) |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns | R30 (release 3.0: R28) |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 513.8 ps, skew 81.6 ps at SS; 311.5 ps, 63.4 ps at FF (pass; release 3.0: skew 81.2 and 63.1 ps) | R30, `check-clock-levels` |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes; the AXI bus with `rlast` since release 3.1) | R30 |
 | Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0% (release 2.0 and earlier: arbiter 56.4%); spares are placed after the floorplan | `check-utilization`, R28 and CI |
 | Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R28 |
 | Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
 | SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.8%, arbiter 1.2%, top 0.09%; 10.2% over all levels with the bank four times (14,129 of 138,810) | R28, `cell-counts` |
 | Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R28 |
-| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.24%, bank 0.71%, top 1.06% of the supply (all estimates on Liberty power and typical-only SRAM models) | R28 |
-| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R28 |
+| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.24%, bank 0.71%, top 1.06% of the supply (all estimates on Liberty power and typical-only SRAM models) | R30 (partitions as in R28) |
+| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R30 |
 | Size | about 113,000 cells as placed | standard cells as placed, taps, fillers, decaps and spares left out: bank 22,322 (four copies), arbiter 20,741, top 20,926, 130,955 over all levels; 138,810 in the final databases (clock trees and hold buffers added); 114,238 after synthesis. Spare cells apart: bank 444, arbiter 312, top 600, 2,688 over all levels, with 896 tie cells of their own. The sign-off's `all_levels_cells` counts synthesis logic cells without buffers and ties; placement adds the buffers of its slew, capacitance, fanout and timing repair, so the placed count lies above the estimate | R28, `cell-counts` |
 
 ## Status
@@ -166,21 +172,18 @@ in mid-traffic and at its first cycle, every control mutant of the
 partitions caught, `control_reset` failing on release 1.1's RTL);
 constraints by mode; synthesis, floorplan, power grid, scan, spare cells,
 clock trees, routing, timing ECO, GDS and abstracts of every level; the
-sign-off of every level (SIGNOFF PASS with the release bars in R28, and in R22 and R23 for release 2.0); the top's station regions and fill
+sign-off of every level (SIGNOFF PASS with the release bars in R30 for release 3.1, in R28 for release 3.0, and in R22 and R23 for release 2.0); the top's station regions and fill
 repeaters; the flat clock check across both levels and the flat timing
 check of every bus through every bank position (`make check-clock-levels`,
 `make check-flat-timing`); the scan shift, four-state reset, floorplan and
 spare checks; the hand-off views with the spare lists (`make handoff`);
-the release runs R17, R18, R20, R21, R22, R23 and R28 (`runs/`); the
-arbiter at 58% utilization at floorplan (release 3.0). `signoff/pending`
+the release runs R17, R18, R20, R21, R22, R23, R28 and R30 (`runs/`); the
+arbiter at 58% utilization at floorplan (release 3.0); release 3.1's
+metal-only ECO with its tests, patch, spares, routing session, splice,
+mask layer comparison and changed paths (release 3.1). `signoff/pending`
 holds no row.
 
-Open, release 3.1: the clean release run R30 (`make -j3 signoff
-SIGNOFF_FLAGS=--release` of `e30d1a0` from a clean clone and an empty build
-folder, begun 03:18 UTC); R29, the same make of the commit before it,
-ended in an error of the project's flat timing script after SIGNOFF PASS
-at every level. Release 3.1 is not declared. Nothing of the
-requirements is open for release 3.0. Release 2.0 and earlier missed the
+Nothing of release 3.1 or of the requirements is open. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
 so earlier versions of this table gave 58.0% where the check had measured
@@ -252,7 +255,7 @@ pytest, and rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 16 minutes on this machine, under the 20-minute limit). It runs
+The test command is `make ci` (run by `.ci/run`, about 16 minutes on this machine alone, under the 20-minute limit; 19 and 27 minutes in this session while release runs shared the machine). It runs
 the reference model's tests and the small cases of the ECO and spare
 scripts, the testbench, coverage and mutants through `signoff`,
 `control_reset` on release 1.1's RTL taken from the history (where it must
@@ -275,7 +278,7 @@ the repository's history, so a checkout needs that history.
 | `make abstract-bank`, `abstract-arb` | LEF and one Liberty view per corner, each in its own session |
 | `make final-top` | the top on the routed partitions' views, to GDS |
 | `make handoff` | the macro's GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and spare lists |
-| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
+| `make -j3 signoff` | every level to GDS, release 3.1's ECO, the full sign-off of each level, the project's checks and the hand-off views (2 h 35 min in R29 alone on the machine, 3 h 48 min in R30 beside other runs); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
 | `make signoff-release` | `signoff run --release` at every level, each in its own folder |
 | `make drc-draws` | three further `--seed` draws of the sign-off's layout rules check at each level, and the windows read |
 | `make cell-counts` | each level's cells by kind at placement and in the final database, spares apart, and the SLVT share |
