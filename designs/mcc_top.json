@@ -21,10 +21,10 @@
       "+test=miss +seed=1",
       "+test=watermark",
       "+test=release",
-      "+test=axi_error",
+      "+test=axi_error,rlast_error",
       "+test=core_reset,core_reset_traffic,core_reset_first",
       "+test=apb_reset",
-      "+test=registers,control_reset",
+      "+test=registers,control_reset,id_revision",
       "+test=victim",
       "+test=starve",
       "+test=random +seed=2",

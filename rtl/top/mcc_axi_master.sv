@@ -36,7 +36,8 @@ module mcc_axi_master (
     output logic                 rready,
     input  logic [255:0]         rdata,
     input  logic [4:0]           rid,
-    input  logic [1:0]           rresp
+    input  logic [1:0]           rresp,
+    input  logic                 rlast
 );
 
     localparam int FILL_ENTRIES = 6;
@@ -372,7 +373,9 @@ module mcc_axi_master (
     always_ff @(posedge clk) begin
         fill_bank_q <= rid[4:3];
         fill_entry  <= rid[2:0];
-        fill_err    <= rresp != 2'b00;
+        // Every read is one beat with rlast high; a beat without it is
+        // taken as an error response, whatever its rresp (release 3.1)
+        fill_err    <= rresp != 2'b00 || !rlast;
         fill_data   <= rdata;
     end
 

@@ -504,7 +504,8 @@ module mcc_top (
         .rready       (rready_q),
         .rdata        (axi_rdata),
         .rid          (axi_rid),
-        .rresp        (axi_rresp)
+        .rresp        (axi_rresp),
+        .rlast        (axi_rlast)
     );
 
     assign axi_arlen   = 8'd0;
@@ -602,6 +603,6 @@ module mcc_top (
     // started in its first selected cycle.
     logic unused;
 
-    assign unused = ^{scan_in[11:10], axi_rlast, apb_penable, apb_paddr[1:0], apb_pstrb, apb_pprot};
+    assign unused = ^{scan_in[11:10], apb_penable, apb_paddr[1:0], apb_pstrb, apb_pprot};
 
 endmodule
