@@ -224,6 +224,9 @@ bounded to one ``clk`` period (1.111 ns) without a hold check. That bound is
 sufficient only while ``pclk`` is slower than ``clk``, because read data is
 captured in ``pclk`` one ``pclk`` period after the acknowledge at the
 earliest. The testbench runs the bridge at 100 MHz against 900 MHz only.
+``pclk`` may be stopped while no APB access is in progress, also from
+power-up, and the core runs on without it with the configuration that it
+holds.
 
 6 Scan
 ======

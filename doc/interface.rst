@@ -119,16 +119,17 @@ Port             Dir  Width  Function
 ``arsize``       out  3      always 5 (32 bytes)
 ``arburst``      out  2      always 1 (INCR)
 ``rvalid``       in   1      read data valid
-``rready``       out  1      high whenever the core is out of reset
+``rready``       out  1      high whenever the core is out of reset; rises at the fourth rising edge of ``clk`` after ``rst_n`` rises
 ``rdata``        in   256    read data
 ``rid``          in   5      read ID
 ``rresp``        in   2      0 OKAY; any other value is an error
 ``rlast``        in   1      must be 1; a beat with 0 is an error response, whatever its ``rresp``
 ===============  ===  =====  ==========================================================
 
-Each read fetches one line in a single beat. The memory may return reads of
-different IDs in any order. At most one read is outstanding for each ID, and
-the cache never writes. The address of a line is
+Each read fetches one line in a single beat. The order in which the cache
+issues its reads is free. The memory may return reads of different IDs in
+any order. At most one read is outstanding for each ID, and the cache never
+writes. The address of a line is
 
 ``araddr = base[slot] + plane_offset[plane] + line_y * PITCH + 32 * line_x``
 
@@ -263,6 +264,7 @@ A release while requests of the slot are outstanding         a request granted b
 A fill of the slot that is in flight during its release      the waiting requests receive the line; it is not cached, and the release ends only after it
 An APB access to a core register during a core reset         ends at once with ``pslverr`` and has no effect
 A ``RELEASE`` write while a release is running               ends with ``pslverr`` and has no effect
+An error response meets an ``ERROR_CLEAR`` write             the order is free; afterwards both are clear, or ``FILL_ERROR`` is set and ``ERROR_LINE`` holds the error's line
 ===========================================================  ===========================================================================
 
 A slot must be released before it is assigned to a new picture, and only

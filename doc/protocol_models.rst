@@ -132,8 +132,9 @@ Victim              invalid way, else either way       invalid way, else pseudo-
 ==================  =================================  ============================
 
 The walk starts at the edge after ``rel_active`` rises. With one set, walk
-cycles 1 and 2 can carry other grants. At full size only cycle 1 can, so the
-model allows more interleavings than the design.
+cycles 1 and 2 can carry other grants. At full size no walk cycle can. Walk
+cycles 1 and 128 carry no step, and the allocator grants nothing else in
+cycles 0 to 129, so the model allows more interleavings than the design.
 
 3.2 Checks
 ----------
@@ -267,9 +268,10 @@ exactly two cycles behind the last replay of the only free entry.
 ----------------------------------
 
 With a walk read of set k in cycle 2k and its write in cycle 2k+3, the walk
-takes every cycle from 0 to 130 except cycle 1. Because walk steps have the
-first priority (specification section 6.3), no lookup or replay is granted to
-any bank for about 130 cycles per release. This is correct, but the
+steps fill cycles 0 to 129 except cycles 1 and 128, and the allocator grants
+nothing else in those two cycles. Because walk steps have the first priority
+(specification section 6.3), no lookup or replay is granted to any bank for
+130 cycles per release. This is correct, but the
 specification should state it, and the 14-cycle bound then holds only
 because such a wait counts as a bank conflict. The cycle model also passes
 when the walk begins at the edge after ``rel_active`` rises, so the wait of

@@ -86,9 +86,9 @@ In mode ``shift`` both clocks run at 100 MHz.
 the ``pclk`` domain. Each enters a reset synchronizer (``mcc_reset_sync``)
 that asserts asynchronously and releases on the second rising edge of its
 clock. Its output is used for one purpose only: to force the handshake
-outputs (``req_ready``, the progress ``ready``, ``axi_arvalid``,
-``axi_rready`` and ``apb_pready``) low in the cycle in which the reset pin
-falls.
+outputs (``req_ready``, ``rsp_valid``, the progress ``ready``,
+``axi_arvalid``, ``axi_rready``, ``apb_pready`` and ``apb_pslverr``) low in
+the cycle in which the reset pin falls.
 
 Every other flip-flop has a synchronous reset, because no ASAP7 scan flop has
 an asynchronous reset. The synchronous reset is the synchronizer output taken
@@ -215,9 +215,10 @@ An entry needs luma line row ``need = row + margin``, where ``margin`` is
 The entry passes when its slot's progress is ``0xFFF``, or when the progress
 is greater than ``need`` (13-bit compare). While a release of a slot is in
 progress the gate treats that slot's progress as zero, and progress writes
-to that slot are dropped. A stored write could only come from the old
-picture, and it would let queued requests pass on the old progress once the
-release ends.
+to that slot are dropped. A progress write to the slot taken at the edge
+that takes ``rel_start`` is dropped as well. A stored write could only come
+from the old picture, and it would let queued requests pass on the old
+progress once the release ends.
 
 6.3 Bank allocator
 ------------------
@@ -231,7 +232,8 @@ one access carrying each pipe. Candidates come in this order of priority:
 3. the gate stages that have passed the gate and whose bank's registered
    ``ready`` is high, oldest first.
 
-A replay whose pipe has been given to another bank waits. Among gate stages,
+A replay whose pipe has been given to another bank waits, and its bank
+grants no lookup in that cycle. Among gate stages,
 the oldest is the one that has held its entry longest; gate stages that were
 loaded in the same cycle are ordered round-robin, with the pointer advancing
 past each granted pipe. A gate stage that waits is never overtaken by a
@@ -445,12 +447,15 @@ in the arbiter and in every bank as follows.
 
 1. The arbiter clears the slot's progress and raises ``rel_active`` with
    ``rel_slot``. From then on the gate holds the slot's requests.
-2. It waits eight cycles, so that every lookup of the slot granted before
-   step 1 has reached its bank's miss queue.
+2. It waits, so that every lookup of the slot granted before step 1 has
+   reached its bank's miss queue. Counting the edge that takes
+   ``rel_start`` as edge 0, the walk read of set 0 (walk cycle 0) is
+   granted at edge 8.
 3. It issues the walk: in every bank, a walk read of set ``k`` in cycle
    ``2k`` and a walk write of set ``k`` in cycle ``2k+3`` of the walk, for
    ``k`` from 0 to 63. A walk read finds the ways whose tag is valid and
    holds the slot. The walk write of the same set writes zero into those ways.
+   Walk cycles 1 and 128 carry no step, and nothing else is granted in them.
 4. While ``rel_active`` is high, every fill-buffer entry of the slot is
    marked not to install, including entries taken during the release.
 5. When the walk has ended and no bank reports ``rel_busy``, the arbiter
