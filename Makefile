@@ -31,9 +31,6 @@ include flow/platform.mk
 -include flow/checks.mk
 -include flow/backend_top.mk
 -include flow/handoff.mk
--include flow/eco_func.mk
--include flow/eco_test_first.mk
--include flow/gds_diff.mk
 -include flow/final_report.mk
 
 # =============================================================================
@@ -157,31 +154,23 @@ signoff-bank: final-bank
 signoff-arb: final-arb
 	$(call signoff_level,mcc_arb)
 
-# The top of release 3.1 is the metal-only ECO's, signed off by its own
-# configuration into the top's usual folder; release 3.0's top is rebuilt
-# as the ECO's start and is not signed off again
-signoff-top: final-eco signoff-bank signoff-arb
-	signoff run signoff/mcc_top_eco.toml --out $(SIGNOFF_DIR)/mcc_top $(SIGNOFF_FLAGS)
+signoff-top: final-top signoff-bank signoff-arb
+	$(call signoff_level,mcc_top)
 
 # The checks that read the flow's views and the hand-off views go on beside
 # the top's sign-off run; flat timing on the sign-off command's outputs
-# follows it. They read the ECO's folder, which links the partitions, and
-# the four-state reset simulation runs on the patched RTL. The floorplan
-# and utilization checks read the release's placement, which the ECO keeps.
+# follows it.
 .PHONY: signoff-checks-flow signoff-handoff
-signoff-checks-flow: final-eco
-	$(MAKE) flat-placed-views CHECK_INPUT=$(ECO_ROOT)
-	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final \
-		CHECK_INPUT=$(ECO_ROOT) XPROP_RTL=$(ECO_SOURCE)/rtl
-	$(MAKE) check-spares check-spares-bad check-spares-used-bad CHECK_INPUT=$(ECO_ROOT) \
-		SPARE_USED_mcc_top=$(ECO_DIR)/eco_spares.json
+signoff-checks-flow: final-top
+	$(MAKE) flat-placed-views
+	$(MAKE) check-scan check-reset-xprop check-clock-levels check-bad SCAN_STAGE=final
+	$(MAKE) check-spares check-spares-bad
 	$(MAKE) check-floorplan check-utilization check-utilization-bad drc-draws-bad
-	$(MAKE) cell-counts CHECK_INPUT=$(ECO_ROOT)
-	$(MAKE) eco-test-first-31 gds-layer-diff gds-layer-diff-bad
-	$(MAKE) -j1 final-report-check final-report-check-bad changed-paths-check changed-paths-check-bad
+	$(MAKE) cell-counts
+	$(MAKE) -j1 final-report-check final-report-check-bad FINAL_REPORT_DIR=$(BUILD)/mcc_top CHANGED_PATHS=
 
-signoff-handoff: final-eco
-	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR)
+signoff-handoff: final-top
+	$(MAKE) handoff
 
 signoff: signoff-top signoff-checks-flow signoff-handoff
 	$(MAKE) check-flat-timing
@@ -192,7 +181,7 @@ signoff: signoff-top signoff-checks-flow signoff-handoff
 signoff-release:
 	signoff run signoff/mcc_bank.toml --release --out $(BUILD)/signoff-release/mcc_bank
 	signoff run signoff/mcc_arb.toml --release --out $(BUILD)/signoff-release/mcc_arb
-	signoff run signoff/mcc_top_eco.toml --release --out $(BUILD)/signoff-release/mcc_top
+	signoff run signoff/mcc_top.toml --release --out $(BUILD)/signoff-release/mcc_top
 
 # Further draws of the sign-off's sampled layout rules check: three seeds
 # at each level, each in its own folder, and the windows that the sign-off
@@ -204,7 +193,7 @@ DIE_mcc_arb  := 118.260 38.880
 DIE_mcc_top  := 425.088 216.810
 CONFIG_mcc_bank := signoff/mcc_bank.toml
 CONFIG_mcc_arb  := signoff/mcc_arb.toml
-CONFIG_mcc_top  := signoff/mcc_top_eco.toml
+CONFIG_mcc_top  := signoff/mcc_top.toml
 
 .PHONY: drc-draws drc-draws-bad $(foreach level,$(LEVELS),drc-draws-$(level))
 drc-draws: $(foreach level,mcc_bank mcc_arb mcc_top,drc-draws-$(level))
@@ -233,15 +222,13 @@ drc-draws-bad:
 	@echo "drc_windows.py rejects the wrong die"
 
 # Constraints and taps of every level against its synthesized netlist
-signoff-early: synth eco-synth
+signoff-early: synth
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/synth.v
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v
-	signoff run signoff/mcc_top_eco.toml --early $(ECO_DIR)/synth.v --out $(BUILD)/signoff/early-eco
 
-signoff-bench: eco-source
+signoff-bench:
 	signoff run signoff/mcc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench
-	signoff run signoff/mcc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-bench-eco
 
 # =============================================================================
 # Continuous integration
@@ -249,29 +236,27 @@ signoff-bench: eco-source
 
 CI_DIR := $(BUILD)/ci
 
-# Reference model tests
+# Reference model and spare check tests. The ECO scripts' tests run with
+# those scripts, at the commit of the release that used them.
 ci-model:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests/test_mcc_ref.py tests/test_spares.py
 
 # Testbench, design description, coverage and mutants on the RTL; lock and design of
 # the partitions, whose benches are the top's
-ci-function: eco-source
+ci-function:
 	signoff run signoff/mcc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top
-	signoff run signoff/mcc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top-eco
-	$(MAKE) eco-test-first eco-test-first-31 frozen-unchanged frozen-unchanged-bad
 	signoff run signoff/mcc_bank.toml --only lock,design --out $(CI_DIR)/function-bank
 	signoff run signoff/mcc_arb.toml --only lock,design --out $(CI_DIR)/function-arb
 
 # The bank through placement, its floorplan and scan checks, the four-state
 # reset simulation, each with its bad case, and the constraints of every level
-ci-flow: place-bank synth-arb synth-top eco-synth
+ci-flow: place-bank synth-arb synth-top
 	$(MAKE) check-floorplan-bank check-floorplan-bad check-spares-bank check-spares-bad
 	$(MAKE) check-utilization check-utilization-bad
 	$(MAKE) check-scan-bank check-scan-bad check-reset-xprop check-reset-xprop-bad
 	signoff run signoff/mcc_bank.toml --early $(BUILD)/mcc_bank/3_place.odb --out $(CI_DIR)/early-bank
 	signoff run signoff/mcc_arb.toml --early $(BUILD)/mcc_arb/synth.v --out $(CI_DIR)/early-arb
 	signoff run signoff/mcc_top.toml --early $(BUILD)/mcc_top/synth.v --out $(CI_DIR)/early-top
-	signoff run signoff/mcc_top_eco.toml --early $(ECO_DIR)/synth.v --out $(CI_DIR)/early-top-eco
 
 ci: ci-model ci-function ci-flow
 
@@ -280,8 +265,8 @@ ci: ci-model ci-function ci-flow
 # =============================================================================
 
 # The README's picture, drawn from the routed top by flow/layout_image.tcl
-doc/images/mcc_top_routed.png: $(ECO_DIR)/final.odb flow/layout_image.tcl
-	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+doc/images/mcc_top_routed.png: $(BUILD)/mcc_top/final.odb flow/layout_image.tcl
+	BUILD_DIR=$(BUILD)/mcc_top IMAGE_STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -exit flow/layout_image.tcl > $(BUILD)/doc_image.log 2>&1
 
 # The bank's placement, drawn for the specification

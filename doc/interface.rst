@@ -172,7 +172,7 @@ an access to them takes a few ``pclk`` cycles through the bridge.
 =========  ==================  ======  ======  ============  ==========================================================
 Address    Name                Access  Domain  Reset         Fields
 =========  ==================  ======  ======  ============  ==========================================================
-0x000      ``ID``              RO      pclk    0x4D43_4302   [31:8] 0x4D4343 (``MCC``), [7:0] layout revision
+0x000      ``ID``              RO      pclk    0x4D43_4303   [31:8] 0x4D4343 (``MCC``), [7:0] layout revision
 0x004      ``STATUS``          RO      core    0x0000_0000   [0] ``RELEASE_BUSY``, [1] ``FILL_ERROR``
 0x008      ``CONTROL``         RW      core    0x0000_0102   [3:0] ``MARGIN``, [8] ``CHROMA_VSUB``
 0x00C      ``PITCH``           RW      core    0x0000_0000   [23:5] line-row pitch in bytes, [4:0] read 0
@@ -206,7 +206,7 @@ the write until the release has ended. A write to ``RELEASE`` while
 ``RELEASE_BUSY`` is high ends with ``pslverr`` and has no effect.
 
 The upper bits of ``ID`` identify the design, and its layout revision is
-0x01 in releases up to 3.0 and 0x02 in release 3.1.
+0x01 in releases up to 3.0, 0x02 in release 3.1 and 0x03 in release 4.0.
 
 ``FILL_ERROR`` is set by an error response, whether ``rresp`` or ``rlast``
 marks it (section 2.4), and ``ERROR_LINE`` then holds that read's line,
@@ -303,9 +303,13 @@ every line cached before it misses afterwards. ``req_ready`` and the progress
 ``rst_n`` rises. A request offered in the first cycle in which ``req_ready``
 is high is accepted.
 
-APB accesses to core registers end with ``pslverr`` while the core is in
-reset, as seen through a synchronizer in ``pclk``. The APB slave and ``ID``
-are not affected.
+An APB access to a core register during a core reset ends at once with
+``pslverr`` and has no effect. The APB slave refuses the access while a
+synchronizer in ``pclk`` shows the core in reset. An access already passed
+to the core ends on the core's answer, which the core also gives during
+its reset. An access that meets a short pulse on ``rst_n`` thus ends either
+with ``pslverr`` and no effect, or without ``pslverr`` and performed after
+the reset. The APB slave and ``ID`` are not affected.
 
 The reset synchronizer holds every core register in reset for at least two
 rising edges of ``clk``, however short the pulse on ``rst_n``. Whether a

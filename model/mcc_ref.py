@@ -167,8 +167,8 @@ class MemoryImage:
 # Registers
 # =============================================================================
 
-# The low byte is the layout revision: 0x01 up to release 3.0, 0x02 from 3.1
-ID_VALUE = 0x4D43_4302
+# The low byte is the layout revision (interface specification, section 4)
+ID_VALUE = 0x4D43_4303
 
 ADDRESS_ID = 0x000
 ADDRESS_STATUS = 0x004

@@ -202,15 +202,15 @@ def test_fetch_before_control_write_waits_for_reset_margin(kind, plane, line_y, 
 
 def test_id_reads_layout_revision():
     cache = Cache()
-    assert ref.ID_VALUE == 0x4D43_4302
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert ref.ID_VALUE == 0x4D43_4303
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4303, False)
     assert not cache.apb_write(ref.ADDRESS_ID, 0xFFFF_FFFF)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4303, False)
     cache.set_core_reset(True)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4303, False)
     cache.set_core_reset(False)
     cache.apb_reset()
-    assert cache.apb_read(ref.ADDRESS_ID)[0] & 0xFF == 0x02
+    assert cache.apb_read(ref.ADDRESS_ID)[0] & 0xFF == 0x03
 
 
 def test_apb_reset_alone_keeps_written_control():
@@ -260,7 +260,7 @@ def test_register_masks_and_map():
     assert cache.apb_read(ref.ADDRESS_PLANE_OFFSET[1]) == (0xFFFF_FFE0, False)
     assert not cache.apb_write(ref.ADDRESS_SLOT_BASE + 4, 0xFFFF_FFFF)
     assert cache.apb_read(ref.ADDRESS_SLOT_BASE + 4) == (0xFF, False)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4303, False)
     assert cache.apb_read(ref.ADDRESS_RELEASE) == (0, False)
     assert cache.apb_read(0x028)[1]
     assert cache.apb_write(0x180, 1)
@@ -650,7 +650,7 @@ def test_core_reset_clears_tags_registers_and_requests():
     cache.set_core_reset(True)
     assert cache.apb_read(ref.ADDRESS_CONTROL) == (0, True)
     assert cache.apb_write(ref.ADDRESS_PITCH, 0x40)
-    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4302, False)
+    assert cache.apb_read(ref.ADDRESS_ID) == (0x4D43_4303, False)
     assert not cache.can_accept(0)
     cache.set_core_reset(False)
 

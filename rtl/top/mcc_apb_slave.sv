@@ -26,8 +26,8 @@ module mcc_apb_slave (
     input  logic        core_running
 );
 
-    // Low byte: the layout revision, 0x02 for release 3.1's metal-only ECO
-    localparam logic [31:0] ID_VALUE = 32'h4D43_4302;
+    // Low byte: the layout revision
+    localparam logic [31:0] ID_VALUE = 32'h4D43_4303;
 
     // =========================================================================
     // Synchronizers
@@ -67,7 +67,11 @@ module mcc_apb_slave (
     logic launch;
 
     // An access is started in any selected cycle while idle, so that one
-    // whose setup phase fell inside an APB reset is still served.
+    // whose setup phase fell inside an APB reset is still served. While the
+    // synchronized status shows the core in reset, an access is refused with
+    // pslverr and never launched, so it has no effect. A launched access
+    // ends only on the core's acknowledge, which carries its outcome: the
+    // core answers during its reset too, at once and with an error.
     assign start  = psel && !pready && !bridge_req && !launch_wait_q;
     assign launch = (start && core_access || launch_wait_q) && core_running_sync && !ack_sync;
 
@@ -104,11 +108,6 @@ module mcc_apb_slave (
                 bridge_req <= 1'b0;
                 pready     <= 1'b1;
                 pslverr    <= bridge_error;
-            end
-            if (bridge_req && !ack_sync && !core_running_sync) begin
-                bridge_req <= 1'b0;
-                pready     <= 1'b1;
-                pslverr    <= 1'b1;
             end
         end
     end

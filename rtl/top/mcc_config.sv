@@ -57,16 +57,20 @@ module mcc_config (
         .q   (req_sync)
     );
 
-    // The previous value resets to 1, so a request held high across a core
-    // reset is not taken as new. It is answered with an error instead, which
-    // ends an access that the APB side may not have seen the reset abort.
+    // The core answers every request, during its reset too, and the APB
+    // side ends a launched access only on that answer, so both sides agree
+    // on its outcome at any clock ratio. A request seen during a core reset
+    // is acknowledged at once with an error and has no effect. The previous
+    // value resets to 1, so a request that is high when the reset ends, or
+    // rises at its first edge, is not taken as new: it keeps the answer it
+    // had in the reset or is answered with an error, with no effect.
     assign request_start = req_sync && !req_previous_q;
     assign stale_start   = req_sync && req_previous_q && !req_taken_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_previous_q <= 1'b1;
-            req_taken_q    <= 1'b0;
+            req_taken_q    <= req_sync;
         end else begin
             req_previous_q <= req_sync;
             req_taken_q    <= req_sync && (req_taken_q || request_start || stale_start);
@@ -235,16 +239,23 @@ module mcc_config (
         endcase
     end
 
+    // The acknowledge follows the request during a core reset. The error
+    // changes only while the acknowledge is low, so the APB side reads it
+    // stable: an access acknowledged before the reset keeps its outcome.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            bridge_ack <= 1'b0;
+            bridge_ack <= req_sync;
         end else begin
             bridge_ack <= req_sync && (bridge_ack || command_valid_q || stale_start);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (stale_start) begin
+        if (!rst_n) begin
+            if (!bridge_ack) begin
+                bridge_error <= 1'b1;
+            end
+        end else if (stale_start) begin
             bridge_error <= 1'b1;
         end else if (command_valid_q) begin
             bridge_error <= command_write_q && release_rejected;
