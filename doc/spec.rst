@@ -783,6 +783,14 @@ Test                    What it shows                                           
                         in the cycle in which ``rst_n`` rises, with the first two
                         held off and then taken at the first edge with ready high,
                         and the APB write refused or landed whole
+``core_reset_cut``      APB writes of ``CONTROL``, ``RELEASE`` and an address         ``+test=core_reset_cut``
+                        register cut by ``rst_n`` pulses of 0.1 to 5 ns that start
+                        in the setup phase, at 27 points about a third of a ``clk``
+                        period apart and at the point that makes them rise as it
+                        ends, each ended within 8 access cycles with ``pslverr`` and
+                        no effect or with the write done, and a reset longer than
+                        the access, which ends it with ``pslverr`` while ``rst_n``
+                        is low
 ``apb_reset``           ``presetn`` alone under pipe traffic, cutting APB writes at   ``+test=apb_reset``
                         each of eight edges, and an APB access in the first cycle
                         after it rises
