@@ -122,9 +122,12 @@ The seventeen findings of the plan review are listed below.
 |       | read old data.                       |          | 2.3 Progress ports).                     | block                            |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-16 | An APB access to a core register     | minor    | The access ends at once with ``pslverr`` | ``+test=core_reset`` (APB        |
-|       | during a core reset held ``pready``  |          | and no effect, from the core reset       | accesses during the reset)       |
-|       | low for the whole reset.             |          | status synchronized into ``pclk``        |                                  |
-|       |                                      |          | (interface 5.1 Core reset alone).        |                                  |
+|       | during a core reset held ``pready``  |          | and no effect. The APB slave refuses it  | accesses during the reset),      |
+|       | low for the whole reset.             |          | while the core reset status synchronized | ``+test=core_reset_cut`` (writes |
+|       |                                      |          | into ``pclk`` is low, and a launched     | cut by short pulses)             |
+|       |                                      |          | access ends on the core's answer, which  |                                  |
+|       |                                      |          | the core also gives in reset (interface  |                                  |
+|       |                                      |          | 5.1 Core reset alone).                   |                                  |
 +-------+--------------------------------------+----------+------------------------------------------+----------------------------------+
 | DR-17 | Synchronous-reset registers kept     | minor    | The synchronizer output forces the       | ``+test=core_reset`` (check in   |
 |       | ``req_ready`` and ``axi_arvalid``    |          | handshake outputs low in the cycle in    | the cycle of assertion),         |

@@ -941,10 +941,10 @@ for the fill bus and in the ``ID`` constant of the APB slave. The
 Release 3.1 is a metal-only ECO on the routed top of release 3.0. The
 changed logic uses the top's spare cells (section 10.3), and only the
 wiring changes. The base layers, the placement of every cell and both
-partitions are those of release 3.0. The RTL, bench, layout scripts and
-constraints of release 3.0 stay as they are, so that make rebuilds its
-database. The source changes are patches in ``eco/``, which make applies
-to a copy of the sources.
+partitions are those of release 3.0. At its commit the RTL, bench, layout
+scripts and constraints of release 3.0 stay as they are, so that make
+rebuilds its database, and the source changes are patches in ``eco/``,
+which make applies to a copy of the sources.
 
 The patch takes 16 spares: five gates of group 10 for the two ``ID`` bits,
 a NAND2 and a NOR2 of group 35 for the error flag's new input
@@ -956,3 +956,29 @@ changed nets are routed on M2 to M5, the fewest layers that reach the M5
 pin of ``axi_rlast``; the masks of M1 to M5 and V1 to V4 change, and V5,
 M6 to M9 and the base layers stay release 3.0's (run record E1 to E5, R29
 and R30).
+
+13.5 Release 4.0
+----------------
+
+Release 4.0 changes how an APB access that meets a core reset ends, as
+listed below. It is a new layout of the top from the RTL and the bench,
+which now hold release 3.1's changes. The partitions keep the layout of
+release 3.0, built again by the same stages.
+
+===================================  =====================================================================  ====================
+Item                                 Release 3.1                                                            Release 4.0
+===================================  =====================================================================  ====================
+An access launched to the core ends  on the core's answer, or with ``pslverr`` when the reset status falls  on the core's answer
+``ID`` reset value                   0x4D43_4302                                                            0x4D43_4303
+===================================  =====================================================================  ====================
+
+The APB slave sees the core's reset status through a two-stage
+synchronizer in ``pclk``, which lags the core by up to two ``pclk``
+periods. After a pulse on ``rst_n`` shorter than that lag, the slave could
+launch a request that the core, already out of reset, performed, and then
+end the access with ``pslverr`` on the late status. Now the core answers
+every request, during its reset too (section 3.2), and the slave ends a
+launched access only on that answer. An access that the slave refuses
+before launch still ends at once. The test ``core_reset_cut`` (section 12)
+covers the change and fails on the RTL of release 3.1. The layout
+revision in ``ID`` becomes 0x03.
