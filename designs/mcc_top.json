@@ -22,8 +22,7 @@
       "+test=watermark",
       "+test=release",
       "+test=axi_error,rlast_error",
-      "+test=core_reset,core_reset_traffic,core_reset_first",
-      "+test=core_reset_cut",
+      "+test=core_reset,core_reset_traffic,core_reset_first,core_reset_cut",
       "+test=apb_reset",
       "+test=registers,control_reset,id_revision",
       "+test=victim",

@@ -784,16 +784,16 @@ Test                    What it shows                                           
                         ``ERROR_LINE``, ``ERROR_CLEAR`` and what the waiting
                         pipes receive; a beat with ``rlast`` 1 and OKAY in the
                         same run, installed and hit afterwards
-``core_reset``          ``rst_n`` alone with misses outstanding and a read waiting    ``+test=core_reset,core_reset_traffic,core_reset_first``
+``core_reset``          ``rst_n`` alone with misses outstanding and a read waiting    ``+test=core_reset,core_reset_traffic,core_reset_first,core_reset_cut``
                         for ``arready``, APB accesses during it, registers back at
                         their reset values and writes cut by it
-``core_reset_traffic``  ``rst_n`` alone four times while every pipe goes on offering  ``+test=core_reset,core_reset_traffic,core_reset_first``
+``core_reset_traffic``  ``rst_n`` alone four times while every pipe goes on offering  ``+test=core_reset,core_reset_traffic,core_reset_first,core_reset_cut``
                         requests through the reset and the tag clear
-``core_reset_first``    a request, a progress write and an APB write first offered    ``+test=core_reset,core_reset_traffic,core_reset_first``
+``core_reset_first``    a request, a progress write and an APB write first offered    ``+test=core_reset,core_reset_traffic,core_reset_first,core_reset_cut``
                         in the cycle in which ``rst_n`` rises, with the first two
                         held off and then taken at the first edge with ready high,
                         and the APB write refused or landed whole
-``core_reset_cut``      APB writes of ``CONTROL``, ``RELEASE`` and an address         ``+test=core_reset_cut``
+``core_reset_cut``      APB writes of ``CONTROL``, ``RELEASE`` and an address         ``+test=core_reset,core_reset_traffic,core_reset_first,core_reset_cut``
                         register cut by ``rst_n`` pulses of 0.1 to 5 ns that start
                         in the setup phase, at 27 points about a third of a ``clk``
                         period apart and at the point that makes them rise as it
