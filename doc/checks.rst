@@ -10,8 +10,8 @@ checks of the project cover what it does not measure: the scan chains, the
 state of the outputs after reset, the clock insertion delay across both
 levels, and flat timing of the top with its partitions. Each is a make
 target in ``flow/checks.mk`` and writes its results under
-``build/checks``. The functional ECO of release 1.2 adds the checks of
-section 8, and section 9 covers the spare cells.
+``build/checks``. Section 8 covers the release checks and those of the
+functional ECOs, and section 9 the spare cells.
 
 The checks are listed below.
 
@@ -387,11 +387,14 @@ clock and flat timing checks take every level's views from it.
 8 Functional ECO and release checks
 ===================================
 
-Release 1.2 was a functional ECO on the routed top of release 1.1
-(Tarnow-MCC specification, section 13.1), and release 2.0 took its change
-into the RTL. The ECO targets stay for the next ECO, which names its start
-release as ``ECO_RELEASE=COMMIT``. They are in ``flow/eco_func.mk`` and
-the ``Makefile``; each fails on a missing input, a tool error or an
+Release 1.2 was a functional ECO on the routed top of release 1.1, and
+release 3.1 a metal-only ECO on that of release 3.0 (Tarnow-MCC
+specification, sections 13.1 and 13.4); releases 2.0 and 4.0 took their
+changes into the RTL. The ECO targets are in ``flow/eco_func.mk``, which
+the ``Makefile`` of release 4.0 does not include. They stay in the tree
+and run at commit ``e30d1a0``, where the next ECO names its start release
+as ``ECO_RELEASE=COMMIT``. ``cell-counts`` and ``drc-draws`` are targets
+of this checkout. Each fails on a missing input, a tool error or an
 unparsed line.
 
 +----------------------------+----------------------------------------------+------------------------------------------+
@@ -462,10 +465,10 @@ Each of these is seen to fail on a bad input:
 +----------------------------+----------------------------------------------+------------------------------------------+
 | Where                      | Bad input                                    | Expected failure                         |
 +============================+==============================================+==========================================+
-| ``eco-test-first`` (CI)    | release 1.1's RTL                            | ``BENCH FAIL CONTROL reads 0x00000100``  |
+| ``eco-test-first``         | release 1.1's RTL                            | ``BENCH FAIL CONTROL reads 0x00000100``  |
 +----------------------------+----------------------------------------------+------------------------------------------+
 | ``tests/test_eco_scripts`` | a routed netlist of ``tests/cases/eco`` in   | the routed netlist differs from the      |
-| (CI)                       | which a second register reads its input      | release synthesis at ``r1``              |
+| (at ``e30d1a0``)           | which a second register reads its input      | release synthesis at ``r1``              |
 |                            | inverted                                     |                                          |
 |                            +----------------------------------------------+------------------------------------------+
 |                            | a final DEF with a start cell moved by one   | ``cell r1 moved``                        |

@@ -323,32 +323,18 @@ the macro.
 9 Status
 ========
 
-Release 3.0 is commit ``284198f``. Its ``make signoff`` ran from a clean
-checkout and an empty build folder with the release bars at every level
-(run R28) and gave SIGNOFF PASS for ``mcc_bank``, ``mcc_arb`` and
-``mcc_top``. Release 3.0 keeps release 2.0's RTL and bench and differs
-from release 2.0 (commit ``3707caf``) in four ways. The arbiter's outline
-is narrower (118.260 x 38.880 um, was 121.608; its pin order kept and its
-pins spread again), so that its utilization at floorplan is the
-specification's 58%; the arbiter stands at (153.216, 4.416) um, 1.728 um
-further east, and its feed points of section 4 moved with it. The spare
-groups are more (section 10). The top's clock regions and trunks follow
-the arbiter's edges. The top's timing ECO repairs hold to a 5 ps margin.
-The macro's outline, pins, clock structure and constraints did not
-change, so sections 3, 5 and 6 hold as they were. The budgets of section 7
-are unchanged, but their reference register moved with the new layout: the
-flat timing check of R28 refers the ``clk`` budgets to registers at 473.7
-ps after the pin at SS (``pipe3_rsp_data[130]_reg``) and 283.2 ps at FF
-(``pipe2_rsp_data[114]_reg``), against 469.2 and 278.3 ps in section 7,
-and the ``pclk`` budgets to 92.3 and 54.1 ps, against 91.7 and 54.1 ps.
-The flat clock check reads 513.8 ps of insertion and 81.2 ps of skew at SS
-and 311.5 ps and 63.1 ps at FF (R28), within the limits of section 5. The
-top's static IR drop reads 1.06% (an estimate, as in section 4). Every bus
-meets its budget across both levels in both modes, with the flat timing of
-each bus given in the Tarnow-MCC bus plan, section 9.1. The hand-off views
-of section 2 were built by R28 from its final databases. The scan chain
-lengths of section 6 are unchanged (R28), as the spare flip-flops are in no
-chain.
+Release 3.1 (commit ``e30d1a0``) is the signed-off release, and the
+figures of this document are its own or release 3.0's, whose layout it
+keeps apart from its metal-only ECO. Release 4.0 (sources at commit
+``cb0a895``) changes the APB bridge, whose launched accesses now end only
+on the core's answer (interface specification, section 5.1), and ``ID``
+(0x4D43_4303), and lays out the top again. It is not signed off: in its
+run R31 the partitions and the new top passed the sign-off command with
+the release bars, and the scan, reset, flat clock and spare checks passed,
+but the flat timing check misses hold at FF on the return lanes W0 and W1
+from ``u_bank0`` (-0.0124 ns), and its hand-off views were not built. Its
+macro outline, pins, clock structure, constraints and port budgets are
+release 3.1's.
 
 10 Spare cells
 ==============
@@ -397,13 +383,8 @@ A spare taken into use is no longer spare. The ECO's run lists it and
 takes it out of ``spares.txt``. The sign-off's ``frozen`` check of a
 metal-only ECO keeps the base layers and every cell in place.
 
-Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups 10,
-12 and 35; ``eco_spares.json`` and ``eco_spares.rpt`` of the ECO's build
-folder), so the hand-off of run R29 lists 584 spares and the
-200 tie cells. Nine of them serve as delay gates for the error register's
-hold, a gate with its inputs joined and the others on its tie net. The
-tie cell ``spare_g35_tie2`` ties nothing after the ECO, and
-``spare_g35_tie3`` ties only inputs of used spares; both stay in place.
-The partitions' spares are all unused. The ECO's nets are routed on M2 to
-M5; a later ECO on release 3.1 starts from its routed top, with the
-wiring near the changed nets as release 3.1 left it.
+Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups
+10, 12 and 35), so its hand-off lists 584 spares and the 200 tie cells
+(run R29); nine of them serve as delay gates for the error register's
+hold. The partitions' spares are all unused. Release 4.0's new top has
+its 600 spares and 200 tie cells unused (run R31).

@@ -125,4 +125,15 @@ R30   mcc_arb   release 3.1: release run       +0.0090   0         +0.0083    0 
 R30   mcc_bank  release 3.1: release run       +0.0018   0         +0.0079    0         0     3,381       eco_release_3_1.rst
 R30   mcc_top   release 3.1: release run       +0.0199   0         +0.0073    0         0     3,303       eco_release_3_1.rst
 R30   levels    release 3.1: flat timing       +0.0199   \-        +0.0030    \-        \-    \-          eco_release_3_1.rst
+R31   mcc_arb   4.0 run: sign-off              +0.0090   0         +0.0083    0         0     2,827       r31_release_4_0.rst
+R31   mcc_bank  4.0 run: sign-off              +0.0018   0         +0.0079    0         0     3,381       r31_release_4_0.rst
+R31   mcc_top   4.0 run: placement             +0.0188   0         \-         \-        \-    \-          r31_release_4_0.rst
+R31   mcc_top   4.0 run: clock tree            +0.0301   0         +0.0077    \-        \-    \-          r31_release_4_0.rst
+R31   mcc_top   4.0 run: global route          +0.0124   0         +0.0078    0         \-    \-          r31_release_4_0.rst
+R31   mcc_top   4.0 run: detailed route        \-        \-        \-         0         0     \-          r31_release_4_0.rst
+R31   mcc_top   4.0 run: timing ECO, 2 rounds  +0.0107   0         +0.0144    \-        0     \-          r31_release_4_0.rst
+R31   mcc_top   4.0 run: sign-off              +0.0107   0         +0.0076    0         0     3,294       r31_release_4_0.rst
+R31   levels    4.0 run: flat timing, by hand  +0.0107   \-        -0.0124    \-        \-    \-          r31_release_4_0.rst
+R32   mcc_bank  4.0 clean run: global route    -0.0059   0         +0.0091    0         \-    \-          r31_release_4_0.rst
+R32   mcc_arb   4.0 clean run: global route    +0.0101   0         +0.0092    0         \-    \-          r31_release_4_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

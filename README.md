@@ -8,80 +8,81 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 3.1's metal-only ECO (run R29, on release 3.0's layout built again by the same stages): the four banks in the middle row, the narrower arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 4.0 (run R31): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 3.1** is commit `e30d1a0`, signed off at every level in its
-clean release run R30; the commits after it change `runs/signoff.csv`, the
-records and the documents only. It is a metal-only ECO on release 3.0's
-routed top, with the spare cells that release 3.0 placed (interface
-specification, sections 2.4 and 3; Tarnow-MCC specification, section
-13.4):
+**Release 4.0 is not signed off**; release 3.1 (below) stays the
+signed-off release, at its commit. Release 4.0's sources are complete at
+`cb0a895`. Its release run R31 gave SIGNOFF PASS with the release bars
+for both partitions and SIGNOFF PASS for the new top, but the project's
+flat timing check across both levels misses hold at FF by 12.4 ps on two
+return lanes of `u_bank0`, its hand-off views were not built, and no
+clean run from an empty build folder has ended (see below and `Status`).
+It lays out the top again from the RTL, which
+now holds release 3.1's changes, and changes how an APB access that meets
+a core reset ends (interface specification, section 5.1; Tarnow-MCC
+specification, section 13.5):
 
-- an AXI read beat that arrives with `rlast` 0 is taken as an error
-  response, whatever its `rresp`: `FILL_ERROR` and `ERROR_LINE` are set
-  and the line is returned to the requests that waited, not installed;
-- `ID` reads 0x4D43_4302; its low byte is the layout revision (0x02, was
-  0x01).
+- an access that the APB slave has passed to the core ends only on the
+  core's answer, which the core gives during its reset too, at once and
+  with an error; the slave still refuses an access at once while its
+  synchronized copy of the core's reset status is low. An APB write cut by
+  a short pulse on `rst_n` now ends with `pslverr` and no effect, or
+  without `pslverr` and performed, at any clock ratio, where release 3.1
+  could end it with `pslverr` after the core had performed it;
+- `ID` reads 0x4D43_4303; its low byte is the layout revision (0x03).
 
-The sources of release 3.0 stay as they are (`make frozen-unchanged`:
-`rtl/`, `tb/`, the layout scripts and the constraints equal `284198f`);
-the change is the patches of `eco/` (the RTL and the bench's tests
-`rlast_error` and `id_revision`, which fail on release 3.0's RTL and pass
-on the patched one, `make eco-test-first-31`). On the routed top of
-release 3.0, 16 spare cells of groups 10, 12 and 35 are reconnected: 5 for
-the two ID bits, 2 for the error register's new gate and 9 used as delay
-gates for its hold (run record E1 to E5, R29 and R30, section 2). No cell
-is added, removed, moved or resized and no filler changes. Only the 42
-touched nets are routed, in a session of their own in which every other
-net is held with its wiring typed FIXED, so that the detailed router
-neither moves it nor routes next to it without its full rules; the touched
-nets' wiring is then spliced into release 3.0's database, and every other
-net keeps its wiring (`scripts/eco_wires.py`: 29,791 nets held, none
-moved; `scripts/eco_diff.py`: 16 nets added, 26 rerouted, none other).
-The GDS differs from release 3.0's on M1 to M5 and V1 to V4 alone (M2
-8.01 um2, M3 6.89, M4 0.73, V2 0.24, V1 0.046, M5 0.039, V3 0.029, M1
-0.005, V4 0.003 um2 of XOR, R29); the base layers, V5 and M6 to M9 are
-identical (`make gds-layer-diff`).
+The bench's test `core_reset_cut` sweeps 507 writes of `CONTROL`,
+`RELEASE` and an address register cut by pulses of 0.1 to 5 ns: on the RTL
+of release 3.1 112 of them end with an outcome that the core disagrees
+with, on release 4.0's none. The partitions keep release 3.0's layout,
+built again by the same stages; the top is synthesized, placed, routed
+and repaired by release 3.0's scripts, unchanged, and its 600 spare cells
+are all unused.
 
-Its `make -j3 signoff SIGNOFF_FLAGS=--release` ran once from a clean
-checkout and an empty build folder, with the locked limits beside it (run
-R30, 2026-12-24, 03:18 to 07:06 UTC, 3 h 48 min, exit status 0): release
-3.0's databases built again by the same stages, with R28's figures at
-every stage, the ECO, the full sign-off of every level with the release
-bars, the project's checks, the hand-off views and the flat timing check.
-It gave SIGNOFF PASS for `mcc_bank`, `mcc_arb` and the ECO's top
-(`signoff/mcc_top_eco.toml`: 31 passed; `routing` 0 violations, `drc` 0
-violations, `frozen` 15 of 15 with `cells_added`, `cells_removed`,
-`cells_resized` and `cells_moved` 0 and `nets_rerouted` 42, `equiv`
-against the patched RTL's synthesis), with setup +0.0199 ns and hold
-+0.0073 ns at the top (release 3.0: +0.0203, +0.0076). The changed paths
-meet the top's margins at every corner in both modes: `axi_rlast` to
-`fill_err_reg` +0.1778 ns of setup at SS against the AXI budget and
-+0.0247 ns of hold at FF; the `prdata` bits +0.82 ns and +0.08 ns or more.
-The flat checks pass on the ECO's views: the clock (at most 513.8 ps,
-skew 81.6 ps at SS) and every bus, the AXI bus with `rlast` among them,
-in both modes (whole design +0.0199 ns of setup at SS and +0.0030 ns of
-hold at FF; AXI inputs +0.0647 and +0.0204 ns). R30's layout equals that
-of R29, the same make of the commit before (`0f96be4`), whose last step
-stopped on an error of the flat timing script that `e30d1a0` corrects;
-the top's `--record` run and three `drc` draws were made on R29's build
-(run record E1 to E5, R29 and R30, `runs/eco_release_3_1.rst`).
-`runs/signoff.csv` holds release 3.1's top figures; the partitions' rows
-are release 3.0's, whose layout they keep. The trials E1 to E5 before it
-held the nets near the touched ones as special wiring, to which the
-detailed router keeps no corner spacing (E4's sign-off failed on six
-corner-to-corner spacing violations).
+R31 (run record R31 and R32, `runs/r31_release_4_0.rst`) is `make -j3
+signoff SIGNOFF_FLAGS=--release` in a build folder that began empty, in
+which the partitions were built first by the same stages (their stage
+reports give release 3.0's figures at every stage); it ran from 17:43 to
+22:50 UTC on 2026-12-24 (exit status 2), with the checkout at `c82a742` and, from 19:50,
+before the top's sign-off read it, at `cb0a895`, which moves the new test
+into an existing bench run (the sign-off allows 12 runs). It gave SIGNOFF
+PASS for `mcc_bank` (29 passed), `mcc_arb` (28) and `mcc_top` (30 passed),
+with the top's setup slack +0.0107 ns and hold slack +0.0076 ns
+(release 3.1: +0.0199, +0.0073). The top's timing ECO took two rounds,
+the second for one slew miss that the first left. The scan shift through
+every chain, the four-state reset simulation, the flat clock check (at
+most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF) and the spare
+check passed on the new top, each with its bad case. The flat timing
+check on the sign-off's outputs, run by hand in R31's build after the
+make had stopped (below), passes in both modes at SS (whole design
++0.0107 ns of setup) and fails at FF: the return lanes W0 and W1 from
+`u_bank0` to the top's `pipe0_rsp_data` and `pipe1_rsp_data` registers
+miss hold by 10.4 and 12.4 ps (`u_bank0/line_q[29]_reg` to
+`pipe0_rsp_data[29]_reg`), where the top's own sign-off, on the
+partitions' timing views, reads +0.0076 ns of hold. The top's timing
+ECO repairs to its margin on those views, so a flat-aware margin on these
+lanes is the likely repair; it is not yet made (`signoff/pending`). The
+`record` check passed against release 3.1's top figures in
+`runs/signoff.csv`.
 
-Release 3.0 stays buildable from its commit: `git checkout 284198f`, then
-`make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder with
-the locked limits beside the checkout (2 h 14 min in R28). In this
-checkout `make -j3 signoff` builds release 3.0's databases by the same
-stages as the start of the ECO and signs off the ECO's top
-(`signoff/mcc_top_eco.toml`); release 3.0's top is not signed off again.
+The bench run list changed after the top's synthesis had hashed it, so
+the sub-makes of the project's checks began the top's layout again from
+its synthesis (which gave a netlist byte-equal to CI's of `cb0a895`); the
+layout stages were stopped, and the checks that need them did not run:
+the hand-off views, the floorplan and utilization checks of the new top
+and the cell counts. No clean run from an empty build folder of release
+4.0 has ended (R32 was stopped). These are open.
 
-**Release 3.0** is commit `284198f`, signed off at every level; the
-commits after it add release 3.1's ECO, whose sources leave release 3.0's
-as they are (`make frozen-unchanged`). It is a
+**Release 3.1** is commit `e30d1a0` (run R30): a metal-only ECO on
+release 3.0's routed top, with 16 of its spare cells, which made a read
+beat with `rlast` 0 an error response and set `ID` to 0x4D43_4302, with
+the base layers, placement and partitions of release 3.0 (run record E1
+to E5, R29 and R30). Its makefiles, patches, scripts and their tests stay
+in the tree and run at that commit: `git checkout e30d1a0`, then `make -j3
+signoff SIGNOFF_FLAGS=--release` in an empty build folder with the locked
+limits beside the checkout (3 h 48 min in R30).
+
+**Release 3.0** is commit `284198f`, signed off at every level. It is a
 new layout of every level from release 2.0's RTL and bench, unchanged
 (`rtl/` and `tb/` equal release 2.0's), with the arbiter partition at the
 utilization at floorplan that the requirements give. Against release 2.0
@@ -123,12 +124,16 @@ partition sign-offs and drc draws stand for it, and the top's equals that
 of trial T5 (final DEF, netlist and spare list). Release 3.0's
 figures in `runs/signoff.csv` came from `--record` runs: the top's on
 R28's build, the partitions' on R24's, whose partition layout is the
-same; the top's rows now hold release 3.1's. Before it, the release
+same. Before it, the release
 runs R24, R26 and R27 of the earlier commits `44ed3e3`, `50a8692` and
 `02ff78a` stopped: R24 in the arbiter's `record` check, R26 in the top's
 timing ECO, which lost setup once its hold buffers were routed, and R27
 in the top's placement, when every run on the machine was stopped (run
 record R24 to R28).
+
+Release 3.0 stays buildable from its commit: `git checkout 284198f`, then
+`make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder with
+the locked limits beside the checkout (2 h 14 min in R28).
 
 Release 2.0 (commit `3707caf`, runs R22 and R23) stays buildable from its
 commit: `git checkout 3707caf`, then `make -j3 signoff
@@ -148,9 +153,9 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R28 |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R28 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns) | R30 (release 3.0: R28) |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns | R30 (release 3.0: R28) |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 513.8 ps, skew 81.6 ps at SS; 311.5 ps, 63.4 ps at FF (pass; release 3.0: skew 81.2 and 63.1 ps) | R30, `check-clock-levels` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns); release 4.0's new top +0.0107 ns, flat check +0.0107 ns | R30 (release 3.0: R28; release 4.0: R31) |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns; release 4.0's new top +0.0076 ns at its sign-off, but the flat check misses by 12.4 ps on lanes W0 and W1 from `u_bank0` (pending) | R30 (release 3.0: R28; release 4.0: R31) |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF (pass; release 3.1: 513.8 ps, skew 81.6 ps at SS) | R31, `check-clock-levels` |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes; the AXI bus with `rlast` since release 3.1) | R30 |
 | Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0% (release 2.0 and earlier: arbiter 56.4%); spares are placed after the floorplan | `check-utilization`, R28 and CI |
 | Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R28 |
@@ -166,10 +171,11 @@ SRAM models are estimates, as are the top's figures before extraction.
 Closed: the specification, interface specification and review table; the
 Murphi message and cycle models; the Python reference model; the RTL of every
 level at full size; the self-checking testbench (12 runs, all pass, coverage
-99.3% of lines and 98.3% of branches, every uncontended hit held to 14
+99.3% of lines and 98.6% of branches, every uncontended hit held to 14
 cycles and every gated hit to 12 after its progress write, each reset alone
 in mid-traffic and at its first cycle, every control mutant of the
-partitions caught, `control_reset` failing on release 1.1's RTL);
+partitions caught, `control_reset` failing on release 1.1's RTL and
+`core_reset_cut` on release 3.1's);
 constraints by mode; synthesis, floorplan, power grid, scan, spare cells,
 clock trees, routing, timing ECO, GDS and abstracts of every level; the
 sign-off of every level (SIGNOFF PASS with the release bars in R30 for release 3.1, in R28 for release 3.0, and in R22 and R23 for release 2.0); the top's station regions and fill
@@ -179,11 +185,18 @@ check of every bus through every bank position (`make check-clock-levels`,
 spare checks; the hand-off views with the spare lists (`make handoff`);
 the release runs R17, R18, R20, R21, R22, R23, R28 and R30 (`runs/`); the
 arbiter at 58% utilization at floorplan (release 3.0); release 3.1's
-metal-only ECO with its tests, patch, spares, routing session, splice,
-mask layer comparison and changed paths (release 3.1). `signoff/pending`
-holds no row.
+metal-only ECO (at its commit); release 4.0's sources, the APB bridge's
+answer in a core reset with its test.
 
-Nothing of release 3.1 or of the requirements is open. Release 2.0 and earlier missed the
+Open for release 4.0, which is not signed off: the flat timing check's
+hold at FF on the return lanes W0 and W1 from `u_bank0` (-0.0124 ns, the
+row of `signoff/pending`); the hand-off views, the new top's floorplan and
+utilization checks and its cell counts, which R31 did not reach; a clean
+run from an empty build folder (R32 was stopped in the partitions' timing
+ECO to leave the machine to R31, whose partitions were built in the same
+folder by the same stages); a `--record` run of the new top
+(`runs/signoff.csv` keeps release 3.1's top figures); further drc draws
+of the new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
 so earlier versions of this table gave 58.0% where the check had measured
@@ -220,26 +233,18 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29), 91 of the 154 in the columns where the ECO changed the wiring. The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; the flat timing check across both levels reads +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off reads +0.0076 ns. Release 3.0's finish report (`final.rpt`, of the frozen `flow/finish_top.tcl`) times both corners in one session and reads its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` read R28's sign-off figures exactly and are made for the ECO (`make final-report-check`). The hold buffer `hold14332` on a net of the timing ECO's setup guard is not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29); release 4.0's new top has had only its sign-off run's own draw. The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; in release 3.0's layout the flat timing check across both levels read +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off read +0.0076 ns (R28). The finish report (`final.rpt`, of `flow/finish_top.tcl`) times both corners in one session, and in R28 read its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` (`make final-report-check`, run by `make signoff`) time each corner in a session of its own. In release 3.0's top the hold buffer `hold14332` on a net of the timing ECO's setup guard was not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
 group's centre, not along a routed wire. Spare flip-flops are in no scan chain, so
-one taken into use by an ECO is not tested by scan. The ECO's patch matches gates by structure, proves with z3 the registers
-whose cones differ by structure, and checks the patched netlist on random
-words; 27 adder registers of the address lookup stay undecided within z3's
-resource limit (equal on every random word, not patched), and the
-sign-off's `equiv` proof covers them. The ECO's routing session holds every
-untouched net with its wiring typed FIXED and its pins on; the detailed
-router runs over the whole die there (20 min with 8 threads in R29), and
-the splice takes the touched nets' wiring alone (`scripts/eco_wires.py`
-fails if a held net's wiring there is not the release's, or a spliced net
-comes within 0.3 um of a net that the session moved). The encoding to
-FIXED reads each point's mask colour but not a via's, which the Python
-interface does not give; the ASAP7 flow as installed colours nothing.
-Three gates of release 3.0 drive nothing after the
-ECO (`_24611_`, `_24574_`, `hold14245`), and one tie cell ties nothing
-(`spare_g35_tie2`); they stay in place. A build folder restored from
+one taken into use by an ECO is not tested by scan. Release 3.1's ECO scripts and their weaknesses (run record E1 to E5, R29
+and R30) stay with its commit. `core_reset_cut` sets where a pulse falls
+against the `clk` edges only through its 0.36 ns steps and the drift of
+`pclk` against `clk`, moves a pulse edge that would fall within 10 ps of a
+`clk` edge 20 ps later, cuts writes only (no reads and no traffic), sees a
+release only through `RELEASE_BUSY`, and bounds an access by 8 access
+cycles, a figure of the bench's own. A build folder restored from
 another session could rebuild release stages whose inputs are unchanged
 (a make of the ECO's targets on a copy of R28's build began the bank's
 floorplan again; stopped, its outputs byte-equal): the trials ran make with
@@ -249,26 +254,21 @@ floorplan again; stopped, its outputs byte-equal): the trials ran make with
 
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout with its Python module, z3 (the ECO
-patch's proofs; `.ci/run` installs it if missing), GNU make, Python 3 with
-pytest, and rumur for `make model`. ASAP7 is used as installed under `$FLOW_HOME`.
+Verilator, Icarus Verilog, KLayout with its Python module, GNU make,
+Python 3 with pytest, and rumur for `make model`. Release 3.1's ECO
+scripts, at their commit, also need z3. ASAP7 is used as installed under `$FLOW_HOME`.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 16 minutes on this machine alone, under the 20-minute limit; 19 and 27 minutes in this session while release runs shared the machine). It runs
-the reference model's tests and the small cases of the ECO and spare
-scripts, the testbench, coverage and mutants through `signoff`,
-`control_reset` on release 1.1's RTL taken from the history (where it must
-fail), release 3.1's patched bench with its coverage and mutants, its new
-tests on release 3.0's RTL (where they must fail) and on the patched RTL,
-the frozen-design check and its bad inputs, the bank through
+The test command is `make ci` (run by `.ci/run`; 12 min 37 s for `cb0a895` on a clean clone beside a layout run, under the 20-minute limit). It runs
+the reference model's tests and the small cases of the spare check, the
+testbench, coverage and mutants through `signoff`, the bank through
 placement with its floorplan, scan shift and spare checks, both
 partitions' utilization at floorplan with its bad input, the four-state
 reset simulation, the floorplan, scan, spare and reset checks on their bad
 inputs, and the early sign-off of every level. The bad cases of the clock
 and flat timing checks need the routed levels and run in `make signoff`
-(`check-bad`), not in CI. `eco-test-first` reads release 1.1's commit from
-the repository's history, so a checkout needs that history.
+(`check-bad`), not in CI.
 
 | Command | Result |
 |---|---|
@@ -278,7 +278,7 @@ the repository's history, so a checkout needs that history.
 | `make abstract-bank`, `abstract-arb` | LEF and one Liberty view per corner, each in its own session |
 | `make final-top` | the top on the routed partitions' views, to GDS |
 | `make handoff` | the macro's GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and spare lists |
-| `make -j3 signoff` | every level to GDS, release 3.1's ECO, the full sign-off of each level, the project's checks and the hand-off views (2 h 35 min in R29 alone on the machine, 3 h 48 min in R30 beside other runs); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
+| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28 for release 3.0; R31 of release 4.0 ran 5 h 07 min beside other runs and stopped after its sign-off runs); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
 | `make signoff-release` | `signoff run --release` at every level, each in its own folder |
 | `make drc-draws` | three further `--seed` draws of the sign-off's layout rules check at each level, and the windows read |
 | `make cell-counts` | each level's cells by kind at placement and in the final database, spares apart, and the SLVT share |
@@ -289,10 +289,7 @@ the repository's history, so a checkout needs that history.
 | `make check-utilization` | each partition's utilization at floorplan on its floorplan database (with `check-utilization-bad`, in CI) |
 | `make spare-reach` | what a metal-only ECO's added wire costs at SS against each level's endpoint slack, from which the spare reach is set |
 | `make check-bad` | each project check on its bad input |
-| `make final-eco` | release 3.1's metal-only ECO on release 3.0's routed top (`flow/eco_func.mk`): the patched sources, their synthesis, the logic patch, its spare cells, the routing session and splice, the final views, GDS and the strict diff against release 3.0 (`ECO_RELEASE` defaults to `284198f`) |
-| `make gds-layer-diff` | the mask layers that differ between release 3.0's GDS and the ECO's (`gds-layer-diff-bad` moves one cell and must fail) |
-| `make final-report-check changed-paths-check` | the ECO's top timed one corner per session in both modes, and its changed paths against the top's margins (each with its `-bad` case) |
-| `make eco-test-first-31` | the bench's new tests on release 3.0's RTL, where they must fail, and on the patched RTL |
+| `make final-report-check FINAL_REPORT_DIR=build/mcc_top CHANGED_PATHS=` | the top timed one corner per session in both modes (with `final-report-check-bad`) |
 
 Each layout stage reruns when the content of its inputs changes, and the
 detailed router's and the ECO's thread count is part of its inputs. It is
@@ -306,11 +303,15 @@ outside the root with `-D build=PATH` lists no layout among the inputs of
 its report, and the top's `levels` check then finds no run of a
 partition's own that judged the GDS it reads.
 
-Release 3.0's top is signed off by `signoff/mcc_top.toml`, release 3.1's
-ECO top by `signoff/mcc_top_eco.toml` (its `[frozen]` keeps the base
-layers, placement, clock tree, ports, pins, pin order and outline of
-release 3.0's final database, with no exception, and the layers V5 to M9);
-both read the locked limits and `signoff/mcc_top.common.toml`.
+The top is signed off by `signoff/mcc_top.toml`. Release 3.1's
+metal-only ECO, its top signed off by `signoff/mcc_top_eco.toml` with a
+`[frozen]` table, is not part of this checkout's build or CI. Its
+makefiles (`flow/eco_func.mk`, `flow/eco_test_first.mk`,
+`flow/gds_diff.mk`), patches (`eco/`), scripts (`flow/eco_*`,
+`scripts/eco_*.py`, `scripts/gds_layer_diff.py`) and their tests
+(`tests/test_eco_*.py`, `tests/test_gds_layer_diff.py`) stay in the tree
+and run at commit `e30d1a0`, where the Makefile includes them; the
+patches are part of `rtl/` and `tb/` since release 4.0.
 
 Documents: `doc/spec.rst` (the specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and behaviour), `doc/design_review.rst`,
