@@ -47,9 +47,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash $(TOP_DIR)/5_1_grt.odb
 # Final views
 # =============================================================================
 
-$(TOP_DIR)/5_2_eco.hash: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_DIR)/5_2_eco.hash: $(TOP_DIR)/5_route.odb $(HOLD_LIBS) FORCE
 	$(call write_hash,$(TOP_DIR)/5_route.odb $(BACKEND_TOP_COMMON) flow/eco_top.tcl flow/eco_top_session.tcl flow/extract.tcl \
-		$(SDC_PLACE_top) $(PARTITION_VIEWS),$(ROUTE_THREADS_mcc_top))
+		$(SDC_PLACE_top) $(PARTITION_VIEWS) $(HOLD_LIBS),$(ROUTE_THREADS_mcc_top))
 
 # An ECO that repairs nothing copies the routed database, with its time
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_2_eco.hash $(TOP_DIR)/5_route.odb

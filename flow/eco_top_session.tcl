@@ -26,7 +26,11 @@ proc in_ns {value} {
 # =============================================================================
 
 # Only the corners of the session are loaded, so that the port budgets
-# refer to the register that sign-off chooses when it times that corner
+# refer to the register that sign-off chooses when it times that corner.
+# A partition's timing view serves max analysis and its hold view min
+# analysis (flow/hold_view.tcl): the timing view's arcs carry the longest
+# path, late-derated, and the top read hold at u_bank0's lanes 20.4 ps
+# above hold at FF in run R31 where flat timing read 12.4 ps short.
 proc load_corners {corners} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -35,7 +39,8 @@ proc load_corners {corners} {
             read_liberty -corner $corner $lib
         }
         foreach partition $::partition_levels {
-            read_liberty -corner $corner $::build_root/$partition/${partition}_$corner.lib
+            read_liberty -corner $corner -max $::build_root/$partition/${partition}_$corner.lib
+            read_liberty -corner $corner -min $::build_root/$partition/${partition}_${corner}_hold.lib
         }
     }
     set ::clock_tree_built 1

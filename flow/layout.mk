@@ -51,6 +51,8 @@ VIEW_CORNERS    := slow typical fast
 
 PARTITION_LEFS := $(BUILD)/mcc_bank/mcc_bank.lef $(BUILD)/mcc_arb/mcc_arb.lef
 PARTITION_LIBS := $(foreach level,mcc_bank mcc_arb,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib))
+# Hold views (flow/hold_view.tcl), which only the top's timing ECO reads
+HOLD_LIBS      := $(foreach level,mcc_bank mcc_arb,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level)_$(corner)_hold.lib))
 
 # =============================================================================
 # Stages of one level
@@ -114,9 +116,20 @@ $(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_%.lib: $(BUILD)/$(LEVEL_$(1))/abstract.hash
   $(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb
 	$$(call openroad_stage,abstract,$(LEVEL_$(1)),$(SDC_VIEW_$(1)),$$*)
 
+# The hold view of a corner lowers its timing view's arcs to the shortest
+# path, timed on the timing view's extraction
+$(BUILD)/$(LEVEL_$(1))/hold_view.hash: $(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb FORCE
+	$$(call write_hash,$(BUILD)/$(LEVEL_$(1))/$(ABSTRACT_SOURCE).odb $(LAYOUT_COMMON) \
+		flow/hold_view.tcl flow/corners.tcl $(SDC_VIEW_$(1)),$(ABSTRACT_SOURCE))
+
+$(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_%_hold.lib: $(BUILD)/$(LEVEL_$(1))/hold_view.hash \
+  $(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_%.lib
+	$$(call openroad_stage,hold_view,$(LEVEL_$(1)),$(SDC_VIEW_$(1)),$$*)
+
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1)).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_$(corner).lib \
+    $(BUILD)/$(LEVEL_$(1))/$(LEVEL_$(1))_$(corner)_hold.lib)
 endef
 $(foreach short,bank arb,$(eval $(call abstract_level,$(short))))
 
