@@ -76,6 +76,17 @@ OpenSTA's ``write_timing_model`` would count the clock port's driver into
 every arc. Their arcs count from the ``clk`` and ``pclk`` pins and include
 the macro's own clock tree.
 
+``write_timing_model`` gives each arc one delay, that of the longest path
+with the late derate, and min analysis reads that delay too. A model thus
+reads hold at its outputs late: on release 4.0's first layout (run R31) the
+top, timed on the bank's fast model, read a return lane 20.4 ps above hold
+where flat timing read it 12.4 ps short. The top's timing ECO therefore
+reads, for min analysis, a hold view of each partition beside its model
+(``flow/hold_view.tcl``: each output arc moved to its shortest path). The
+hold views are flow files and not part of the hand-off; the top's own models
+above have the same property, so hold across the macro's boundary is to be
+timed flat, with the netlists and parasitics of this hand-off.
+
 ASAP7 has one set of extraction rules, so the one SPEF of each level serves
 both the slow and the fast corner.
 
@@ -323,18 +334,18 @@ the macro.
 9 Status
 ========
 
-Release 3.1 (commit ``e30d1a0``) is the signed-off release, and the
-figures of this document are its own or release 3.0's, whose layout it
-keeps apart from its metal-only ECO. Release 4.0 (sources at commit
-``cb0a895``) changes the APB bridge, whose launched accesses now end only
-on the core's answer (interface specification, section 5.1), and ``ID``
-(0x4D43_4303), and lays out the top again. It is not signed off: in its
-run R31 the partitions and the new top passed the sign-off command with
-the release bars, and the scan, reset, flat clock and spare checks passed,
-but the flat timing check misses hold at FF on the return lanes W0 and W1
-from ``u_bank0`` (-0.0124 ns), and its hand-off views were not built. Its
+Release 4.0 (sources and flow at commit ``f50b000``, run R33) is the
+signed-off release. It
+changes the APB bridge, whose launched accesses now end only on the core's
+answer (interface specification, section 5.1), and ``ID`` (0x4D43_4303),
+and lays out the top again; the partitions keep release 3.0's layout. Its
 macro outline, pins, clock structure, constraints and port budgets are
-release 3.1's.
+release 3.1's; a figure of this document that names no run is release
+3.1's or release 3.0's. In R33 every level passed the sign-off command with the release
+bars, and the flat timing check across both levels passed in both modes
+(+0.0107 ns of setup at SS and +0.0076 ns of hold at FF in ``func``). The
+release run continued the build of run R31 from the top's routed
+database; no run of release 4.0 from an empty build folder has ended.
 
 10 Spare cells
 ==============
@@ -387,4 +398,4 @@ Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups
 10, 12 and 35), so its hand-off lists 584 spares and the 200 tie cells
 (run R29); nine of them serve as delay gates for the error register's
 hold. The partitions' spares are all unused. Release 4.0's new top has
-its 600 spares and 200 tie cells unused (run R31).
+its 600 spares and 200 tie cells unused (runs R31 and R33).

@@ -812,7 +812,7 @@ Test                    What it shows                                           
                         a chroma plane held at progress equal to the row that they
                         need with ``MARGIN`` 2, and let through by one row more,
                         first as a miss and then as a hit within 12 cycles
-``id_revision``         ``ID`` read after reset, 0x4D43_4302                          ``+test=registers,control_reset,id_revision``
+``id_revision``         ``ID`` read after reset, 0x4D43_4303                          ``+test=registers,control_reset,id_revision``
 ``victim``              victim choice and pseudo-LRU order in every set               ``+test=victim``
 ``starve``              allocator order, one pipe's replays in each pair of banks,    ``+test=starve``
                         filled together and answered in consecutive cycles

@@ -136,4 +136,9 @@ R31   mcc_top   4.0 run: sign-off              +0.0107   0         +0.0076    0 
 R31   levels    4.0 run: flat timing, by hand  +0.0107   \-        -0.0124    \-        \-    \-          r31_release_4_0.rst
 R32   mcc_bank  4.0 clean run: global route    -0.0059   0         +0.0091    0         \-    \-          r31_release_4_0.rst
 R32   mcc_arb   4.0 clean run: global route    +0.0101   0         +0.0092    0         \-    \-          r31_release_4_0.rst
+R33   mcc_arb   4.0 run: sign-off              +0.0090   0         +0.0083    0         0     2,827       r33_release_4_0.rst
+R33   mcc_bank  4.0 run: sign-off              +0.0018   0         +0.0079    0         0     3,381       r33_release_4_0.rst
+R33   mcc_top   4.0 run: timing ECO, 2 rounds  +0.0107   0         +0.0144    \-        0     \-          r33_release_4_0.rst
+R33   mcc_top   4.0 run: sign-off              +0.0107   0         +0.0076    0         0     3,335       r33_release_4_0.rst
+R33   levels    4.0 run: flat timing           +0.0107   \-        +0.0076    \-        \-    \-          r33_release_4_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

@@ -8,19 +8,14 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 4.0 (run R31): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 4.0 (run R33): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 4.0 is not signed off**; release 3.1 (below) stays the
-signed-off release, at its commit. Release 4.0's sources are complete at
-`cb0a895`. Its release run R31 gave SIGNOFF PASS with the release bars
-for both partitions and SIGNOFF PASS for the new top, but the project's
-flat timing check across both levels misses hold at FF by 12.4 ps on two
-return lanes of `u_bank0`, its hand-off views were not built, and no
-clean run from an empty build folder has ended (see below and `Status`).
-It lays out the top again from the RTL, which
-now holds release 3.1's changes, and changes how an APB access that meets
-a core reset ends (interface specification, section 5.1; Tarnow-MCC
-specification, section 13.5):
+**Release 4.0** is signed off by run R33 (run record R33,
+`runs/r33_release_4_0.rst`), at commit `f50b000`; release 3.1 (below)
+was the signed-off release before it. It lays out the top again from the
+RTL, which now holds release 3.1's changes, and changes how an APB access
+that meets a core reset ends (interface specification, section 5.1;
+Tarnow-MCC specification, section 13.5):
 
 - an access that the APB slave has passed to the core ends only on the
   core's answer, which the core gives during its reset too, at once and
@@ -35,43 +30,39 @@ The bench's test `core_reset_cut` sweeps 507 writes of `CONTROL`,
 `RELEASE` and an address register cut by pulses of 0.1 to 5 ns: on the RTL
 of release 3.1 112 of them end with an outcome that the core disagrees
 with, on release 4.0's none. The partitions keep release 3.0's layout,
-built again by the same stages; the top is synthesized, placed, routed
-and repaired by release 3.0's scripts, unchanged, and its 600 spare cells
-are all unused.
+built again by the same stages; the top is synthesized, placed and routed
+by release 3.0's scripts, and its 600 spare cells are all unused.
 
-R31 (run record R31 and R32, `runs/r31_release_4_0.rst`) is `make -j3
-signoff SIGNOFF_FLAGS=--release` in a build folder that began empty, in
-which the partitions were built first by the same stages (their stage
-reports give release 3.0's figures at every stage); it ran from 17:43 to
-22:50 UTC on 2026-12-24 (exit status 2), with the checkout at `c82a742` and, from 19:50,
-before the top's sign-off read it, at `cb0a895`, which moves the new test
-into an existing bench run (the sign-off allows 12 runs). It gave SIGNOFF
-PASS for `mcc_bank` (29 passed), `mcc_arb` (28) and `mcc_top` (30 passed),
-with the top's setup slack +0.0107 ns and hold slack +0.0076 ns
-(release 3.1: +0.0199, +0.0073). The top's timing ECO took two rounds,
-the second for one slew miss that the first left. The scan shift through
-every chain, the four-state reset simulation, the flat clock check (at
-most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF) and the spare
-check passed on the new top, each with its bad case. The flat timing
-check on the sign-off's outputs, run by hand in R31's build after the
-make had stopped (below), passes in both modes at SS (whole design
-+0.0107 ns of setup) and fails at FF: the return lanes W0 and W1 from
-`u_bank0` to the top's `pipe0_rsp_data` and `pipe1_rsp_data` registers
-miss hold by 10.4 and 12.4 ps (`u_bank0/line_q[29]_reg` to
-`pipe0_rsp_data[29]_reg`), where the top's own sign-off, on the
-partitions' timing views, reads +0.0076 ns of hold. The top's timing
-ECO repairs to its margin on those views, so a flat-aware margin on these
-lanes is the likely repair; it is not yet made (`signoff/pending`). The
-`record` check passed against release 3.1's top figures in
-`runs/signoff.csv`.
+The top's timing ECO reads, for hold, a hold view of each partition
+beside its timing view (`flow/hold_view.tcl`). OpenSTA's
+`write_timing_model` gives each arc of a timing view one delay, that of
+its longest path with the late derate, and hold at the top reads that
+delay too: in the first run of release 4.0 (R31) the top's sign-off read
++0.0076 ns of hold, while the flat timing check across both levels missed
+hold at FF by 12.4 ps on the return lanes W0 and W1 from `u_bank0`. The
+hold view moves each output arc to its shortest path; on R31's layout it
+reads that path 0.8 ps below the flat check. With it the ECO put 721 hold
+buffers at FF (R31's ECO: 155).
 
-The bench run list changed after the top's synthesis had hashed it, so
-the sub-makes of the project's checks began the top's layout again from
-its synthesis (which gave a netlist byte-equal to CI's of `cb0a895`); the
-layout stages were stopped, and the checks that need them did not run:
-the hand-off views, the floorplan and utilization checks of the new top
-and the cell counts. No clean run from an empty build folder of release
-4.0 has ended (R32 was stopped). These are open.
+R33 is `make -j3 signoff SIGNOFF_FLAGS=--release` of `f50b000`, from
+00:18 to 03:17 UTC on 2026-12-25 (exit status 0), in the build
+folder of R31 (run record R31 and R32, `runs/r31_release_4_0.rst`), which
+began empty: the partitions' layouts and the top's databases up to
+detailed routing are R31's, and the make began at the hold views and the
+top's timing ECO. It gave SIGNOFF PASS with the release bars for
+`mcc_bank` (29 passed), `mcc_arb` (28) and `mcc_top` (30 passed),
+with the top's setup slack +0.0107 ns and hold slack +0.0076 ns (its
+sign-off reads the timing views). The flat timing check across both levels
+passes in both modes (whole design +0.0107 ns of setup at SS and
++0.0076 ns of hold at FF in `func`; the lanes W0 and W1 from `u_bank0`
++0.0164 and +0.0171 ns, where R31 read -0.0104 and -0.0124 ns).
+The scan shift through every chain, the four-state reset simulation, the
+flat clock check (at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps
+at FF), the spare check and the floorplan and utilization checks passed,
+each with its bad case, and the cell counts and the hand-off views were
+made. The `record` check passed against release 3.1's top figures in
+`runs/signoff.csv`, which no `--record` run has renewed. No run of release
+4.0 from an empty build folder has ended (R32 was stopped).
 
 **Release 3.1** is commit `e30d1a0` (run R30): a metal-only ECO on
 release 3.0's routed top, with 16 of its spare cells, which made a read
@@ -153,9 +144,9 @@ SRAM models are estimates, as are the top's figures before extraction.
 |---|---|---|---|
 | Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R28 |
 | Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R28 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns); release 4.0's new top +0.0107 ns, flat check +0.0107 ns | R30 (release 3.0: R28; release 4.0: R31) |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns; release 4.0's new top +0.0076 ns at its sign-off, but the flat check misses by 12.4 ps on lanes W0 and W1 from `u_bank0` (pending) | R30 (release 3.0: R28; release 4.0: R31) |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF (pass; release 3.1: 513.8 ps, skew 81.6 ps at SS) | R31, `check-clock-levels` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns); release 4.0's new top +0.0107 ns, flat check +0.0107 ns | R30 (release 3.0: R28; release 4.0: R33) |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns; release 4.0's new top +0.0076 ns at its sign-off and +0.0076 ns in the flat check, lanes W0 and W1 from `u_bank0` +0.0164 ns (R31, whose timing ECO read the partitions' timing views for hold, missed there by 12.4 ps) | R30 (release 3.0: R28; release 4.0: R33) |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF (pass; release 3.1: 513.8 ps, skew 81.6 ps at SS) | R31 and R33, `check-clock-levels` |
 | Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes; the AXI bus with `rlast` since release 3.1) | R30 |
 | Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0% (release 2.0 and earlier: arbiter 56.4%); spares are placed after the floorplan | `check-utilization`, R28 and CI |
 | Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R28 |
@@ -183,20 +174,17 @@ repeaters; the flat clock check across both levels and the flat timing
 check of every bus through every bank position (`make check-clock-levels`,
 `make check-flat-timing`); the scan shift, four-state reset, floorplan and
 spare checks; the hand-off views with the spare lists (`make handoff`);
-the release runs R17, R18, R20, R21, R22, R23, R28 and R30 (`runs/`); the
+the release runs R17, R18, R20, R21, R22, R23, R28, R30 and R33 (`runs/`); the
 arbiter at 58% utilization at floorplan (release 3.0); release 3.1's
-metal-only ECO (at its commit); release 4.0's sources, the APB bridge's
-answer in a core reset with its test.
+metal-only ECO (at its commit); release 4.0, the APB bridge's answer in
+a core reset with its test, signed off in R33 with the partitions' hold
+views in the top's timing ECO.
 
-Open for release 4.0, which is not signed off: the flat timing check's
-hold at FF on the return lanes W0 and W1 from `u_bank0` (-0.0124 ns, the
-row of `signoff/pending`); the hand-off views, the new top's floorplan and
-utilization checks and its cell counts, which R31 did not reach; a clean
-run from an empty build folder (R32 was stopped in the partitions' timing
-ECO to leave the machine to R31, whose partitions were built in the same
-folder by the same stages); a `--record` run of the new top
-(`runs/signoff.csv` keeps release 3.1's top figures); further drc draws
-of the new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
+Open for release 4.0: a run from an empty build folder (R33 continued
+R31's build, which began empty, from the top's routed database; R32 was
+stopped); a `--record` run of the new top (`runs/signoff.csv` keeps
+release 3.1's top figures, within 2% of R33's); further drc draws of the
+new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
 so earlier versions of this table gave 58.0% where the check had measured
@@ -233,7 +221,7 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29); release 4.0's new top has had only its sign-off run's own draw. The top's hold margin of 5 ps holds on the partitions' timing views, which the ECO and the sign-off read; in release 3.0's layout the flat timing check across both levels read +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off read +0.0076 ns (R28). The finish report (`final.rpt`, of `flow/finish_top.tcl`) times both corners in one session, and in R28 read its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` (`make final-report-check`, run by `make signoff`) time each corner in a session of its own. In release 3.0's top the hold buffer `hold14332` on a net of the timing ECO's setup guard was not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29); release 4.0's new top has had only its sign-off run's own draw. The top's sign-off reads the partitions' timing views, whose arcs carry their longest path, so its hold at the partitions' outputs reads late; since release 4.0 the top's timing ECO reads the partitions' hold views for hold, and the flat timing check judges those paths (R33: the lanes from `u_bank0` +0.0164 ns at FF). In release 3.0's layout the flat timing check across both levels read +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off read +0.0076 ns (R28). The finish report (`final.rpt`, of `flow/finish_top.tcl`) times both corners in one session, and in R28 read its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` (`make final-report-check`, run by `make signoff`) time each corner in a session of its own. In release 3.0's top the hold buffer `hold14332` on a net of the timing ECO's setup guard was not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
@@ -278,7 +266,7 @@ and flat timing checks need the routed levels and run in `make signoff`
 | `make abstract-bank`, `abstract-arb` | LEF and one Liberty view per corner, each in its own session |
 | `make final-top` | the top on the routed partitions' views, to GDS |
 | `make handoff` | the macro's GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and spare lists |
-| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28 for release 3.0; R31 of release 4.0 ran 5 h 07 min beside other runs and stopped after its sign-off runs); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
+| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28 for release 3.0; R31 of release 4.0 ran 5 h 07 min beside other runs and stopped after its sign-off runs; R33, from the routed top in R31's build, 2 h 59 min); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
 | `make signoff-release` | `signoff run --release` at every level, each in its own folder |
 | `make drc-draws` | three further `--seed` draws of the sign-off's layout rules check at each level, and the windows read |
 | `make cell-counts` | each level's cells by kind at placement and in the final database, spares apart, and the SLVT share |
