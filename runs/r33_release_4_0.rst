@@ -137,14 +137,20 @@ The flat clock check read 511.4 ps and skew 68.6 ps at SS, 312.0 ps and
 58.3 ps at FF, as in R31. The make ended at 03:17:16 UTC with exit status
 0, after 2 h 59 min.
 
-4 Not run
+4 The record
+============
+
+``signoff run signoff/mcc_top.toml --record`` read R33's outputs in a
+folder of its own, from 03:22 to 04:28 UTC, beside CI, and ended with
+SIGNOFF PASS (29 passed; the record check is not applicable while
+recording). It renewed the top's rows of ``runs/signoff.csv``, which held
+release 3.1's figures.
+
+5 Not run
 =========
 
 - A clean run of release 4.0 from an empty build folder: R33 continued
   R31's build (section 3), and R32 was stopped.
-- A ``--record`` run of the new top: ``runs/signoff.csv`` keeps release
-  3.1's top figures, against which R33's ``record`` check passed within
-  its 2%.
 - Further ``drc`` draws of the new top: only the sign-off run's own sample
   was read.
 - Hold views of the top for the hand-off: the top's own timing models

@@ -32,17 +32,17 @@ mcc_bank,wire_length_um,240029
 mcc_top,bench_cycles,3182
 mcc_top,bench_hit_gbps,115.2
 mcc_top,bench_hit_latency_max,9
-mcc_top,cell_area_um2,3302.76
+mcc_top,cell_area_um2,3334.8
 mcc_top,core_area_um2,90781.5
 mcc_top,die_area_um2,92163.3
 mcc_top,excepted_endpoints,1916
 mcc_top,exceptions,20
-mcc_top,hold_slack_ns,0.007272
+mcc_top,hold_slack_ns,0.007573
 mcc_top,max_delays_ns,11.111
 mcc_top,multicycles,3
 mcc_top,period_ns,1.111
-mcc_top,power_mw,129.568
-mcc_top,setup_slack_ns,0.01989
-mcc_top,synth_cells,16796
+mcc_top,power_mw,129.694
+mcc_top,setup_slack_ns,0.010695
+mcc_top,synth_cells,16794
 mcc_top,timed_endpoints,20136
-mcc_top,wire_length_um,374264
+mcc_top,wire_length_um,381629

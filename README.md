@@ -61,7 +61,9 @@ flat clock check (at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps
 at FF), the spare check and the floorplan and utilization checks passed,
 each with its bad case, and the cell counts and the hand-off views were
 made. The `record` check passed against release 3.1's top figures in
-`runs/signoff.csv`, which no `--record` run has renewed. No run of release
+`runs/signoff.csv`; a `--record` run of the top on R33's outputs then
+renewed the top's rows there (03:22 to 04:28 UTC, SIGNOFF PASS with 29
+passed, the record check not applicable while recording). No run of release
 4.0 from an empty build folder has ended (R32 was stopped).
 
 **Release 3.1** is commit `e30d1a0` (run R30): a metal-only ECO on
@@ -182,9 +184,7 @@ views in the top's timing ECO.
 
 Open for release 4.0: a run from an empty build folder (R33 continued
 R31's build, which began empty, from the top's routed database; R32 was
-stopped); a `--record` run of the new top (`runs/signoff.csv` keeps
-release 3.1's top figures, within 2% of R33's); further drc draws of the
-new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
+stopped); further drc draws of the new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
 arbiter's 58% at floorplan (56.4%), and until release 2.0
 `check_floorplan.py` judged the frozen core in place of the utilization,
 so earlier versions of this table gave 58.0% where the check had measured
