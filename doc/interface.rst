@@ -308,8 +308,9 @@ An APB access to a core register during a core reset ends at once with
 synchronizer in ``pclk`` shows the core in reset. An access already passed
 to the core ends on the core's answer, which the core also gives during
 its reset. An access that meets a short pulse on ``rst_n`` thus ends either
-with ``pslverr`` and no effect, or without ``pslverr`` and performed after
-the reset. The APB slave and ``ID`` are not affected.
+with ``pslverr`` and no effect, or without ``pslverr`` and performed. A
+write that the core performed before the pulse is cleared by the reset,
+like any earlier write. The APB slave and ``ID`` are not affected.
 
 The reset synchronizer holds every core register in reset for at least two
 rising edges of ``clk``, however short the pulse on ``rst_n``. Whether a

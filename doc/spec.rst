@@ -98,8 +98,9 @@ a register and not others, which would let a request flip-flop and its
 payload disagree for a cycle. For the same reason the payload registers of
 the APB bridge have no reset, and are loaded only while the request and the
 synchronized acknowledge are both low. The bridge's acknowledge follows its
-request during a core reset, with an error, and a request that is high when
-the reset ends is not taken as new. The APB side refuses an access at once
+request during a core reset, with an error, unless the core had
+acknowledged the request before the reset, which keeps that answer. A
+request that is high when the reset ends is not taken as new. The APB side refuses an access at once
 while its synchronized copy of the core's reset status is low, and ends an
 access that it has passed to the core only on the core's answer, so both
 sides agree on the outcome at any clock ratio. The partitions receive this registered reset
