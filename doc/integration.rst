@@ -11,7 +11,8 @@ arbiter partition ``u_arb`` and four instances of the bank partition
 loop-filter progress ports, one AXI4 read master and one APB4 slave in ASAP7
 at 900 MHz. The ports and registers are specified in the Tarnow-MCC interface
 specification, and the buses inside the macro in the Tarnow-MCC bus plan.
-This is release 3.0, signed off at every level (section 9).
+This is release 4.0, commit ``0cb704e``, signed off at every level in
+run R34 (section 9).
 
 2 Deliverables
 ==============
@@ -77,15 +78,15 @@ every arc. Their arcs count from the ``clk`` and ``pclk`` pins and include
 the macro's own clock tree.
 
 ``write_timing_model`` gives each arc one delay, that of the longest path
-with the late derate, and min analysis reads that delay too. A model thus
-reads hold at its outputs late: on release 4.0's first layout (run R31) the
-top, timed on the bank's fast model, read a return lane 20.4 ps above hold
-where flat timing read it 12.4 ps short. The top's timing ECO therefore
-reads, for min analysis, a hold view of each partition beside its model
-(``flow/hold_view.tcl``: each output arc moved to its shortest path). The
-hold views are flow files and not part of the hand-off; the top's own models
-above have the same property, so hold across the macro's boundary is to be
-timed flat, with the netlists and parasitics of this hand-off.
+to the pin with the late derate, and min analysis reads that delay too. A
+model thus reads hold at its outputs late, by the spread between the
+longest and the shortest path to the pin and by the two derates. The top's
+timing ECO therefore reads, for min analysis, a hold view of each
+partition beside its model (``flow/hold_view.tcl``: each output arc moved
+to its shortest path, the early derate undone). The hold views are flow
+files and not part of the hand-off; the top's own models above have the
+same property, so hold across the macro's boundary is to be timed flat,
+with the netlists and parasitics of this hand-off.
 
 ASAP7 has one set of extraction rules, so the one SPEF of each level serves
 both the slow and the fast corner.
@@ -334,18 +335,17 @@ the macro.
 9 Status
 ========
 
-Release 4.0 (sources and flow at commit ``f50b000``, run R33) is the
-signed-off release. It
-changes the APB bridge, whose launched accesses now end only on the core's
-answer (interface specification, section 5.1), and ``ID`` (0x4D43_4303),
-and lays out the top again; the partitions keep release 3.0's layout. Its
-macro outline, pins, clock structure, constraints and port budgets are
-release 3.1's; a figure of this document that names no run is release
-3.1's or release 3.0's. In R33 every level passed the sign-off command with the release
-bars, and the flat timing check across both levels passed in both modes
-(+0.0107 ns of setup at SS and +0.0076 ns of hold at FF in ``func``). The
-release run continued the build of run R31 from the top's routed
-database; no run of release 4.0 from an empty build folder has ended.
+Release 4.0 is commit ``0cb704e``. It changes the APB bridge, whose
+launched accesses end only on the core's answer (interface specification,
+section 5.1), and ``ID`` (0x4D43_4303), and lays out the top again; the
+partitions keep release 3.0's layout. Its macro outline, pins, clock
+structure, constraints and port budgets are release 3.1's; a figure of
+this document that names no run is release 3.1's or release 3.0's. Run
+R34, ``make -j3 signoff SIGNOFF_FLAGS=--release`` of that commit from a
+clean checkout and an empty build folder, gave SIGNOFF PASS with the
+release bars at every level, and the flat timing check across both levels
+passed in both modes (+0.0107 ns of setup at SS and +0.0076 ns of
+hold at FF in ``func``).
 
 10 Spare cells
 ==============
@@ -398,4 +398,4 @@ Release 3.1's metal-only ECO takes 16 of the top's 600 spares (groups
 10, 12 and 35), so its hand-off lists 584 spares and the 200 tie cells
 (run R29); nine of them serve as delay gates for the error register's
 hold. The partitions' spares are all unused. Release 4.0's new top has
-its 600 spares and 200 tie cells unused (runs R31 and R33).
+its 600 spares and 200 tie cells unused (run R34).

@@ -141,4 +141,9 @@ R33   mcc_bank  4.0 run: sign-off              +0.0018   0         +0.0079    0 
 R33   mcc_top   4.0 run: timing ECO, 2 rounds  +0.0107   0         +0.0144    \-        0     \-          r33_release_4_0.rst
 R33   mcc_top   4.0 run: sign-off              +0.0107   0         +0.0076    0         0     3,335       r33_release_4_0.rst
 R33   levels    4.0 run: flat timing           +0.0107   \-        +0.0076    \-        \-    \-          r33_release_4_0.rst
+R34   mcc_arb   release 4.0: release run       +0.0090   0         +0.0083    0         0     2,827       r34_release_4_0.rst
+R34   mcc_bank  release 4.0: release run       +0.0018   0         +0.0079    0         0     3,381       r34_release_4_0.rst
+R34   mcc_top   release 4.0: timing ECO        +0.0107   0         +0.0144    \-        0     \-          r34_release_4_0.rst
+R34   mcc_top   release 4.0: release run       +0.0107   0         +0.0076    0         0     3,335       r34_release_4_0.rst
+R34   levels    release 4.0: flat timing       +0.0107   \-        +0.0076    \-        \-    \-          r34_release_4_0.rst
 ====  ========  =============================  ========  ========  =========  ========  ====  ==========  ==============================

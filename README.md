@@ -8,133 +8,63 @@ progress of its reference picture, and reads misses over one AXI4 master.
 It is built in ASAP7 at 900 MHz as a top level with a bank partition placed
 four times and an arbiter partition.
 
-![Routed top of release 4.0 (run R33): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
+![Routed top of release 4.0 (run R34): the four banks in the middle row, the arbiter at the centre of the south strip, the return lanes crossing the channels (drawn by make doc/images/mcc_top_routed.png)](doc/images/mcc_top_routed.png)
 
-**Release 4.0** is signed off by run R33 (run record R33,
-`runs/r33_release_4_0.rst`), at commit `f50b000`; release 3.1 (below)
-was the signed-off release before it. It lays out the top again from the
-RTL, which now holds release 3.1's changes, and changes how an APB access
-that meets a core reset ends (interface specification, section 5.1;
-Tarnow-MCC specification, section 13.5):
+**Release 4.0** is commit `0cb704e`, signed off by run R34 (run record
+R34, `runs/r34_release_4_0.rst`). Commits after it change documents only.
+Against release 3.1 it changes:
 
-- an access that the APB slave has passed to the core ends only on the
-  core's answer, which the core gives during its reset too, at once and
-  with an error; the slave still refuses an access at once while its
-  synchronized copy of the core's reset status is low. An APB write cut by
-  a short pulse on `rst_n` now ends with `pslverr` and no effect, or
-  without `pslverr` and performed, at any clock ratio, where release 3.1
-  could end it with `pslverr` after the core had performed it;
-- `ID` reads 0x4D43_4303; its low byte is the layout revision (0x03).
+- the APB slave's end of an access that meets a core reset (interface
+  specification, section 5.1; Tarnow-MCC specification, sections 3.2 and
+  13.5). The slave refuses an access at once while its synchronized copy
+  of the core's reset status is low, and ends an access that it has
+  passed to the core only on the core's answer. The core answers during
+  its reset too, at once and with an error, unless it had answered the
+  access before the reset, which keeps that answer. The bench's test
+  `core_reset_cut` covers it;
+- `ID`, which reads 0x4D43_4303; its low byte is the layout revision
+  (0x03);
+- the top's layout: the top is synthesized, placed and routed again from
+  the RTL, which holds release 3.1's changes, by release 3.0's stages; its
+  600 spare cells are unused. The partitions keep release 3.0's layout,
+  built again by the same stages;
+- the top's timing ECO, which reads a hold view of each partition
+  (`flow/hold_view.tcl`) beside its timing view for hold, because a timing
+  view's arc carries only its longest path (integration notes, section 2).
 
-The bench's test `core_reset_cut` sweeps 507 writes of `CONTROL`,
-`RELEASE` and an address register cut by pulses of 0.1 to 5 ns: on the RTL
-of release 3.1 112 of them end with an outcome that the core disagrees
-with, on release 4.0's none. The partitions keep release 3.0's layout,
-built again by the same stages; the top is synthesized, placed and routed
-by release 3.0's scripts, and its 600 spare cells are all unused.
+R34 is `make -j3 signoff SIGNOFF_FLAGS=--release` of `0cb704e` from a
+clean checkout and an empty build folder, with the locked limits beside
+the checkout, on 2026-12-25 from 05:16:57 to 10:30:17 UTC (5 h 13 min, exit
+status 0). It gave SIGNOFF PASS with the release bars for `mcc_bank`
+(29 passed), `mcc_arb` (28) and `mcc_top` (30), with the
+locked limits and `runs/signoff.csv` compared. The top's sign-off reads
++0.0107 ns of setup at SS and +0.0076 ns of hold at FF. The flat
+timing check across both levels passes every bus in both modes (whole
+design +0.0107 ns of setup at SS and +0.0076 ns of hold at FF in
+`func`), and the flat clock check reads at most 511.4 ps with
+68.6 ps of skew at SS (312.0 ps and 58.3 ps at FF). The
+scan shift through every chain, the four-state reset simulation, the spare
+check, the floorplan and utilization checks and the per-corner final
+reports passed, each with its bad case, and the cell counts and the
+hand-off views were made.
 
-The top's timing ECO reads, for hold, a hold view of each partition
-beside its timing view (`flow/hold_view.tcl`). OpenSTA's
-`write_timing_model` gives each arc of a timing view one delay, that of
-its longest path with the late derate, and hold at the top reads that
-delay too: in the first run of release 4.0 (R31) the top's sign-off read
-+0.0076 ns of hold, while the flat timing check across both levels missed
-hold at FF by 12.4 ps on the return lanes W0 and W1 from `u_bank0`. The
-hold view moves each output arc to its shortest path; on R31's layout it
-reads that path 0.8 ps below the flat check. With it the ECO put 721 hold
-buffers at FF (R31's ECO: 155).
+Earlier releases stay buildable from their commits: `git checkout
+COMMIT`, then `make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build
+folder with the locked limits beside the checkout. Their changes are
+listed in the Tarnow-MCC specification, section 13, and their runs in
+`runs/`.
 
-R33 is `make -j3 signoff SIGNOFF_FLAGS=--release` of `f50b000`, from
-00:18 to 03:17 UTC on 2026-12-25 (exit status 0), in the build
-folder of R31 (run record R31 and R32, `runs/r31_release_4_0.rst`), which
-began empty: the partitions' layouts and the top's databases up to
-detailed routing are R31's, and the make began at the hold views and the
-top's timing ECO. It gave SIGNOFF PASS with the release bars for
-`mcc_bank` (29 passed), `mcc_arb` (28) and `mcc_top` (30 passed),
-with the top's setup slack +0.0107 ns and hold slack +0.0076 ns (its
-sign-off reads the timing views). The flat timing check across both levels
-passes in both modes (whole design +0.0107 ns of setup at SS and
-+0.0076 ns of hold at FF in `func`; the lanes W0 and W1 from `u_bank0`
-+0.0164 and +0.0171 ns, where R31 read -0.0104 and -0.0124 ns).
-The scan shift through every chain, the four-state reset simulation, the
-flat clock check (at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps
-at FF), the spare check and the floorplan and utilization checks passed,
-each with its bad case, and the cell counts and the hand-off views were
-made. The `record` check passed against release 3.1's top figures in
-`runs/signoff.csv`; a `--record` run of the top on R33's outputs then
-renewed the top's rows there (03:22 to 04:28 UTC, SIGNOFF PASS with 29
-passed, the record check not applicable while recording). No run of release
-4.0 from an empty build folder has ended (R32 was stopped).
+| Release | Commit | Release run | What it is |
+|---|---|---|---|
+| 3.1 | `e30d1a0` | R30, 3 h 48 min | metal-only ECO on release 3.0's top with 16 spare cells: a read beat with `rlast` low is an error response, `ID` 0x4D43_4302 |
+| 3.0 | `284198f` | R28, 2 h 14 min | every level laid out again, the arbiter at 58% at floorplan, the spare reach set from an ECO's wire cost |
+| 2.0 | `3707caf` | R23, 2 h 35 min | every level laid out again with spare cells |
+| 1.2 | `8317580` | R20 and R21 | functional ECO: `CONTROL` resets to 0x0000_0102 |
+| 1.1 | `ca36066` | R18 | via pads over the tag SRAMs trimmed |
+| 1.0 | `79af537` | R17 | first release |
 
-**Release 3.1** is commit `e30d1a0` (run R30): a metal-only ECO on
-release 3.0's routed top, with 16 of its spare cells, which made a read
-beat with `rlast` 0 an error response and set `ID` to 0x4D43_4302, with
-the base layers, placement and partitions of release 3.0 (run record E1
-to E5, R29 and R30). Its makefiles, patches, scripts and their tests stay
-in the tree and run at that commit: `git checkout e30d1a0`, then `make -j3
-signoff SIGNOFF_FLAGS=--release` in an empty build folder with the locked
-limits beside the checkout (3 h 48 min in R30).
-
-**Release 3.0** is commit `284198f`, signed off at every level. It is a
-new layout of every level from release 2.0's RTL and bench, unchanged
-(`rtl/` and `tb/` equal release 2.0's), with the arbiter partition at the
-utilization at floorplan that the requirements give. Against release 2.0
-it changes:
-
-- the arbiter's outline: its core is narrowed from 119.448 to 116.100 um
-  and keeps its 136 rows (36.720 um), so the synthesis of the frozen RTL
-  fills 58.0% of it at floorplan (56.4% before); the outline is 118.260 x
-  38.880 um (4,598 um2, was 4,728), and the pin order stays (Tarnow-MCC
-  specification, sections 10.2 and 13.3);
-- the top's floorplan on it: the arbiter stays at the centre of the south
-  strip (x 153.216 um, was 151.488), and its clock regions, trunks and
-  station regions follow its new edges; the top's outline, pin positions,
-  channels, stations and feedthrough slots are release 2.0's;
-- the spare cells: the reach is set from what a metal-only ECO's added
-  wire costs at SS against the level's endpoint slack (22 um in a
-  partition, 52 um at the top, counted in x plus y; `make spare-reach`),
-  the bank takes 2% of its logic cells as spares (37 groups), the arbiter
-  1.5% (26) and the top 3% (50), and the top's groups cover its free area;
-- the top's timing ECO: it repairs hold to a 5 ps margin that every corner
-  must reach after routing, each corner in a session of its own, and puts
-  no hold buffer on a net with less than 100 ps of setup slack at SS
-  (specification, section 13.3).
-
-Its `make -j3 signoff SIGNOFF_FLAGS=--release` ran once from a clean
-checkout and an empty build folder, with the locked limits beside it (run
-R28, 2026-12-23, 13:04 to 15:18 UTC, 2 h 14 min, exit status 0):
-synthesis, the layout of every level with its spares, the full sign-off
-of every level with the release bars (the lock and `runs/signoff.csv`
-compared), the project's checks, the cell counts, the hand-off views and
-the flat timing check. It gave SIGNOFF PASS for `mcc_bank`, `mcc_arb` and
-`mcc_top`. The flat checks across both levels pass: the clock (insertion
-at most 513.8 ps, skew 81.2 ps at SS) and every bus through every bank
-position in both modes (whole design +0.0202 ns of setup at SS and
-+0.0030 ns of hold at FF in `func`). The top's sign-off reads +0.0203 ns
-of setup and +0.0076 ns of hold, above its 5 ps margin. The partitions'
-layout equals that of run R26 (stage reports and final DEFs), whose
-partition sign-offs and drc draws stand for it, and the top's equals that
-of trial T5 (final DEF, netlist and spare list). Release 3.0's
-figures in `runs/signoff.csv` came from `--record` runs: the top's on
-R28's build, the partitions' on R24's, whose partition layout is the
-same. Before it, the release
-runs R24, R26 and R27 of the earlier commits `44ed3e3`, `50a8692` and
-`02ff78a` stopped: R24 in the arbiter's `record` check, R26 in the top's
-timing ECO, which lost setup once its hold buffers were routed, and R27
-in the top's placement, when every run on the machine was stopped (run
-record R24 to R28).
-
-Release 3.0 stays buildable from its commit: `git checkout 284198f`, then
-`make -j3 signoff SIGNOFF_FLAGS=--release` in an empty build folder with
-the locked limits beside the checkout (2 h 14 min in R28).
-
-Release 2.0 (commit `3707caf`, runs R22 and R23) stays buildable from its
-commit: `git checkout 3707caf`, then `make -j3 signoff
-SIGNOFF_FLAGS=--release` in an empty build folder (2 h 35 min in R23),
-with the locked limits beside the checkout. That commit was not built
-again for release 3.0. Release 1.2 is commit `8317580` (runs R20 and
-R21), release 1.1 commit `ca36066` (run R18), release 1.0 commit `79af537`
-(run R17).
+Release 3.1's makefiles, patches, scripts and their tests stay in the tree
+and run at its commit (section Building and testing).
 
 ## Targets and results
 
@@ -144,20 +74,20 @@ SRAM models are estimates, as are the top's figures before extraction.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R28 |
-| Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R28 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0199 ns (release 3.0: +0.0203 ns); release 4.0's new top +0.0107 ns, flat check +0.0107 ns | R30 (release 3.0: R28; release 4.0: R33) |
-| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0073 ns (release 3.0: +0.0076 ns; the top's timing ECO repairs to a 5 ps margin at every corner); flat check across both levels +0.0030 ns; release 4.0's new top +0.0076 ns at its sign-off and +0.0076 ns in the flat check, lanes W0 and W1 from `u_bank0` +0.0164 ns (R31, whose timing ECO read the partitions' timing views for hold, missed there by 12.4 ps) | R30 (release 3.0: R28; release 4.0: R33) |
-| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, 58.3 ps at FF (pass; release 3.1: 513.8 ps, skew 81.6 ps at SS) | R31 and R33, `check-clock-levels` |
-| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes; the AXI bus with `rlast` since release 3.1) | R30 |
-| Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0% (release 2.0 and earlier: arbiter 56.4%); spares are placed after the floorplan | `check-utilization`, R28 and CI |
-| Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R28 |
-| Channels between partitions | at most 12 um | 11.934 um | floorplan of the top |
-| SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.8%, arbiter 1.2%, top 0.09%; 10.2% over all levels with the bank four times (14,129 of 138,810) | R28, `cell-counts` |
-| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R28 |
-| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.24%, bank 0.71%, top 1.06% of the supply (all estimates on Liberty power and typical-only SRAM models) | R30 (partitions as in R28) |
-| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R30 |
-| Size | about 113,000 cells as placed | standard cells as placed, taps, fillers, decaps and spares left out: bank 22,322 (four copies), arbiter 20,741, top 20,926, 130,955 over all levels; 138,810 in the final databases (clock trees and hold buffers added); 114,238 after synthesis. Spare cells apart: bank 444, arbiter 312, top 600, 2,688 over all levels, with 896 tie cells of their own. The sign-off's `all_levels_cells` counts synthesis logic cells without buffers and ties; placement adds the buffers of its slew, capacitance, fanout and timing repair, so the placed count lies above the estimate | R28, `cell-counts` |
+| Hit latency, request to `rsp_valid` | at most 14 cycles | 9 cycles, every uncontended hit of every run held to 14 | bench `+test=workload`, sign-off bench of R34 |
+| Hit bandwidth, four conflict-free pipes | at least 114 GB/s | 115.2 GB/s | bench `+test=workload`, R34 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | sign-off setup slack: arbiter +0.0090 ns, bank +0.0018 ns, top +0.0107 ns; flat check across both levels +0.0107 ns | R34 |
+| Hold at FF, 8 ps | met | sign-off hold slack: arbiter +0.0083 ns, bank +0.0079 ns, top +0.0076 ns (on the partitions' timing views); flat check across both levels +0.0076 ns, lanes W0 and W1 from `u_bank0` +0.0164 and +0.0171 ns | R34 |
+| Insertion delay / skew, both levels | 600 ps / 100 ps | flat clock check on the final views: at most 511.4 ps, skew 68.6 ps at SS; 312.0 ps, skew 58.3 ps at FF | R34, `check-clock-levels` |
+| Port budgets (pipes 445, progress 500, AXI 555 ps, APB 40%) | met | setup and hold met at every port of the top (sign-off slack check) and on every bus across both levels (flat timing on sign-off's outputs, both modes) | R34 |
+| Utilization at floorplan | bank 53%, arbiter 58% | bank 53.1%, arbiter 58.0%; spares are placed after the floorplan | `check-utilization`, R34 and CI |
+| Die area (frozen outlines; outlines may shrink) | bank 11,034.41, arbiter 4,728.12, top 92,163.33 um2 at most | bank 11,034, arbiter 4,598 (118.260 x 38.880 um), top 92,163 um2 (sign-off goals pass at every level) | R34 |
+| Channels between partitions | at most 12 um | 11.934 um | floorplan check of the top, R34 |
+| SLVT share | at most 28% of cells | share of the standard cells in each level's final netlist, spares apart: bank 14.85%, arbiter 1.24%, top 0.07%; 10.15% over all levels with the bank four times (14,125 of 139,139) | R34, `cell-counts` |
+| Layers | partitions M1-M6, top M7, M8-M9 power | partitions routed on M2-M6, top on M2-M7 | R34 |
+| Static IR drop | at most 3% per rail; the project's budget gives each partition 1% and the top 2%, since the drops add | arbiter 0.24%, bank 0.71%, top 1.22% of the supply, worst rail (all estimates on Liberty power and typical-only SRAM models) | R34 |
+| Mutants caught | at least 85% | top 29 of 30, arbiter 30 of 30, bank 30 of 30; control mutants (at least 70%): top 20 of 20, arbiter 20 of 20, bank 20 of 20 | sign-off mutants, R34 |
+| Size | about 113,000 cells as placed | standard cells as placed, taps, fillers, decaps and spares left out: bank 22,322 (four copies), arbiter 20,741, top 20,938, 130,967 over all levels; 139,139 in the final databases (clock trees and hold buffers added); 114,198 after synthesis. Spare cells apart: bank 444, arbiter 312, top 600, 2,688 over all levels, with 896 tie cells of their own. The sign-off's `all_levels_cells` counts synthesis logic cells without buffers and ties; placement adds the buffers of its slew, capacitance, fanout and timing repair, so the placed count lies above the estimate | R34, `cell-counts` |
 
 ## Status
 
@@ -171,24 +101,21 @@ partitions caught, `control_reset` failing on release 1.1's RTL and
 `core_reset_cut` on release 3.1's);
 constraints by mode; synthesis, floorplan, power grid, scan, spare cells,
 clock trees, routing, timing ECO, GDS and abstracts of every level; the
-sign-off of every level (SIGNOFF PASS with the release bars in R30 for release 3.1, in R28 for release 3.0, and in R22 and R23 for release 2.0); the top's station regions and fill
-repeaters; the flat clock check across both levels and the flat timing
-check of every bus through every bank position (`make check-clock-levels`,
-`make check-flat-timing`); the scan shift, four-state reset, floorplan and
-spare checks; the hand-off views with the spare lists (`make handoff`);
-the release runs R17, R18, R20, R21, R22, R23, R28, R30 and R33 (`runs/`); the
-arbiter at 58% utilization at floorplan (release 3.0); release 3.1's
-metal-only ECO (at its commit); release 4.0, the APB bridge's answer in
-a core reset with its test, signed off in R33 with the partitions' hold
-views in the top's timing ECO.
+sign-off of every level (SIGNOFF PASS with the release bars in R34 for
+release 4.0); the top's station regions and fill repeaters; the flat clock
+check across both levels and the flat timing check of every bus through
+every bank position (`make check-clock-levels`, `make check-flat-timing`);
+the scan shift, four-state reset, floorplan and spare checks; the hand-off
+views with the spare lists (`make handoff`); the release runs (`runs/`);
+release 4.0, the APB bridge's answer in a core reset with its test, with
+the partitions' hold views in the top's timing ECO.
 
-Open for release 4.0: a run from an empty build folder (R33 continued
-R31's build, which began empty, from the top's routed database; R32 was
-stopped); further drc draws of the new top. Nothing else of the requirements is open. Release 2.0 and earlier missed the
-arbiter's 58% at floorplan (56.4%), and until release 2.0
-`check_floorplan.py` judged the frozen core in place of the utilization,
-so earlier versions of this table gave 58.0% where the check had measured
-56.4% (R21 and R23); release 3.0 reads 58.0%. The figures that rest on the
+Open: further drc draws of release 4.0's top (only its sign-off runs' own
+draws were read); hold views of the top for the hand-off (the top's own
+timing models carry the longest path, and the integration notes send hold
+across the macro's boundary to flat timing). Nothing else of the
+requirements is open. Releases 2.0 and earlier missed the arbiter's 58%
+at floorplan (56.4%; run record R22 and R23). The figures that rest on the
 typical-only SRAM models or on Liberty power are estimates, as the table
 says.
 
@@ -213,7 +140,7 @@ above the 400 ps that the plan aimed at, because the global router takes no
 wire across a partition and the north strip's trunks go round them; the
 new layout kept that clock structure. The partition reset register and the
 address lookup stage of the AXI master have no placement region. Both were
-tried on trial placements of release 3.0: the reset register is merged by
+tried on trial placements of release 3.0's layout: the reset register is merged by
 synthesis with the AXI master's `rready` register, and held beside the
 arbiter it left the `axi_rready` output 21.1 ps of setup slack; the lookup
 stage held in the north strip drew the configuration registers with it and
@@ -221,7 +148,7 @@ took 4.2% more wire at global routing, for no gain in its slack of over
 225 ps (run record R24 to R28, section 2). The flat timing check reads the slew at the first
 gates behind a partition pin against the pin's 250 ps limit, which is
 stricter than the limit intends. The sign-off command's layout rules check
-samples windows of the die; with three further draws at each level, 46 of the arbiter's 48 windows, 83 of the bank's 130 and 411 of the top's 946 have been read at least once in release 3.0's layout (R26 and R28), and 411 of 946 in release 3.1's top (R29); release 4.0's new top has had only its sign-off run's own draw. The top's sign-off reads the partitions' timing views, whose arcs carry their longest path, so its hold at the partitions' outputs reads late; since release 4.0 the top's timing ECO reads the partitions' hold views for hold, and the flat timing check judges those paths (R33: the lanes from `u_bank0` +0.0164 ns at FF). In release 3.0's layout the flat timing check across both levels read +0.0030 ns at FF on the return lanes from `u_bank0`, where the top's sign-off read +0.0076 ns (R28). The finish report (`final.rpt`, of `flow/finish_top.tcl`) times both corners in one session, and in R28 read its hold at -0.0065 ns on AXI input paths: the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` (`make final-report-check`, run by `make signoff`) time each corner in a session of its own. In release 3.0's top the hold buffer `hold14332` on a net of the timing ECO's setup guard was not the ECO's: the clock tree stage's hold repair put it there (it is in `4_cts.odb`, not in `3_place.odb`), two stages before the guard list is written; none of the ECO's 542 cells is on a guarded net (run record E1 to E5, R29 and R30, section 8). The clock tree stage has no setup guard. On release 3.0's layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach of release 3.0 rests on a policy: a
+samples windows of the die: with three further draws at each partition, 46 of the arbiter's 48 windows and 83 of the bank's 130 have been read at least once in their layout (R26 and R28); release 4.0's top has had only its sign-off runs' own draws (190 of its 946 windows in R34). The top's sign-off reads the partitions' timing views, whose arcs carry their longest path, so its hold at the partitions' outputs reads late; the top's timing ECO reads the partitions' hold views for hold, and only the flat timing check judges those paths at sign-off. The finish report (`final.rpt`, of `flow/finish_top.tcl`) times both corners in one session, and can read hold below the per-corner reports (R28: -0.0065 ns on AXI input paths): the constraints choose each port budget's reference register as they are read, before the parasitics and with two corners loaded, so the clk budgets refer to an early register. The per-corner reports of `flow/final_report_top.tcl` (`make final-report-check`, run by `make signoff`) time each corner in a session of its own. The clock tree stage's hold repair has no setup guard: it can put a hold buffer on a net that the timing ECO's setup guard later lists (one in release 3.0's top, run record E1 to E5, R29 and R30, section 8). On the partitions' layout the bank's reach that its slack pays for is 19.4 um (`make spare-reach`, R28), under the specification's 22 um, which was set from release 2.0's layout; the bank's farthest logic cell lies 19.1 um from a group, within both. The spare reach rests on a policy: a
 metal-only ECO is taken on a path with at least the lower quartile of the
 level's endpoint slack at SS, the wire is priced on the flow's wire
 estimate behind a X1 spare, and the reach is counted in x plus y from the
@@ -266,7 +193,7 @@ and flat timing checks need the routed levels and run in `make signoff`
 | `make abstract-bank`, `abstract-arb` | LEF and one Liberty view per corner, each in its own session |
 | `make final-top` | the top on the routed partitions' views, to GDS |
 | `make handoff` | the macro's GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and spare lists |
-| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (2 h 14 min in R28 for release 3.0; R31 of release 4.0 ran 5 h 07 min beside other runs and stopped after its sign-off runs; R33, from the routed top in R31's build, 2 h 59 min); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
+| `make -j3 signoff` | every level to GDS, the full sign-off of each level, the project's checks and the hand-off views (5 h 13 min in R34 for release 4.0, from an empty build folder); `SIGNOFF_FLAGS=--record` or `--release` is passed to each sign-off run |
 | `make signoff-release` | `signoff run --release` at every level, each in its own folder |
 | `make drc-draws` | three further `--seed` draws of the sign-off's layout rules check at each level, and the windows read |
 | `make cell-counts` | each level's cells by kind at placement and in the final database, spares apart, and the SLVT share |
